@@ -1,0 +1,649 @@
+..
+   ===========================================================================
+   interface.rst    Ports, registers, records and ordering rules of rupa
+   ===========================================================================
+
+===========================
+Concretion-RUPA interface
+===========================
+
+1. Ports
+========
+
+The block ``rupa`` has the ports below. The signoff limits match the stream
+ports by prefix, so the names are fixed. All ports are synchronous to ``clk``.
+
++---------------+-----+-------+-------+------------------------------------------------------------+
+| Port          | Dir | Width | Edge  | Function                                                   |
++===============+=====+=======+=======+============================================================+
+| clk           | in  | 1     | south | 1.2 GHz clock                                              |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| rst_n         | in  | 1     | south | synchronous reset, active low                              |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| s_axis_tdata  | in  | 32    | west  | sample (I in [15:0], Q in [31:16], two's complement) or    |
+|               |     |       |       | configuration word                                         |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| s_axis_tuser  | in  | 2     | west  | bit 0 marks a configuration word, bit 1 marks the first    |
+|               |     |       |       | word of a configuration packet (meaningful only with bit   |
+|               |     |       |       | 0)                                                         |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| s_axis_tlast  | in  | 1     | west  | last word of a configuration packet, ignored on samples    |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| s_axis_tvalid | in  | 1     | west  | beat offered                                               |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| s_axis_tready | out | 1     | west  | beat taken                                                 |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| m_axis_tdata  | out | 64    | notch | record word                                                |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| m_axis_tuser  | out | 2     | notch | bit 0 marks the first word of a record, bit 1 gives its    |
+|               |     |       |       | kind (0 SIG record, 1 grid record)                         |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| m_axis_tlast  | out | 1     | notch | last word of a record                                      |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| m_axis_tvalid | out | 1     | notch | word offered                                               |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| m_axis_tready | in  | 1     | notch | word taken                                                 |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| scan_en       | in  | 1     | south | scan shift enable, test enable of every clock gate, 0 in   |
+|               |     |       |       | function                                                   |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| scan_in       | in  | 16    | south | scan chain inputs                                          |
++---------------+-----+-------+-------+------------------------------------------------------------+
+| scan_out      | out | 16    | south | scan chain outputs                                         |
++---------------+-----+-------+-------+------------------------------------------------------------+
+
+A transfer takes place at a rising edge of ``clk`` at which valid and ready
+are both 1. Both streams follow AXI4-Stream, so an offered word stays valid
+and unchanged until it is taken. The one exception is reset, at which
+``m_axis_tvalid`` falls without a transfer (section 6.5).
+
+2. Input stream
+===============
+
+2.1 Beats
+---------
+
+Every beat is either a sample or a configuration word, as set by
+``s_axis_tuser[0]``. The beat kinds are listed below, where x marks an ignored
+bit.
+
++------------+--------+---------------+-----------------------------------------------------+
+| tuser[1:0] | tlast  | Beat          | Meaning                                             |
++============+========+===============+=====================================================+
+| x0         | x      | sample        | one complex sample, I in [15:0] and Q in [31:16]    |
++------------+--------+---------------+-----------------------------------------------------+
+| 11         | 0 or 1 | configuration | first word of a packet, and its last when tlast = 1 |
++------------+--------+---------------+-----------------------------------------------------+
+| 01         | 0      | configuration | inner word of a packet                              |
++------------+--------+---------------+-----------------------------------------------------+
+| 01         | 1      | configuration | last word of a packet                               |
++------------+--------+---------------+-----------------------------------------------------+
+
+Samples may come between the configuration words of a packet. The samples are
+numbered from 0 in the order in which they are accepted after reset, and this
+number is the sample index n of the Concretion-RUPA specification, section 5.
+
+2.2 Flow control
+----------------
+
+``CONTROL.LIVE`` tells the block which kind of source it has. A live source
+delivers one sample every 3.75 cycles on average (320 Msps at 1.2 GHz) and
+does not wait on ``s_axis_tready``. A replay source delivers up to one beat per
+cycle and waits whenever ``s_axis_tready`` is low.
+
+``s_axis_tready`` does not depend on the beat offered in the same cycle, so it
+holds samples and configuration words alike. When a beat needs the block to
+wait, that beat may already be taken and the next one then waits. The exact
+beat at which a wait begins is free, and no beat is lost by a wait. The cases
+in which ``s_axis_tready`` is low follow.
+
++------------------------------------------------------+--------+------+
+| Case                                                 | Replay | Live |
++======================================================+========+======+
+| reset and the post-reset clear (256 cycles after the | low    | low  |
+| units leave reset)                                   |        |      |
++------------------------------------------------------+--------+------+
+| a symbol window starts and no symbol buffer is free  | low    | high |
++------------------------------------------------------+--------+------+
+| data symbol 0 of a burst and the SIG decision not    | low    | high |
+| yet known                                            |        |      |
++------------------------------------------------------+--------+------+
+| data symbol 0 of a burst and the output not yet free | low    | high |
+| for it                                               |        |      |
++------------------------------------------------------+--------+------+
+| a table packet header waits for the end of the table | low    | high |
+| lock (section 4.2)                                   |        |      |
++------------------------------------------------------+--------+------+
+
+In live operation the block never holds the source outside reset. What it
+cannot process is dropped and counted instead, as listed in section 6.4. The
+waits and drops are defined in the Concretion-RUPA specification, section 5.8.
+
+3. Configuration
+================
+
+3.1 Packets
+-----------
+
+A configuration packet is a run of configuration words that begins with a
+word whose ``tuser[1]`` is 1 and ends with a word whose ``tlast`` is 1. A
+one-word packet has both marks. The word formats are listed below.
+
++----------------------+---------+----------------------------------------------------------+
+| Word                 | Bits    | Field                                                    |
++======================+=========+==========================================================+
+| 0 (header)           | [31:28] | kind (1 register write, 2 allocation table write, any    |
+|                      |         | other value discards the packet)                         |
++----------------------+---------+----------------------------------------------------------+
+| 0 (header)           | [7:0]   | first register address (register packets)                |
++----------------------+---------+----------------------------------------------------------+
+| 0 (header)           | others  | ignored, written as 0                                    |
++----------------------+---------+----------------------------------------------------------+
+| i >= 1, register     | [31:0]  | value of register (first address + i - 1)                |
+| packet               |         |                                                          |
++----------------------+---------+----------------------------------------------------------+
+| i >= 1, table packet | [31:0]  | allocation entry i - 1                                   |
++----------------------+---------+----------------------------------------------------------+
+
+Addresses outside the register map are ignored. A table packet carries at most
+256 entries, and words beyond them are ignored. When a table packet ends, the
+table's entry count becomes the number of entry words it carried (0 to 256).
+
+Configuration words are discarded by the rules below. A dropped word is
+counted in ``dropped_config_words``.
+
+* After reset, and after any dropped or discarded configuration word,
+  configuration words are dropped until a word with the first-word mark.
+* A configuration word that does not belong to a packet is dropped.
+* A word with the first-word mark always starts a new packet. A packet that
+  has had no TLAST ends there, and a table packet then ends with the entries
+  it has.
+* A packet of unknown kind is discarded to its end, and all its words count
+  as dropped.
+* A table packet that is refused at its header (section 4.2) is discarded to
+  its end and counted once in ``discarded_table_packets``. Its words are not
+  counted as dropped.
+
+3.2 Registers
+-------------
+
+The registers are 32 bits wide and write-only. Bits that the map does not name
+are ignored.
+
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| Addr | Name    | Bits    | Field       | Meaning                                            | Reset |
++======+=========+=========+=============+====================================================+=======+
+| 0    | CONTROL | [0]     | LIVE        | 1 live source, 0 replay                            | 0     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 0    | CONTROL | [1]     | ENABLE      | 1 enables detection                                | 1     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 0    | CONTROL | [3:2]   | FORMAT      | 0 HE TB, 1 HE MU, 2 EHT TB, 3 EHT MU               | 0     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 0    | CONTROL | [7:4]   | PRIMARY     | primary 20 MHz channel 0 to 15, channel 0 lowest   | 0     |
+|      |         |         |             | in frequency                                       |       |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 1    | DETECT  | [3:0]   | THRESHOLD   | detection threshold of the correlation             | 5     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 1    | DETECT  | [31:8]  | POWER_MIN   | least window power for detection                   | 1024  |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 2    | SKIP    | [15:0]  | SKIP        | samples from the end of the second SIG-A or U-SIG  | 0     |
+|      |         |         |             | symbol to the start of the first data symbol's     |       |
+|      |         |         |             | guard interval                                     |       |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 3    | BINS    | [2:0]   | BINS        | time bins per burst, 0 acts as 1 and 7 as 6        | 1     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+| 3    | BINS    | [27:16] | BIN_SYMBOLS | data symbols per bin, 0 acts as 1                  | 1     |
++------+---------+---------+-------------+----------------------------------------------------+-------+
+
+The reset words are ``0x0000_0002`` (CONTROL), ``0x0004_0005`` (DETECT),
+``0x0000_0000`` (SKIP) and ``0x0001_0001`` (BINS). Data symbol i of a burst
+goes to bin ``min(i / BIN_SYMBOLS, BINS - 1)``.
+
+3.3 When settings take effect
+-----------------------------
+
+A register write changes the written register as soon as its word is taken.
+The block then works from two copies.
+
+* The acquisition copy follows the written registers in every cycle in which
+  the ingress searches for a burst. It is frozen from a burst's detection
+  until the ingress returns to searching, and it drives detection, framing,
+  the SIG checks, LIVE and the bin of every data symbol.
+* BINS and BIN_SYMBOLS of a burst are taken from its acquisition copy and
+  travel with the burst to the power stage and the output unit. They are
+  loaded there when the burst's first data symbol is admitted, which is only
+  after the previous burst's readout and clear have finished.
+
+A write during a burst therefore takes effect at the next burst, and the
+settings of a later burst never change an earlier one. A sample that is
+accepted within 16 cycles of a register word, before or after it, may be
+judged with either value, so the order of the two is free.
+
+4. Allocation table
+===================
+
+4.1 Entries
+-----------
+
+An allocation entry gives one range of tones of a 4096-point data symbol to
+one station, in the format below.
+
++---------+---------+--------------------------------------------------------------+
+| Bits    | Field   | Meaning                                                      |
++=========+=========+==============================================================+
+| [11:0]  | start   | first tone u (0 to 4095), with u = t + 2048 for tone index t |
++---------+---------+--------------------------------------------------------------+
+| [23:12] | length  | number of tones                                              |
++---------+---------+--------------------------------------------------------------+
+| [31:24] | station | 0 to 147, and 148 to 255 act as 148 (row of unallocated      |
+|         |         | tones)                                                       |
++---------+---------+--------------------------------------------------------------+
+
+Entries are meant to be sorted by start and disjoint. The walk of the
+Concretion-RUPA specification, section 8, defines the result for any table,
+and tones that no entry covers go to row 148. After reset the table is empty.
+
+4.2 Table rules
+---------------
+
+The table, with its entry count, is locked from a burst's detection to the
+burst's end (section 6.6). A table packet is accepted or refused as a whole,
+and the choice is made at its header by the rules below.
+
++----------------------------------------------+----------------------------------------------------+
+| State at the header                          | Outcome                                            |
++==============================================+====================================================+
+| not locked                                   | accepted, and it runs to its end even if a burst   |
+|                                              | is detected meanwhile                              |
++----------------------------------------------+----------------------------------------------------+
+| locked, LIVE = 0, and every burst in process | the header is taken and ``s_axis_tready`` stays    |
+| has its input complete (it waits only for    | low until the lock ends, and the packet is then    |
+| its last walk)                               | accepted                                           |
++----------------------------------------------+----------------------------------------------------+
+| locked otherwise                             | refused, discarded to its end and counted once in  |
+|                                              | ``discarded_table_packets``, and the stream never  |
+|                                              | stalls                                             |
++----------------------------------------------+----------------------------------------------------+
+
+If an accepted table packet is still open when a burst's SIG decision is made,
+that burst is rejected with the flag TABLE_OPEN. A packet stays open until its
+TLAST or the next first-word mark. The walks of a burst therefore always use a
+complete table, and they never meet a packet write on the table's port.
+
+5. Output stream
+================
+
+5.1 Records
+-----------
+
+The output carries two kinds of record, each made of whole 64-bit words.
+``m_axis_tuser`` marks each word as listed below, and ``m_axis_tlast`` marks
+the last word of every record.
+
++------------------------+------------+------------+
+| Word                   | tuser[1:0] | tlast      |
++========================+============+============+
+| SIG record, word 0     | 01         | 0          |
++------------------------+------------+------------+
+| SIG record, words 1, 2 | 00         | 0          |
++------------------------+------------+------------+
+| SIG record, word 3     | 00         | 1          |
++------------------------+------------+------------+
+| grid record, word 0    | 11         | 0          |
++------------------------+------------+------------+
+| grid record, entry     | 10         | 1 on the   |
+| words                  |            | last       |
++------------------------+------------+------------+
+
+5.2 SIG record
+--------------
+
+Every burst that is not abandoned or dropped gets one SIG record of four
+words, unless the record finds the queue full (section 5.4). Bits that the
+table does not name are 0.
+
+====  =======  =====================================================
+Word  Bits     Field
+====  =======  =====================================================
+0     [63:48]  burst number
+0     [47:32]  flags, as below
+0     [31:16]  N, the number of data symbols (0 if L-SIG is invalid)
+0     [15:0]   L-SIG LENGTH (0 if L-SIG is invalid)
+1     [23:0]   L-SIG bits
+1     [47:24]  RL-SIG bits (0 if not decoded)
+2     [51:0]   SIG-A or U-SIG bits (0 if not decoded)
+3     [15:0]   dropped_bursts
+3     [31:16]  dropped_config_words
+3     [47:32]  discarded_table_packets
+3     [63:48]  dropped_samples
+====  =======  =====================================================
+
+The flags of word 0 are listed below. A check that was not reached reads 0.
+
++-------+----------------+--------------------------------------------------------------+
+| Bit   | Flag           | Set when                                                     |
++=======+================+==============================================================+
+| 0     | LSIG_PARITY_OK | the L-SIG parity holds                                       |
++-------+----------------+--------------------------------------------------------------+
+| 1     | LSIG_RATE_OK   | the L-SIG rate is 6 Mb/s (1, 1, 0, 1)                        |
++-------+----------------+--------------------------------------------------------------+
+| 2     | RL_MATCH       | RL-SIG equals L-SIG                                          |
++-------+----------------+--------------------------------------------------------------+
+| 3     | CRC_OK         | the SIG-A or U-SIG CRC holds                                 |
++-------+----------------+--------------------------------------------------------------+
+| 4     | FORMAT_OK      | the SIG field fits the configured format                     |
++-------+----------------+--------------------------------------------------------------+
+| 5     | ACCEPTED       | the burst was accepted and its data symbols measured         |
++-------+----------------+--------------------------------------------------------------+
+| 6     | TABLE_OPEN     | an accepted table packet was open at the decision            |
++-------+----------------+--------------------------------------------------------------+
+| 7     | SKIPPED        | a window of the burst was skipped in live operation          |
++-------+----------------+--------------------------------------------------------------+
+| 8     | LATE           | the decision was not known at data symbol 0 in live          |
+|       |                | operation                                                    |
++-------+----------------+--------------------------------------------------------------+
+| 10:9  | LENGTH mod 3   | 1 HE SU or TB, 2 HE MU, 0 EHT (0 if L-SIG is invalid)        |
++-------+----------------+--------------------------------------------------------------+
+| 12:11 | FORMAT         | the configured format of the burst's acquisition copy        |
++-------+----------------+--------------------------------------------------------------+
+| 15:13 |                | 0                                                            |
++-------+----------------+--------------------------------------------------------------+
+
+5.3 Grid record
+---------------
+
+Every accepted burst gets a grid record right after its SIG record. It has
+``1 + 149 * BINS`` words (150 to 895), in the format below.
+
++--------------------+---------+---------------------------------------------------+
+| Word               | Bits    | Field                                             |
++====================+=========+===================================================+
+| 0                  | [63:48] | burst number                                      |
++--------------------+---------+---------------------------------------------------+
+| 0                  | [47:32] | N                                                 |
++--------------------+---------+---------------------------------------------------+
+| 0                  | [31:24] | BINS in effect for the burst (1 to 6)             |
++--------------------+---------+---------------------------------------------------+
+| 0                  | [23:16] | 149, the number of rows                           |
++--------------------+---------+---------------------------------------------------+
+| 0                  | [15:0]  | 0                                                 |
++--------------------+---------+---------------------------------------------------+
+| ``1 + b + BINS*r`` | [63:16] | power sum of row r, bin b (saturates at 2^48 - 1) |
++--------------------+---------+---------------------------------------------------+
+| ``1 + b + BINS*r`` | [15:0]  | symbol count of row r, bin b (saturates at 65535) |
++--------------------+---------+---------------------------------------------------+
+
+Rows 0 to 147 are stations and row 148 holds the unallocated tones. Every
+entry is cleared to zero as it is read, so each record holds the sums of its
+own burst alone. An accepted burst with N = 0 gets a grid record of zeros.
+
+5.4 Order and queue
+-------------------
+
+Records go out in burst order and are never interleaved. A record is formed at
+the moment listed below.
+
++----------------------+--------------------------------------------------+--------------------------------------+
+| Burst                | Record formed                                    | Record sent                          |
++======================+==================================================+======================================+
+| L-SIG invalid        | at the L-SIG result                              | when it reaches the head of the      |
+|                      |                                                  | queue                                |
++----------------------+--------------------------------------------------+--------------------------------------+
+| rejected             | at the SIG decision                              | when it reaches the head of the      |
+|                      |                                                  | queue                                |
++----------------------+--------------------------------------------------+--------------------------------------+
+| accepted, N > 0      | when its input is complete (last sample of data  | after its last walk, followed at     |
+|                      | symbol N-1)                                      | once by its grid record              |
++----------------------+--------------------------------------------------+--------------------------------------+
+| accepted, N = 0      | at the SIG decision                              | when it reaches the head of the      |
+|                      |                                                  | queue, followed by its grid record   |
++----------------------+--------------------------------------------------+--------------------------------------+
+| abandoned or dropped | never                                            |                                      |
++----------------------+--------------------------------------------------+--------------------------------------+
+
+The output unit holds at most two records. A record takes a slot when it is
+formed and frees it when its last word has been taken (for an accepted burst,
+the last word of its grid record). A record that finds both slots taken is not
+stored, and ``dropped_bursts`` is incremented instead. An accepted burst with
+N > 0 never meets a full queue, because its data symbol 0 is admitted only
+while a slot is free.
+
+5.5 Counters
+------------
+
+The four counters are 16 bits and saturate at 65535. When a record is formed
+they are copied into its word 3 and cleared. An event in the cycle of the copy
+counts in the next record. The counters count the events below.
+
++-------------------------+------------------------------------------------------------------+
+| Counter                 | Event                                                            |
++=========================+==================================================================+
+| dropped_bursts          | a burst dropped at data symbol 0 in live operation, or a record  |
+|                         | that finds the queue full                                        |
++-------------------------+------------------------------------------------------------------+
+| dropped_config_words    | every configuration word dropped by the rules of section 3.1     |
++-------------------------+------------------------------------------------------------------+
+| discarded_table_packets | every table packet refused at its header                         |
++-------------------------+------------------------------------------------------------------+
+| dropped_samples         | the samples of a skipped window (1,024 or 4,096 per window)      |
++-------------------------+------------------------------------------------------------------+
+
+6. Contention and ordering
+==========================
+
+This section gives, for every case in which two requests meet on one address
+or resource, the outcome or the statement that the order is free. Positions
+such as E_end and the burst states are those of the Concretion-RUPA
+specification, section 5.
+
+6.1 Configuration and table
+---------------------------
+
+The cases of the configuration path are listed below.
+
++----------------------------------------------+----------------------------------------------------------+
+| Case                                         | Outcome                                                  |
++==============================================+==========================================================+
+| table packet during a burst, replay, its     | refused at the header, counted once, the stream never    |
+| input not complete                           | stalls                                                   |
++----------------------------------------------+----------------------------------------------------------+
+| table packet during a burst, live            | refused at the header, counted once                      |
++----------------------------------------------+----------------------------------------------------------+
+| table packet right after a burst, replay     | held with ``s_axis_tready`` low until the last walk      |
+| (the burst waits only for its last walk)     | ends, then accepted                                      |
++----------------------------------------------+----------------------------------------------------------+
+| table packet right after a burst, live       | refused and counted (see section 7)                      |
++----------------------------------------------+----------------------------------------------------------+
+| table packet while a rejected or dropped     | refused and counted                                      |
+| burst waits for E_end                        |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| table packet accepted before a detection,    | the burst is rejected with TABLE_OPEN, the packet        |
+| still open at the SIG decision               | completes                                                |
++----------------------------------------------+----------------------------------------------------------+
+| table packet accepted before a detection,    | the burst uses the new table                             |
+| closed before the SIG decision               |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| table header within 64 cycles of the         | the header may be judged locked or not locked, so the    |
+| detecting sample, before or after it         | order is free                                            |
++----------------------------------------------+----------------------------------------------------------+
+| new first-word mark while a packet is open   | the open packet ends there, a table packet with the      |
+|                                              | entries it has                                           |
++----------------------------------------------+----------------------------------------------------------+
+| register packet during a burst               | written at once, in effect from the next burst           |
++----------------------------------------------+----------------------------------------------------------+
+| register word within 16 cycles of a sample   | the sample may be judged with either value, so the order |
+| in search                                    | is free                                                  |
++----------------------------------------------+----------------------------------------------------------+
+
+6.2 Grid
+--------
+
+The grid cases are listed below. Because the tone powers are not negative,
+saturating sums do not depend on the order of the updates.
+
++----------------------------------------------+----------------------------------------------------------+
+| Case                                         | Outcome                                                  |
++==============================================+==========================================================+
+| two updates of one entry in consecutive      | the second takes the first's sum through the bypass,     |
+| cycles                                       | with no read, and both write                             |
++----------------------------------------------+----------------------------------------------------------+
+| two updates of different entries of one bank | four cycles (read, read, write, write), and the power    |
+|                                              | stage stalls the third update of that bank               |
++----------------------------------------------+----------------------------------------------------------+
+| update of an entry whose write is still      | the update waits until its bank is free, and it reads    |
+| pending                                      | the written word                                         |
++----------------------------------------------+----------------------------------------------------------+
+| updates of different banks                   | in parallel                                              |
++----------------------------------------------+----------------------------------------------------------+
+| readout and clear against a new burst,       | data symbol 0 of the new burst waits with                |
+| replay                                       | ``s_axis_tready`` low until the clear has finished       |
++----------------------------------------------+----------------------------------------------------------+
+| readout and clear against a new burst, live  | the new burst is dropped at data symbol 0, with no data  |
+|                                              | and no record, and ``dropped_bursts`` increments         |
++----------------------------------------------+----------------------------------------------------------+
+| readout against updates of the same burst    | never, because the readout begins after the burst's last |
+|                                              | walk                                                     |
++----------------------------------------------+----------------------------------------------------------+
+
+6.3 Symbol buffers
+------------------
+
+The buffer cases are listed below.
+
++------------------------------------------+----------------------------------------------------------+
+| Case                                     | Outcome                                                  |
++==========================================+==========================================================+
+| fill against the readout of one buffer   | a buffer is filled again only after its readout has      |
+|                                          | ended                                                    |
++------------------------------------------+----------------------------------------------------------+
+| window start with no free buffer, replay | the stream waits, no sample is lost                      |
++------------------------------------------+----------------------------------------------------------+
+| window start with no free buffer, live   | the whole window is skipped, its samples count in        |
+|                                          | ``dropped_samples``, the burst gets SKIPPED              |
++------------------------------------------+----------------------------------------------------------+
+| skipped legacy or SIG window             | the burst is rejected                                    |
++------------------------------------------+----------------------------------------------------------+
+| skipped data window of an accepted burst | the symbol is missing from the sums and counts, the      |
+|                                          | burst stays accepted                                     |
++------------------------------------------+----------------------------------------------------------+
+| transform against readout                | one of each at a time, in symbol order, on different     |
+|                                          | buffers                                                  |
++------------------------------------------+----------------------------------------------------------+
+
+6.4 Drops and counters
+----------------------
+
+In replay the stream waits, so no sample and no burst is lost to a busy unit.
+In live operation the block drops what it cannot process instead. The drops of
+both modes are listed below, and each is reported in the next SIG record.
+
++----------------------------------------------+----------------------------------------------------------+
+| Case                                         | Outcome                                                  |
++==============================================+==========================================================+
+| window without a free buffer (live)          | window skipped, ``dropped_samples`` += window size       |
++----------------------------------------------+----------------------------------------------------------+
+| output not free at data symbol 0 (live)      | burst dropped, ``dropped_bursts`` += 1                   |
++----------------------------------------------+----------------------------------------------------------+
+| SIG decision not known at data symbol 0      | burst rejected with LATE, SIG record sent                |
+| (live)                                       |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| record finds both queue slots taken (both    | record not stored, ``dropped_bursts`` += 1               |
+| modes)                                       |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| configuration word outside a packet, or      | dropped until the next first-word mark,                  |
+| after a drop (both modes)                    | ``dropped_config_words`` += 1 each                       |
++----------------------------------------------+----------------------------------------------------------+
+| table packet refused at its header (both     | discarded to its end, ``discarded_table_packets`` += 1   |
+| modes)                                       |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| counter event in the cycle a record is       | counted in the next record                               |
+| formed                                       |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| long ``m_axis_tready`` low                   | no word is lost, only whole records are refused by the   |
+|                                              | queue                                                    |
++----------------------------------------------+----------------------------------------------------------+
+
+6.5 Reset
+---------
+
+The reset of the block is the reset of its only clock domain, and it resets
+every unit. Let edge k be the first edge at which ``rst_n`` is sampled low.
+The cases are listed below.
+
++------------------------------------------+----------------------------------------------------------+
+| Case                                     | Outcome                                                  |
++==========================================+==========================================================+
+| transfer at edge k                       | may complete, and its beat or word is lost with the rest |
+|                                          | of the state                                             |
++------------------------------------------+----------------------------------------------------------+
+| transfers from edge k+1                  | none, on either stream, until the units have left reset  |
++------------------------------------------+----------------------------------------------------------+
+| record being sent                        | cut without TLAST, and the receiver finds the next       |
+|                                          | record by ``m_axis_tuser[0]``                            |
++------------------------------------------+----------------------------------------------------------+
+| records in the queue, bursts in process  | lost                                                     |
++------------------------------------------+----------------------------------------------------------+
+| reset of one cycle                       | the same outcome as a longer reset, the ports stay low   |
+|                                          | throughout                                               |
++------------------------------------------+----------------------------------------------------------+
+| leaving reset                            | the units leave reset one edge after ``rst_n`` is        |
+|                                          | sampled high, clear the history and the grid in 256      |
+|                                          | cycles, and then raise ``s_axis_tready``                 |
++------------------------------------------+----------------------------------------------------------+
+| first beat after the clear               | taken in the first cycle in which ``s_axis_tready`` is   |
+|                                          | high, and it is sample 0 or a configuration word         |
++------------------------------------------+----------------------------------------------------------+
+| configuration words after reset          | dropped and counted until a word with the first-word     |
+|                                          | mark                                                     |
++------------------------------------------+----------------------------------------------------------+
+| registers, table, counters, burst number | reset values, empty table, 0, 0                          |
++------------------------------------------+----------------------------------------------------------+
+
+6.6 End of every burst
+----------------------
+
+Every detected burst has an end, at which the table lock is released and the
+ingress can take the next burst. The ends are listed below.
+
++---------------------+--------------------------------------------+---------------------+
+| Burst               | Ends                                       | Record              |
++=====================+============================================+=====================+
+| accepted            | after the walk of its last data symbol (at | SIG and grid record |
+|                     | the decision when N = 0)                   |                     |
++---------------------+--------------------------------------------+---------------------+
+| rejected            | at E_end, or at once if E_end has passed   | SIG record          |
++---------------------+--------------------------------------------+---------------------+
+| L-SIG invalid       | at once                                    | SIG record          |
++---------------------+--------------------------------------------+---------------------+
+| dropped (live)      | at E_end, or at once if E_end has passed   | none                |
++---------------------+--------------------------------------------+---------------------+
+| detection abandoned | at sample n_det + 3001                     | none                |
++---------------------+--------------------------------------------+---------------------+
+
+The ingress searches again from the end, except for an accepted burst, where
+it searches again from the sample after data symbol N-1 while the last walks
+finish. The sample at which the ingress searches again "at once" is free
+within 64 cycles, which changes nothing while the correlation condition is
+false. A replay source therefore never hangs on a rejected or dropped burst,
+and a burst that follows a rejected one is detected.
+
+6.7 Settings across bursts
+--------------------------
+
+The settings of a later burst never change an earlier one. The acquisition
+copy is frozen at detection, BINS and BIN_SYMBOLS travel with the burst, and
+the table stays locked until the burst's end. A register write or an accepted
+table packet after a detection acts on the next burst alone.
+
+7. Live operation of the configuration source
+=============================================
+
+In live operation a table packet that arrives while a burst is in process is
+refused, including the time after the burst's last sample in which its last
+data symbol is still transformed and walked. The configuration source must
+therefore leave one data symbol's processing time after the last sample of a
+burst before it sends a table packet. At LANES = 4 this is about 7,400 cycles
+(6.2 us, about 2,000 samples), made of the 6,300 cycles of the transform, the
+1,024 of the readout and the pipeline. A table packet thus belongs in the gap
+between two bursts, at least that long after the last sample of the first and
+before the L-STF of the next. Register packets may be sent at any time.

@@ -1,0 +1,1118 @@
+..
+   ===========================================================================
+   specification.rst    Design specification of the rupa block
+   ===========================================================================
+
+===============================
+Concretion-RUPA specification
+===============================
+
+1. Design
+=========
+
+Concretion-RUPA measures the power of each station in 802.11ax and 802.11be
+trigger-based and MU bursts up to 320 MHz wide. It takes one capture at
+320 Msps on an AXI4-Stream input, either live from the digitizer's resampler
+or replayed from a record. It finds each burst by its L-STF, takes timing and
+frequency offset from the L-LTF, and transforms every symbol with a
+memory-based radix-4 FFT. The SIG fields of the burst are decoded and checked
+on the primary 20 MHz channel. For an accepted burst the power of every tone
+is summed per station and time bin, and the grid of sums is sent on an
+AXI4-Stream output after a record of the burst's SIG fields.
+
+The block is one flat ASAP7 hard macro named ``rupa`` after its top module.
+It holds about 61,000 standard cells at the planned size and ten single-port
+SRAM macros. One clock of 1.2 GHz (833.3 ps) runs the whole block, which gives
+15 cycles for every four samples of a live capture. There is no other clock
+domain. The block has the two modes below.
+
+=====  ==================  =======  ============================
+Mode   Clock               scan_en  Use
+=====  ==================  =======  ============================
+func   833.3 ps (1.2 GHz)  0        measurement
+shift  5.0 ns (200 MHz)    1        scan shift through 16 chains
+=====  ==================  =======  ============================
+
+Ports, registers, records and the ordering rules seen at the ports are given
+in the Concretion-RUPA interface document.
+
+2. Units and pipeline
+=====================
+
+The units are modules of their own under ``rupa``, one module per file, with
+the instance names below. Parts of a unit are modules named
+``rupa_<unit>_<part>``.
+
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Unit                   | Instance            | Module           | Function                                           | Planned  |
+|                        |                     |                  |                                                    | cells    |
++========================+=====================+==================+====================================================+==========+
+| Ingress and            | ``u_ingress``       | ``rupa_ingress`` | splits configuration words from samples,           | 7,000    |
+| acquisition            |                     |                  | correlation and detection, fine timing, frequency  |          |
+|                        |                     |                  | offset, NCO derotation, symbol framing, gathers 8  |          |
+|                        |                     |                  | samples per buffer word                            |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Configuration          | ``u_config``        | ``rupa_config``  | packet parser, written registers, allocation table | 1,500    |
+|                        |                     |                  | writes                                             |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| FFT engine             | ``u_fft``           | ``rupa_fft``     | pass sequencer, addresses, block floating point,   | 25,000   |
+|                        |                     |                  | twiddle table, radix-4 butterfly of LANES lanes,   |          |
+|                        |                     |                  | readout                                            |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Permutation network    | ``u_fft.u_network`` | ``rupa_network`` | 512-bit read and write paths between the four      | 12,000   |
+|                        |                     |                  | buffer macros and the butterfly, fill and readout  |          |
+|                        |                     |                  | lanes, read and write group registers              |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| SIG decoder            | ``u_sig``           | ``rupa_sig``     | L-LTF estimate on the primary 20 MHz, demap,       | 6,000    |
+|                        |                     |                  | deinterleave, Viterbi, L-SIG parity, HE-SIG-A or   |          |
+|                        |                     |                  | U-SIG CRC, format check                            |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Tone power stage       | ``u_power``         | ``rupa_power``   | tone power of 4 tones per cycle, walk of the       | 6,000    |
+|                        |                     |                  | allocation table, segment sums                     |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Grid                   | ``u_grid``          | ``rupa_grid``    | read-modify-write of four banks with bypass,       | 2,500    |
+|                        |                     |                  | readout and clear                                  |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Output                 | ``u_output``        | ``rupa_output``  | record queue, SIG and grid records on m_axis, drop | 1,000    |
+|                        |                     |                  | counters                                           |          |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+| Total                  |                     |                  |                                                    | 61,000   |
++------------------------+---------------------+------------------+----------------------------------------------------+----------+
+
+The top module holds the reset registers, the port gating of section 9.2 and
+the readout demultiplexer, which passes readouts of data symbols to
+``u_power`` and all others to ``u_sig``. Every SRAM macro sits behind a
+wrapper module (section 3) and every clock gate behind ``rupa_clock_gate``
+(section 9.4).
+
+A symbol passes through the units in order. The ingress gathers the derotated
+samples of a symbol window into words of eight and fills a free symbol buffer.
+The engine transforms the buffer in place, and the readout then delivers four
+tones per cycle in tone order. Legacy and SIG symbols go to the SIG decoder,
+whose decision gates the data symbols. Data symbols go to the power stage,
+which sends one grid update for every closed segment of tones. After the last
+data symbol has been walked, the output unit sends the records and clears the
+grid.
+
+LANES is the number of complex samples per butterfly cycle. It is 4
+(planned). It may be 2 or 4, and it is fixed after the first synthesis at the
+value whose cell count lies nearest 50,000. LANES = 2 halves the butterfly's
+throughput but saves only about a third of its multipliers, because a radix-4
+butterfly still needs 1.5 twiddle products per cycle. The butterfly and the
+twiddle table are synthesized on their own first.
+
+The measured counts replace the planned ones in the table below, which is to
+be filled from the first synthesis run.
+
++---------------------+------------------------------------------+
+| Unit                | Measured cells                           |
++=====================+==========================================+
+| ``u_ingress``       | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_config``        | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_fft``           | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_fft.u_network`` | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_sig``           | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_power``         | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_grid``          | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| ``u_output``        | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+| LANES               | to be filled from the first synthesis    |
+|                     | run                                      |
++---------------------+------------------------------------------+
+
+3. Memories
+===========
+
+All ten macros are single-port kit macros with no write mask, so every write
+replaces a whole word. Read data is valid only in the cycle after a read and
+is never used after a write or an idle cycle. Each macro has a clock-to-output
+time of 218 ps and a setup and hold time of 50 ps, given by a typical view
+only, so its timing is signed off with a 10% derate. The macros and their
+wrappers are listed below. Inside each wrapper the macro instance is named
+``u_macro``.
+
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+| Instance                | Wrapper               | Kit cell         | Size (um)  | Words x    | Contents                 |
+|                         |                       |                  |            | bits       |                          |
++=========================+=======================+==================+============+============+==========================+
+| ``u_ingress.u_history`` | ``rupa_sram_256x128`` | fakeram_256x128  | 16.72 x 84 | 256 x 128  | last 1,024 input samples |
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+| ``u_fft.u_buf0_m0``,    | ``rupa_sram_256x256`` | fakeram7_256x256 | 33.25 x 84 | 256 x 256  | symbol buffer 0          |
+| ``u_fft.u_buf0_m1``     |                       |                  |            |            |                          |
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+| ``u_fft.u_buf1_m0``,    | ``rupa_sram_256x256`` | fakeram7_256x256 | 33.25 x 84 | 256 x 256  | symbol buffer 1          |
+| ``u_fft.u_buf1_m1``     |                       |                  |            |            |                          |
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+| ``u_power.u_alloc``     | ``rupa_sram_256x32``  | fakeram7_256x32  | 8.36 x 42  | 256 x 32   | allocation entries       |
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+| ``u_grid.u_bank0`` to   | ``rupa_sram_256x64``  | fakeram_256x64   | 16.72 x 42 | 256 x 64   | grid entries             |
+| ``u_bank3``             |                       |                  |            |            |                          |
++-------------------------+-----------------------+------------------+------------+------------+--------------------------+
+
+The wrappers have the ports ``clk``, ``enable``, ``write``, ``address[7:0]``,
+``write_data`` and ``read_data``.
+
+3.1 Sample history
+------------------
+
+The history holds the input samples x(n) of the last 1,024 sample beats, four
+per word. Sample n is stored at word ``(n >> 2) mod 256`` in bits
+``[32*(n mod 4) +: 32]`` as ``{Q, I}``. The macro is cleared to zero after
+reset, so samples before the first beat read as zero.
+
+The acquisition gets one access per cycle. Each word is written once, when its
+fourth sample arrives, and up to three words are read for every four samples.
+The reads fetch the samples 256 and 512 beats back for the running sums, and
+the samples 1,024 beats back for the frequency-offset sum. At one sample per
+cycle in replay these accesses fill every cycle. The word 1,024 beats back
+shares its address with the word being written, so it is read before that
+write.
+
+3.2 Symbol buffers
+------------------
+
+Each buffer is made of two macros, m0 and m1, and holds 512 words of eight
+samples. A sample is ``{Q[15:0], I[15:0]}`` and lane L lies in bits
+``[32*L +: 32]``. Word address a (9 bits) lies in m0 when the parity of a is
+even, otherwise in m1, at macro address ``a[8:1]``. Any two words that differ
+in one address bit, and any four words that differ in two address bits, are
+therefore split evenly between the two macros. A 4096-point symbol fills all
+512 words, and a 1024-point symbol uses word addresses 0 to 127.
+
+A buffer passes through the states FREE, FILLING, FULL, TRANSFORMING, DONE,
+READING and back to FREE. There is one transform and one readout at a time,
+both in symbol order. While the engine transforms one buffer, the ingress
+fills the other or the readout empties it. A buffer is filled again only after
+its readout has ended. The accesses of each phase are listed below.
+
++-----------+------------------------------------------------+------------------------------------+
+| Phase     | Access                                         | Port use                           |
++===========+================================================+====================================+
+| Fill      | sample n to word ``n >> 3``, lane ``n & 7``    | one word write per 8 samples       |
+|           | (natural order)                                |                                    |
++-----------+------------------------------------------------+------------------------------------+
+| Transform | each group of 4 words is read in 2 cycles and  | both macros in 4 of every 8 cycles |
+|           | written back in 2 later cycles, in place       |                                    |
++-----------+------------------------------------------------+------------------------------------+
+| Readout   | one word every 2 cycles, 4 tones per cycle in  | one macro per read                 |
+|           | tone order                                     |                                    |
++-----------+------------------------------------------------+------------------------------------+
+
+The storage order after the transform is given in section 6.2.
+
+3.3 Grid banks
+--------------
+
+The grid has 149 rows (stations 0 to 147 and row 148 for unallocated tones)
+and up to six time bins, which is 894 entries. Row r and bin b are stored in
+bank ``r mod 4`` at address ``6*(r >> 2) + b``, so the highest address used is
+227. An entry word holds the 48-bit power sum in bits [63:16] and the 16-bit
+symbol count in bits [15:0].
+
+An update reads its entry in cycle t, adds in cycle t+1 and writes in cycle
+t+2. The bank's read data goes into the 48-bit saturating add without a
+register, and the sum is registered at the edge that ends cycle t+1. When the
+same entry is updated in consecutive cycles, the second update does not read.
+Its add takes the sum still in flight through the bypass, and every update
+writes its own sum. One bank port serves both the read and the write of an
+update, so two different entries of one bank take four cycles. The schedule
+for updates A and B of one bank follows.
+
+=========================  ======  ======  =======  =======
+Case                       t       t+1     t+2      t+3
+=========================  ======  ======  =======  =======
+A and B different entries  read A  read B  write A  write B
+A then A (consecutive)     read A          write A  write A
+=========================  ======  ======  =======  =======
+
+An update may read only in a cycle in which its bank does not write. The power
+stage stalls while an update would meet a write, so a third entry of one bank
+reads at t+4 at the earliest. A read that follows a write of the same entry
+returns the new word, so every schedule gives the sums of the updates applied
+in order. Updates of different banks proceed in parallel.
+
+After a burst the output unit reads the entries of the burst's bins in row
+order (row 0 bins 0 to BINS-1, then row 1, and so on) and writes each entry to
+zero after reading it. After reset all 256 addresses of the four banks are
+written with zero in 256 cycles.
+
+3.4 Allocation table
+--------------------
+
+The allocation macro holds up to 256 entries, one per word, in the format of
+the interface document. Words are written only by an accepted table packet
+(one per configuration word) and read only by the walks of the power stage.
+The table lock of the interface document keeps the two apart, so a walk read
+and a packet write never meet on the port. The entry count is held in a
+register beside the macro and is 0 after reset. The macro is not cleared.
+
+4. Number formats
+=================
+
+Every number rule below is bit-exact against the reference model.
+
++-----------------------+--------------------+----------------------------------------------------------+
+| Quantity              | Format             | Rule                                                     |
++=======================+====================+==========================================================+
+| Input sample x(n)     | 16-bit signed I    | I in ``tdata[15:0]``, Q in ``tdata[31:16]``, two's       |
+|                       | and Q              | complement                                               |
++-----------------------+--------------------+----------------------------------------------------------+
+| Reduced sample r(n)   | 8-bit signed       | ``(I >>> 8, Q >>> 8)``, arithmetic shift                 |
++-----------------------+--------------------+----------------------------------------------------------+
+| Derotated sample y(n) | 16-bit signed      | section 5.5                                              |
++-----------------------+--------------------+----------------------------------------------------------+
+| Twiddle W(e)          | 16-bit signed,     | ``Cw = round(16384*cos(2*pi*e/N))``,                     |
+|                       | scale 2^14         | ``Sw = -round(16384*sin(2*pi*e/N))``, round half away    |
+|                       |                    | from zero                                                |
++-----------------------+--------------------+----------------------------------------------------------+
+| Butterfly sums        | 18-bit signed      | exact                                                    |
++-----------------------+--------------------+----------------------------------------------------------+
+| Pass result           | 16-bit signed      | ``rhe(z*W, 14 + s_p)``, never saturates                  |
++-----------------------+--------------------+----------------------------------------------------------+
+| Pass shift s_p        | 0 to 3             | 0 if M < 4096, 1 if M < 8192, 2 if M < 16384, else 3     |
++-----------------------+--------------------+----------------------------------------------------------+
+| Symbol exponent e     | 0 to 18 (5 bits)   | sum of the shifts of the symbol's passes                 |
++-----------------------+--------------------+----------------------------------------------------------+
+| Tone power p(u)       | 48-bit unsigned    | ``min((I^2 + Q^2) << (2*e), 2^48 - 1)``                  |
++-----------------------+--------------------+----------------------------------------------------------+
+| Segment sum           | 48-bit unsigned    | saturating sum of the tone powers of the segment         |
++-----------------------+--------------------+----------------------------------------------------------+
+| Grid sum              | 48-bit unsigned    | ``min(sum + segment sum, 2^48 - 1)``                     |
++-----------------------+--------------------+----------------------------------------------------------+
+| Grid count            | 16-bit unsigned    | ``min(count + 1, 65535)``, once per row and symbol       |
++-----------------------+--------------------+----------------------------------------------------------+
+| Record counters       | 16-bit unsigned    | saturate at 65535                                        |
++-----------------------+--------------------+----------------------------------------------------------+
+
+``rhe(v, k)`` is v divided by 2^k and rounded to the nearest integer, with
+ties to the even integer. M is the peak of the pass's input, the largest of
+``|re|`` and ``|im|`` over all its values. For pass 0 it is the peak of the
+window's samples, measured while the buffer fills (32768 is possible). For
+every later pass it is the peak of the previous pass's results.
+
+The tone power is exact and equals the power of the unscaled transform,
+because the stored tone is scaled down by 2^e. By Parseval's theorem one
+4096-point symbol therefore carries 4,096 times the energy of its samples,
+and the 48-bit sums saturate at ordinary signal levels. The worked figures
+below set the range.
+
+* With I and Q each at an RMS of -18 dBFS (about 4,125), a sample carries
+  about 2^25, and a full-band 320 MHz symbol gives
+  4,096 x 4,096 x 2^25 = 2^49 in total.
+* A single tone of constant amplitude 2^15 gives 2^54 on its own, and no tone
+  can reach 2^55.
+* A station that spans the full band therefore saturates its sum within its
+  first symbol.
+* Spread over about 3,980 occupied tones, a 26-tone station gains
+  2^49 x 26 / 3,980 (about 2^41.7) per symbol and saturates after about
+  3,980 / 52 = 77 symbols.
+
+A saturated sum reads 2^48 - 1 (``0xFFFF_FFFF_FFFF``) until the grid is read
+and cleared. The format is fixed by the demand for exact tone power and 48-bit
+saturating sums, so this range belongs to the design and is not changed by
+the implementation.
+
+5. Acquisition
+==============
+
+5.1 Samples
+-----------
+
+n counts the sample beats (``s_axis_tuser[0] = 0``) accepted since reset,
+starting at 0. x(n) is the sample ``(I, Q)`` and r(n) its reduced form, with
+r(k) = 0 for k < 0. Every accepted sample goes to the running correlation and
+to the history in both modes, including the samples of a skipped window.
+
+5.2 Running correlation
+-----------------------
+
+The correlation is computed on every sample from reset and never restarted.
+All sums are exact integers.
+
+* ``C(n)`` is the sum over k = n-255 to n of ``r(k) * conj(r(k-256))``.
+* ``P(n)`` is the sum over k = n-255 to n of ``rI(k)^2 + rQ(k)^2``.
+* ``m(n) = max(|Re C|, |Im C|) + (min(|Re C|, |Im C|) >> 1)``.
+* ``cond(n)`` is true when ``8*m(n) >= THRESHOLD*P(n)`` and
+  ``P(n) >= POWER_MIN``.
+
+5.3 Detection and reference
+---------------------------
+
+In SEARCH a counter z holds the number of consecutive samples with cond true,
+counted from the sample at which SEARCH was entered (z = 0 there). ENABLE = 0
+holds z at 0. When z reaches 128 at sample n_det, the burst is detected. The
+burst number (16 bits, wrapping, 1 for the first burst after reset) is
+incremented, the acquisition copy of the registers is frozen and the
+allocation table is locked. The ingress then enters PLATEAU.
+
+In PLATEAU the fall n_fall is the first n > n_det with cond(n) false. The
+reference of the burst is ``R = n_fall - 97``, and every later position is
+counted from R. If no fall occurs by ``n_det + 3000``, the detection is
+abandoned and SEARCH is entered at the next sample. The burst number stays
+incremented, no record is sent, no counter changes and the table is unlocked.
+
+The written registers are copied into the acquisition copy in every cycle in
+which the ingress is in SEARCH. The copy is frozen from detection until the
+ingress returns to SEARCH, and it drives detection, framing, the SIG checks
+and LIVE.
+
+5.4 Frequency offset
+--------------------
+
+The offset is measured over the two halves of the L-LTF, 1,024 samples apart,
+as the exact sum ``F = sum over k = R+1088 to R+1343 of r(k) * conj(r(k-1024))``.
+Its angle ``theta = cordic_angle(F)`` is a 16-bit signed
+value with 2*pi = 65536, computed as follows.
+
+1. Take ``x = Re F`` and ``y = Im F`` as 28-bit signed values. If x < 0, set
+   ``x = -x``, ``y = -y`` and ``z = 32768``, otherwise ``z = 0``.
+2. For i = 0 to 15, if y >= 0 set ``(x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])``,
+   otherwise ``(x - (y >>> i), y + (x >>> i), z - A[i])``.
+3. ``theta`` is ``z mod 65536`` read as a signed 16-bit value.
+
+The constants are ``A[i] = round(65536*atan(2^-i)/(2*pi))``, listed below. The
+RTL carries them in a generated file.
+
+====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+i     0     1     2     3     4    5    6    7   8   9   10  11  12  13  14  15
+====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+A[i]  8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1   1   0
+====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+5.5 NCO and derotation
+----------------------
+
+The NCO phase ``phi(n)`` is 26 bits unsigned, modulo 2^26, with
+``phi(R+1400) = 0`` and ``phi(n+1) = phi(n) + theta`` (theta sign-extended).
+Every sample from R+1400 on is derotated with the 10-bit table index
+``p = phi(n) >> 16``:
+
+* ``c = ctab(p) = round(32767*cos(2*pi*p/1024))`` and
+  ``s = stab(p) = round(32767*sin(2*pi*p/1024))``, rounded half away from zero,
+* ``yI = sat16((I*c + Q*s + 16384) >>> 15)``,
+* ``yQ = sat16((Q*c - I*s + 16384) >>> 15)``,
+
+where ``sat16`` clamps to -32768 to 32767. The table holds 1,024 entries of
+each function in logic.
+
+5.6 Symbol windows
+------------------
+
+Each window is a run of consecutive derotated samples that starts 64 samples
+before its symbol body, inside the guard interval. The windows and the tag
+kind that travels with each symbol are listed below.
+
+================  ============================  ======  =======
+Window            Start n                       Points  Kind
+================  ============================  ======  =======
+L-LTF             R + 1472                      1024    0 LTF
+L-SIG             R + 2752                      1024    1 LSIG
+RL-SIG            R + 4032                      1024    2 RLSIG
+SIG-A or U-SIG 1  R + 5312                      1024    3 SIG1
+SIG-A or U-SIG 2  R + 6592                      1024    4 SIG2
+Data symbol i     ``R + 7872 + SKIP + 4352*i``  4096    5 DATA
+================  ============================  ======  =======
+
+A symbol's tag (24 bits) holds the kind in [2:0], the last-data-symbol mark in
+[3], the data symbol index i in [19:4], the bin
+``min(i / BIN_SYMBOLS, BINS - 1)`` in [22:20] and the accumulate flag in [23].
+The accumulate flag is 1 when the burst has been accepted, and the power stage
+skips a data symbol whose flag is 0.
+
+5.7 Burst length
+----------------
+
+The L-SIG result of the SIG decoder comes as soon as L-SIG is decoded. If
+L-SIG is invalid (parity or rate), the burst ends at once. If it is valid, its
+LENGTH gives the end sample and the number of data symbols:
+
+* ``E_end = R + 3840 + 1280*ceil((LENGTH + 3) / 3)``,
+* ``N = floor((1280*ceil((LENGTH + 3) / 3) - 3840 - SKIP) / 4352)``, or 0 if
+  this is negative. N is 16 bits.
+
+On a reject the burst has no data symbols. On an accept the data symbols
+i = 0 to N-1 are framed.
+
+5.8 Waits and skipped windows
+-----------------------------
+
+A window needs a FREE buffer at its first sample. Data symbol 0 also needs
+the final SIG decision, and it needs the output unit to be free for the burst,
+which means that the previous accepted burst's grid readout and clear have
+finished and a record slot is free. What happens when one of these is missing
+depends on LIVE, as below.
+
++------------------------------+----------------------------------+--------------------------------------------+
+| Missing at the window start  | Replay (LIVE = 0)                | Live (LIVE = 1)                            |
++==============================+==================================+============================================+
+| free buffer                  | the stream is held               | the window is skipped, its samples count   |
+|                              | (``s_axis_tready`` low)          | in dropped_samples and the burst gets      |
+|                              |                                  | SKIPPED                                    |
++------------------------------+----------------------------------+--------------------------------------------+
+| SIG decision (data symbol 0) | the stream is held               | the burst is rejected with LATE            |
++------------------------------+----------------------------------+--------------------------------------------+
+| output free (data symbol 0)  | the stream is held               | the burst is dropped, with no data and no  |
+|                              |                                  | record, and dropped_bursts increments      |
++------------------------------+----------------------------------+--------------------------------------------+
+
+A skipped legacy or SIG window rejects the burst. A skipped data window leaves
+its symbol out of the sums and the counts. In live operation the LATE check
+comes before the output check.
+
+5.9 End of a burst
+------------------
+
+Every burst that is detected has a defined end, at which its table lock is
+released. For an accepted burst the ingress returns to SEARCH before the burst
+ends, because the walks of its last data symbols are still to come. "At once"
+means from the first sample accepted after the result is known.
+
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| Outcome             | Ingress returns to SEARCH          | Burst ends                        | Record                         |
++=====================+====================================+===================================+================================+
+| detection abandoned | at sample n_det + 3001             | with the return to SEARCH         | none                           |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| L-SIG invalid       | at once                            | at once                           | SIG record at once             |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| rejected            | at E_end, or at once if E_end has  | at E_end, or at once              | SIG record at the decision     |
+|                     | passed                             |                                   |                                |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| dropped (live)      | at E_end, or at once if E_end has  | at E_end, or at once              | none, dropped_bursts           |
+|                     | passed                             |                                   | increments                     |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| accepted, N > 0     | after the last sample of data      | after the walk of data symbol N-1 | SIG record and grid record     |
+|                     | symbol N-1                         |                                   | after the last walk            |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+| accepted, N = 0     | at once after the decision         | at once after the decision        | SIG record and grid record at  |
+|                     |                                    |                                   | once                           |
++---------------------+------------------------------------+-----------------------------------+--------------------------------+
+
+If the last data window of an accepted burst is skipped, the burst ends after
+the walk of its last transformed data symbol, or at once when none was
+transformed.
+
+Windows whose fill has begun when a burst ends are completed, and their
+readouts are taken and ignored.
+
+6. FFT engine
+=============
+
+6.1 Passes
+----------
+
+The engine computes the N-point DFT (N = 1024 for legacy and SIG symbols,
+4096 for data symbols) of the window samples ``v[n] = y(n)``, n = 0 to N-1,
+as radix-4 decimation in frequency in P passes (5 for 1024 points, 6 for
+4096). Pass p uses ``q = N / 4^(p+1)``. For every block base b (a multiple of
+4q) and l = 0 to q-1, it takes ``a = v[b+l]``, ``bb = v[b+l+q]``,
+``c = v[b+l+2q]`` and ``d = v[b+l+3q]`` and forms the exact complex sums
+
+* ``z0 = a + bb + c + d``,
+* ``z1 = a - j*bb - c + j*d``,
+* ``z2 = a - bb + c - d``,
+* ``z3 = a + j*bb - c - j*d``,
+
+where j is the imaginary unit. Result m (0 to 3) is
+``rhe(z_m * W(m*l*4^p), 14 + s_p)`` and is stored at ``v[b + l + m*q]``. The
+complex product is exact, ``re = zr*Cw - zi*Sw`` and ``im = zr*Sw + zi*Cw``,
+with ``W(0) = (16384, 0)``. After the last pass DFT bin k lies at
+``v[digitrev4(k)]``, the base-4 digit reversal of k over P digits. Tone index
+t is k for k < N/2 and k - N otherwise, and ``u = t + N/2`` runs from 0 to
+N-1.
+
+6.2 Storage order
+-----------------
+
+Below, n(i) is bit i of the index of v, which names the position of a value
+through every pass. At fill, bit i of the word address holds n(i+3) and the
+lane holds n(2) to n(0). A pass-p group is the four words that differ in the two
+word-address bits holding that pass's index pair ``(n(2P-1-2p), n(2P-2-2p))``,
+and each butterfly takes one lane of all four words. Passes 2 to P-1 write each
+result back to the same word and lane. Passes 0 and 1 move the 32 results of
+their group as listed below, so that the pair of every later pass lies in the
+word address.
+
+====  ================================  ===============================
+Pass  Word address bits                 Lane bits (2, 1, 0)
+====  ================================  ===============================
+0     (2P-4, 2P-5) get (n(1), n(0))     get (n(2), n(2P-1), n(2P-2))
+1     (2P-6, 2P-7) get (n(2), n(2P-3))  get (n(2P-4), n(2P-1), n(2P-2))
+====  ================================  ===============================
+
+The finished symbol holds eight consecutive bins per word, with bin k in lane
+``k[2:0]`` at the word address below (k11 is bit 11 of k).
+
++------+----------------------------------------------+
+| N    | Word address bits, most significant first    |
++======+==============================================+
+| 4096 | bits 8 to 0 = (k11, k10, k8, k3, k5, k4, k7, |
+|      | k6, k9)                                      |
++------+----------------------------------------------+
+| 1024 | bits 6 to 0 = (k9, k8, k6, k3, k5, k4, k7)   |
++------+----------------------------------------------+
+
+The readout gives the tones in order u = 0 to N-1, four per cycle, so each word
+is read once and used over two cycles, with no reorder buffer.
+
+6.3 Schedule and throughput
+---------------------------
+
+Each pass reads a group of four words in two cycles, with both macros read
+together (512 bits), and writes the results to the same four words in two
+later cycles. Every butterfly takes the same lane of all four words, so the
+read group register holds the words until the group's last butterfly, and the
+write group register gathers results until their words are complete. Each
+group register is two groups deep (2,048 bits), so that the next group is read
+and the previous group written while one group is in the butterfly.
+
+At LANES = 4 the butterfly does one radix-4 butterfly per cycle, which is
+eight cycles per group. The cycle counts that follow are planned figures.
+
+===============================  ==============================
+Item                             Cycles at LANES = 4
+===============================  ==============================
+one pass of a 4096-point symbol  1,024 + about 30
+4096-point symbol (6 passes)     about 6,300
+1024-point symbol                about 1,450
+readout of 4,096 tones           1,024
+limit for a 4096-point symbol    24,600 / LANES + 1,050 = 7,200
+===============================  ==============================
+
+The 30 cycles of each pass drain the pipeline and settle the next shift. In
+replay the next fill of a buffer (4,352 samples with guard interval) follows
+its readout, and 1,024 + 4,352 is below 6,300, so the engine sets the symbol
+rate. Live data symbols arrive every 16,320 cycles and legacy symbols every
+4,800. At LANES = 2 a pass takes about 2,048 cycles and a 4096-point symbol
+about 12,500. The readout shares the read network with the engine, which uses
+2 of every 8 cycles.
+
+6.4 Network latencies
+---------------------
+
+A buffer read reaches the read group register, which is the butterfly's input
+register, in three cycles. The address register at the hub launches at edge 0,
+the macro captures the address at edge 1, the data is captured in the network
+read register at edge 2, and the permutation writes it into the read group
+register at edge 3. An assertion in the RTL checks this latency in every bench
+run. A write leaves the butterfly output register and reaches the macro pins
+through the write permutation in one cycle, with no flip-flop at the macro
+side. The network has no multicycle or false-path exception.
+
+7. SIG decoder
+==============
+
+The decoder takes the readouts of the kinds LTF to SIG2. The primary channel
+is centred on the 1024-point tone ``t_c = -480 + 64*PRIMARY``, and
+``Y(k)`` is the readout tone ``t_c + k`` for k = -32 to 31. Other tones are
+ignored. The exponents of the symbols differ and do not affect the result.
+
+7.1 Channel estimate and demapping
+----------------------------------
+
+* ``H(k) = Y_LTF(k) * L(k)`` for k = +-1 to +-26, with the L-LTF values L(k)
+  of +-1 from IEEE Std 802.11-2020, *IEEE Standard for Information
+  Technology, Part 11: Wireless LAN Medium Access Control (MAC) and Physical
+  Layer (PHY) Specifications*, clause 17.3.3 (PHY preamble).
+* ``H(+-27) = H(+-28) = H(+-26)``, taken on the same side.
+* ``bit(k) = 1`` if ``Re Y(k)*Re H(k) + Im Y(k)*Im H(k) > 0``, otherwise 0.
+
+7.2 Deinterleaving
+------------------
+
+The interleaver is that of IEEE Std 802.11-2020, clause 17.3.5.7 (Data
+interleaving), with the column counts below. The data tones in ascending k give
+the received positions j, and coded bit i was sent at position j.
+
++---------------+---------------------------------------+--------------------------------+
+| Symbols       | Data tones                            | Position of coded bit i        |
++===============+=======================================+================================+
+| L-SIG, RL-SIG | 48, k = -26 to 26 except 0, +-7, +-21 | ``3*(i mod 16) + floor(i/16)`` |
++---------------+---------------------------------------+--------------------------------+
+| SIG1, SIG2    | 52, k = -28 to 28 except 0, +-7, +-21 | ``4*(i mod 13) + floor(i/13)`` |
++---------------+---------------------------------------+--------------------------------+
+
+The 52 coded bits of SIG1 followed by the 52 of SIG2 form one block of 104.
+
+7.3 Viterbi decoder
+-------------------
+
+The code has K = 7 and rate 1/2, with g0 = 133 (octal) sent first and
+g1 = 171 second. For input ``b_n`` and state ``s = (b_{n-1} .. b_{n-6})``, with
+``b_{n-1}`` in bit 5 of s:
+
+* ``A = b_n ^ b_{n-2} ^ b_{n-3} ^ b_{n-5} ^ b_{n-6}``,
+* ``B = b_n ^ b_{n-1} ^ b_{n-2} ^ b_{n-3} ^ b_{n-6}``,
+* the next state is ``s' = (b_n << 5) | (s >> 1)``.
+
+The branch metric is the Hamming distance of (A, B) to the two received bits.
+Path metrics are 8 bits unsigned and start at 0 for state 0 and 64 for every
+other state, which cannot overflow. The new metric of s' is the minimum over
+its two predecessors ``s = ((s' << 1) & 63) | x``, and on a tie the
+predecessor with x = 0 wins. After the last step the path is traced back from
+state 0. The decoder gives 24 bits for L-SIG and RL-SIG and 52 bits for SIG-A
+or U-SIG, bit 0 first.
+
+7.4 Fields and checks
+---------------------
+
+The L-SIG bits are RATE in [3:0] (bit 0 is R1), reserved in [4], LENGTH in
+[16:5] (bit 5 is the least significant), parity in [17] and tail in [23:18].
+The checks and the decision follow.
+
++-----------+------------------------------------------------------------------------+
+| Check     | Rule                                                                   |
++===========+========================================================================+
+| parity_ok | the XOR of bits 0 to 17 is 0                                           |
++-----------+------------------------------------------------------------------------+
+| rate_ok   | R1 to R4 are 1, 1, 0, 1                                                |
++-----------+------------------------------------------------------------------------+
+| valid     | parity_ok and rate_ok, sent to the ingress as soon as L-SIG is decoded |
++-----------+------------------------------------------------------------------------+
+| rl_match  | the 24 RL-SIG bits equal the 24 L-SIG bits                             |
++-----------+------------------------------------------------------------------------+
+| crc_ok    | the CRC of bits 0 to 41 of the 52 equals bits 42 to 45                 |
++-----------+------------------------------------------------------------------------+
+| format_ok | by FORMAT and LENGTH mod 3, as below                                   |
++-----------+------------------------------------------------------------------------+
+| accept    | valid, rl_match, crc_ok and format_ok, and neither TABLE_OPEN nor      |
+|           | SKIPPED                                                                |
++-----------+------------------------------------------------------------------------+
+
+The CRC is the HT-SIG CRC of IEEE Std 802.11-2020, clause 19.3.9.4.4 (CRC
+calculation for HT-SIG). Its shift register c7 to c0 is preset to ones, the
+generator is x^8 + x^2 + x + 1, the output is complemented and c7 comes first.
+The 4-bit CRC is the first four output bits. LENGTH mod 3 gives the kind of
+SIG field, which is HE-SIG-A of IEEE Std 802.11ax-2021, clause 27, or U-SIG of
+IEEE Std 802.11be-2024, clause 36. The format rules are listed below.
+
++--------+--------+----------------------------------------------------------------+
+| FORMAT | Burst  | format_ok                                                      |
++========+========+================================================================+
+| 0      | HE TB  | LENGTH mod 3 = 1 and bit 0 = 0                                 |
++--------+--------+----------------------------------------------------------------+
+| 1      | HE MU  | LENGTH mod 3 = 2                                               |
++--------+--------+----------------------------------------------------------------+
+| 2      | EHT TB | LENGTH mod 3 = 0, bits 2 to 0 = 0, bit 6 = 1 and bits 27 to 26 |
+|        |        | = 0                                                            |
++--------+--------+----------------------------------------------------------------+
+| 3      | EHT MU | LENGTH mod 3 = 0, bits 2 to 0 = 0 and bit 6 = 0                |
++--------+--------+----------------------------------------------------------------+
+
+The decision is made within 3,000 cycles after the SIG2 readout ends. When
+L-SIG is invalid, the decision is given with the L-SIG result, and the
+remaining SIG readouts of the burst are taken and ignored until the next LTF.
+
+8. Power stage
+==============
+
+The power stage takes the readouts of data symbols whose accumulate flag is
+set (symbol i, bin b, exponent e, tones u = 0 to 4095) and skips the others.
+The tone power p(u) is formed as in section 4, four tones per cycle.
+
+The walk gives every tone one entry of the allocation table. With
+``ptr(-1) = 0``, ``ptr(u)`` is the smallest j >= ``ptr(u-1)`` for which
+j >= count or ``start_j + length_j > u``. Tone u belongs to row
+``station_j`` (148 if ``station_j`` >= 148) when j < count and
+``start_j <= u``, and to row 148 otherwise. Entries are meant to be sorted and
+disjoint, and the rule defines the result for any table.
+
+A segment is a maximal run of consecutive tones with the same entry and the
+same covered state. Each segment gives one grid update of (row, bin,
+saturating sum of its tone powers). At most one segment closes per cycle, and
+the readout is stalled while more than one closes in one group of four tones.
+
+For every symbol, every row that receives at least one tone gets
+``sum = min(sum + segment sum, 2^48 - 1)``, and its count becomes
+``min(count + 1, 65535)`` at its first update in the symbol. A 149-bit touched
+vector, cleared at each data symbol, marks the first update. After the
+readout of the symbol with the last-data-symbol mark, the power stage signals
+that the burst is done.
+
+9. Clocking and reset
+=====================
+
+9.1 Clock
+---------
+
+The block has one clock, ``clk``, at 1.2 GHz from the digitizer's
+synthesizer. The clock tree is rooted at the clk pin in the middle of the
+hub's south edge. The symbol-buffer and grid macros are clocked about 60 ps
+ahead of the flip-flops that talk to them. This meets their 50 ps input hold
+without rows of hold buffers at their pin edges, and the early clock-to-output
+helps the read network cycle.
+
+9.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is sampled by one port register,
+``reset_sync_n``, which feeds one reset register per unit (active high):
+``reset_ingress``, ``reset_config``, ``reset_fft``, ``reset_sig``,
+``reset_power``, ``reset_grid`` and ``reset_output``. Every unit therefore
+leaves reset on the same edge. The block has a single clock domain, so a reset
+always resets every unit.
+
+Both stream ports are gated by the port register and by the unit's own reset
+register:
+
+* ``s_axis_tready = ingress_ready & reset_sync_n & ~reset_ingress``,
+* ``m_axis_tvalid = output_valid & reset_sync_n & ~reset_output``.
+
+No transfer therefore completes from the first edge after the one at which
+rst_n is sampled low until the units have left reset, even for a reset of one
+cycle. The sequence for a reset sampled low at edge k and high at edge j
+follows.
+
++------+--------------------------------+--------------------------------------------+
+| Edge | Registers after the edge       | Ports in the following cycle               |
++======+================================+============================================+
+| k    | ``reset_sync_n`` = 0           | both gated low, no transfer at edge k+1    |
++------+--------------------------------+--------------------------------------------+
+| k+1  | unit resets = 1                | gated low                                  |
++------+--------------------------------+--------------------------------------------+
+| j    | ``reset_sync_n`` = 1           | still gated by the unit resets             |
++------+--------------------------------+--------------------------------------------+
+| j+1  | unit resets = 0, units begin   | ``s_axis_tready`` low until the clear ends |
+|      | the clear                      |                                            |
++------+--------------------------------+--------------------------------------------+
+
+For a one-cycle reset j = k+1, so the unit resets are high for exactly one
+cycle and the ports stay low throughout.
+
+9.3 State after reset
+---------------------
+
+After reset the history macro and the four grid banks are written with zeros,
+all in parallel in 256 cycles, and ``s_axis_tready`` stays low until both are
+done. The registers return to their reset values, the table's entry count is
+0, every counter is 0, the burst number is 0, and the configuration parser
+drops configuration words until one carries the first-word mark. A record
+that was being sent is cut without TLAST, and the records waiting in the
+queue are lost.
+
+9.4 Clock gates
+---------------
+
+Clock gates are instances of ``rupa_clock_gate`` (ports ``clk``, ``enable``,
+``test_enable``, ``gated_clk``), which holds the kit cell ICGx1_ASAP7_75t_R.
+Three gates are used, one each for the engine datapath of ``u_fft``, for
+``u_power`` and for the bank side of ``u_grid``. The test enable of every gate is
+``scan_en``. The enable of every gate is the functional enable or the unit's
+reset, because a flip-flop behind a closed gate would miss its synchronous
+reset. One simulation starts every enable flip-flop at 0 to show this, since
+a four-state simulation treats an unknown gated clock as toggling.
+
+10. Scan
+========
+
+The design has full scan with 16 chains between ``scan_in[i]`` and
+``scan_out[i]``. The flow's own script swaps the flip-flops for scan
+flip-flops, stitches the chains by placement and balances them to within one
+flip-flop. In the RTL the scan ports exist, ``scan_in`` is unused and
+``scan_out`` is tied low, and the scan ports and ``scan_en`` are listed as
+inserted for sign-off. In shift mode ``scan_en`` is 1 and every clock gate is
+open. The SRAM macros are not part of the chains.
+
+11. Timing budgets
+==================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
+0 C), with 5% OCV, an uncertainty of 25 ps for setup and 8 ps for hold, and a
+10% derate on the typical-only SRAM views. No path has a multicycle or false
+path exception.
+
+11.1 Ports
+----------
+
+The port budgets are the specification's, counted from the mean clock arrival
+at the block's registers, with minimum delays of 0. The part of the cycle left
+inside the block is the period less the outside delay and the setup
+uncertainty.
+
++--------------------------------------+-------+--------------+-------------+
+| Ports                                | Mode  | Outside (ps) | Inside (ps) |
++======================================+=======+==============+=============+
+| ``s_axis_tdata``, ``tuser``,         | func  | 330          | 478         |
+| ``tlast``, ``tvalid`` (in)           |       |              |             |
++--------------------------------------+-------+--------------+-------------+
+| ``s_axis_tready`` (out)              | func  | 330          | 478         |
++--------------------------------------+-------+--------------+-------------+
+| ``m_axis_tdata``, ``tuser``,         | func  | 300          | 508         |
+| ``tlast``, ``tvalid`` (out)          |       |              |             |
++--------------------------------------+-------+--------------+-------------+
+| ``m_axis_tready`` (in)               | func  | 300          | 508         |
++--------------------------------------+-------+--------------+-------------+
+| ``rst_n``, ``scan_en``, ``scan_in``, | func  | 417          | 392         |
+| ``scan_out``                         |       |              |             |
++--------------------------------------+-------+--------------+-------------+
+| every port                           | shift | 2,000        | 2,975       |
++--------------------------------------+-------+--------------+-------------+
+
+``s_axis_tready`` and ``m_axis_tvalid`` leave from a three-input AND of
+flip-flop outputs, and the stream inputs go straight to registers, so both
+streams keep most of their inside budget for wire.
+
+11.2 Internal cycles
+--------------------
+
+The tightest planned paths at SS are listed below. The read cycle and the grid add
+are counted without the credit of the early macro clock, which adds 60 ps to
+their margins. The write cycle counts that clock against it.
+
++----------------------------------------------+------+-------+----------+
+| Item                                         | Read | Write | Grid add |
++==============================================+======+=======+==========+
+| launch clock-to-output (macro with derate,   | 240  | 100   | 240      |
+| or register and derates)                     |      |       |          |
++----------------------------------------------+------+-------+----------+
+| wire, up to 160 um buffered                  | 300  | 300   |          |
++----------------------------------------------+------+-------+----------+
+| buffer select, permutation, or bypass select | 35   | 150   | 40       |
++----------------------------------------------+------+-------+----------+
+| 48-bit saturating add                        |      |       | 230      |
++----------------------------------------------+------+-------+----------+
+| capture setup (register, or macro with       | 20   | 55    | 25       |
+| derate)                                      |      |       |          |
++----------------------------------------------+------+-------+----------+
+| setup uncertainty                            | 25   | 25    | 25       |
++----------------------------------------------+------+-------+----------+
+| early macro clock                            |      | 60    |          |
++----------------------------------------------+------+-------+----------+
+| total (ps)                                   | 620  | 690   | 560      |
++----------------------------------------------+------+-------+----------+
+| margin of 833 ps                             | 213  | 143   | 273      |
++----------------------------------------------+------+-------+----------+
+
+The read cycle runs from the buffer macro to the network read register, the
+write cycle from the butterfly output register to the macro pins, and the
+grid add from the bank's read data through the bypass select and the add to
+the sum register. If placed timing misses on one of them, its RTL is
+restructured first.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is an L whose bounding box is about 1.1 to 1, with its northeast
+quarter notched for the capture controller's record-memory macros. It is
+sized from the areas below at a utilization of 46%, counted as standard cells
+and macros over the L.
+
++------------------------------------------+--------------+------------------+
+| Item                                     | 50,000 cells | 61,000 cells     |
++==========================================+==============+==================+
+| standard cells at 0.16 um2 each, plus    | 9,200 um2    | 11,224 um2       |
+| 15% for scan and repair                  |              |                  |
++------------------------------------------+--------------+------------------+
+| macros (4 x 2,793 + 1,404 + 4 x 702 +    | 15,737 um2   | 15,737 um2       |
+| 351)                                     |              |                  |
++------------------------------------------+--------------+------------------+
+| L area at 46%                            | 54,210 um2   | 58,610 um2       |
++------------------------------------------+--------------+------------------+
+| bounding box (4/3 of the L)              | 72,280 um2   | 78,150 um2       |
++------------------------------------------+--------------+------------------+
+| bounding box at 1.1 to 1                 | 282 x 256 um | 293 x 267 um     |
++------------------------------------------+--------------+------------------+
+| notch                                    | 141 x 128 um | 146.5 x 133.5 um |
++------------------------------------------+--------------+------------------+
+
+The first synthesis gives the real cell area, from which the outline is
+sized. Utilization is lowered below 46% where the wire-bound center needs it.
+The outline is fixed at RTL freeze and never grows. Utilization is measured
+over the L by the project's own script, because the sign-off figure counts the
+bounding box. The die is drawn as the L polygon. If a flow step cannot handle
+it, the notch becomes a full placement and routing blockage, and the abstract
+LEF still gives the L.
+
+12.2 Regions
+------------
+
+The regions follow the data flow. With the origin at the southwest corner and
+the first bounding box, they are placed as below.
+
++-----------+----------------------------+----------------------------------------------------------------+
+| Region    | Extent (um)                | Contents                                                       |
++===========+============================+================================================================+
+| Hub       | x 0 to 141, y 0 to 128     | permutation network and butterfly toward the inner corner,     |
+|           |                            | twiddle table, FFT control at the east side, ingress and       |
+|           |                            | configuration at the west side                                 |
++-----------+----------------------------+----------------------------------------------------------------+
+| South arm | x 141 to 282, y 0 to 128   | ``u_buf0_m0`` and ``u_buf0_m1``, readout cluster (power stage, |
+|           |                            | grid banks, allocation table, output) at the east end          |
++-----------+----------------------------+----------------------------------------------------------------+
+| West arm  | x 0 to 141, y 128 to 256   | ``u_buf1_m0``, ``u_buf1_m1``, ``u_history``, SIG decoder       |
++-----------+----------------------------+----------------------------------------------------------------+
+| Notch     | x 141 to 282, y 128 to 256 | outside the block                                              |
++-----------+----------------------------+----------------------------------------------------------------+
+
+At the planned 61,000 cells and the larger outline each quarter is
+19,560 um2. The hub then holds about 45,500 cells (8,370 um2, 43%), the south
+arm 8,750 um2 of macros and 9,500 cells (54% together) and the west arm
+6,990 um2 of macros and 6,000 cells (41% together).
+
+12.3 Macros
+-----------
+
+No macro is turned by 90 degrees. The macros' supply pins are horizontal M4
+strips, which only vertical M5 straps can cross, and their signal pins are M4
+stubs on the west edge of the unturned cell. The placement is listed below.
+
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| Macro                    | Region    | Orientation | Placement                                                    |
++==========================+===========+=============+==============================================================+
+| ``u_fft.u_buf0_m0``      | south arm | R0          | flush with the south edge, nearest the hub, pins facing west |
+|                          |           |             | onto a 10 um channel at the hub                              |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_fft.u_buf0_m1``      | south arm | R0          | flush with the south edge, east of ``u_buf0_m0``, pins       |
+|                          |           |             | facing west onto a 10 um channel between the two             |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_fft.u_buf1_m0``      | west arm  | MY          | lower edge on the hub boundary, pins facing east onto its    |
+|                          |           |             | own 20 um channel                                            |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_fft.u_buf1_m1``      | west arm  | MY          | east of ``u_buf1_m0``, lower edge on the hub boundary, pins  |
+|                          |           |             | facing east onto its own 20 um channel                       |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_ingress.u_history``  | west arm  | MY          | at the west edge above the ingress, lower edge on the hub    |
+|                          |           |             | boundary, pins facing east onto a 10 um channel              |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_grid.u_bank0`` to    | south arm | MY and R0   | two columns of two at the east end, flush with the south     |
+| ``u_bank3``              |           |             | edge, the west column mirrored (MY) and the east column      |
+|                          |           |             | unturned (R0), so that both face a common channel of about   |
+|                          |           |             | 15 um that holds the update logic                            |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+| ``u_power.u_alloc``      | south arm | MY          | above the grid banks, pins facing east toward the power      |
+|                          |           |             | stage                                                        |
++--------------------------+-----------+-------------+--------------------------------------------------------------+
+
+Along each arm the widths add up as follows. In the south arm a 10 um channel,
+``u_buf0_m0`` (33.25 um), a 10 um channel and ``u_buf0_m1`` (33.25 um) leave
+54.5 um for the readout cluster, whose banks need 2 x 16.72 + 15 = 48.4 um. In
+the west arm ``u_history`` (16.72 um) with a 10 um channel and the two buffer
+macros with channels of 20 um need 133.2 of 141 um. The west-arm macros stand
+on the hub boundary so that their channels open straight into the hub and
+their wires to the network stay short. The SIG decoder fills the strip above
+them.
+
+12.4 Channels and density
+-------------------------
+
+Each macro pin edge keeps a channel free of standard cells. Near the network
+in the hub, cells are limited to about 40% density, because about 2,100 macro
+signals converge there (4 x 522). In the south arm the far macro's 522 wires
+rise in the channel between the two macros, cross the near macro on M6, the
+only east-west layer free over it, and continue above it on M4 and M6. In the
+west arm the wires run south in their channels on M3, M5 and M7. Congestion is
+expected at the macro pin edges and at the notch corner, and it is judged at
+global route on the first placement, before any detailed routing.
+
+12.5 Pins
+---------
+
+The pins are placed on the edges below.
+
++----------------------------------------------+--------------------------------------------------------+
+| Pins                                         | Edge                                                   |
++==============================================+========================================================+
+| ``s_axis_*``                                 | west edge of the hub                                   |
++----------------------------------------------+--------------------------------------------------------+
+| ``m_axis_*``                                 | notch edge of the south arm (y = 128), above the       |
+|                                              | readout cluster                                        |
++----------------------------------------------+--------------------------------------------------------+
+| ``clk``                                      | middle of the hub's south edge                         |
++----------------------------------------------+--------------------------------------------------------+
+| ``rst_n``, ``scan_en``, ``scan_in``,         | hub's south edge                                       |
+| ``scan_out``                                 |                                                        |
++----------------------------------------------+--------------------------------------------------------+
+| VDD, VSS                                     | M9 straps over the whole L                             |
++----------------------------------------------+--------------------------------------------------------+
+
+13. Power grid
+==============
+
+The grid has rails on M1 and M2 along the rows, straps on M5 (vertical), M6
+(horizontal) and M7 (vertical), and a mesh on M8 (horizontal) and M9
+(vertical). The M9 straps are the block's supply pins. M6 and M8 are both
+horizontal, so the M7 straps are what joins them. The macros' M4 supply pins
+are strapped on M5, which crosses them. Signals are routed on M1 to M7, and
+M8 and M9 carry only power.
+
+A VDD and VSS pair of 0.544 um M7 straps is placed every 10.8 um. M7 has a
+pitch of 64 nm, so the period holds 168.75 tracks. Each strap covers 8.5
+tracks and blocks about one more for spacing, so the pair takes about 19
+tracks (11%), and about 89% of the M7 tracks remain for signals.
+
+Static IR drop is at most 3% of the supply on each rail (21 mV at the typical
+0.70 V), which is the specification's limit. It is analysed with the bench
+workload's activity, fed at the M9 pins. The SRAM power used for the analysis
+is an estimate, because the kit's macro models carry no power data.
+
+================  =====  =======  ========
+Kit cell          Count  mW each  mW total
+================  =====  =======  ========
+fakeram7_256x256  4      3.0      12.0
+fakeram_256x128   1      2.0      2.0
+fakeram_256x64    4      1.2      4.8
+fakeram7_256x32   1      0.8      0.8
+Total             10              19.6
+================  =====  =======  ========
+
+14. Verification
+================
+
+A Python model is bit-exact to the RTL and generates the test bursts. The
+self-checking testbench is written from this specification and the interface
+document, independently of the RTL. Its runs are listed below, and some of the
+four burst runs use live input.
+
++-------------------+------------------------------------------------------------------------+
+| Run               | Content                                                                |
++===================+========================================================================+
+| workload          | sustained replay, prints ``FIGURE symbol_cycles N`` and                |
+|                   | ``FIGURE lanes N``, gives the activity for power                       |
++-------------------+------------------------------------------------------------------------+
+| he_tb             | HE TB bursts                                                           |
++-------------------+------------------------------------------------------------------------+
+| he_mu             | HE MU bursts                                                           |
++-------------------+------------------------------------------------------------------------+
+| eht_tb            | EHT TB bursts                                                          |
++-------------------+------------------------------------------------------------------------+
+| eht_mu            | EHT MU bursts                                                          |
++-------------------+------------------------------------------------------------------------+
+| wrong_format      | a burst of another format than configured, followed by a further burst |
++-------------------+------------------------------------------------------------------------+
+| bad_crc           | a burst with a bad SIG CRC, followed by a further burst                |
++-------------------+------------------------------------------------------------------------+
+| live_backpressure | long m_axis backpressure in live operation, a cut configuration        |
+|                   | packet, a burst dropped for an unfinished clear                        |
++-------------------+------------------------------------------------------------------------+
+| saturation        | full-scale burst, saturated entries checked bit-exactly                |
++-------------------+------------------------------------------------------------------------+
+| table_write       | table writes in mid-burst (replay and live) and right after a burst    |
+|                   | (replay), BINS changed between bursts                                  |
++-------------------+------------------------------------------------------------------------+
+| grid_conflict     | back-to-back updates of different entries of one bank and of one entry |
++-------------------+------------------------------------------------------------------------+
+| reset             | rst_n in mid-traffic, a one-cycle reset, a transfer in the first cycle |
+|                   | after the clear                                                        |
++-------------------+------------------------------------------------------------------------+
+
+A separate simulation starts every clock-gate enable flip-flop at 0. The
+figure symbol_cycles is the steady-state number of cycles per 4096-point data
+symbol in the workload, and it must be at most 24,600 / LANES + 1,050, which
+is the specification's goal.
