@@ -38,11 +38,11 @@ findings of the plan's review are listed below.
 |       | the new table.                               |          |                                              |                          |                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
 | DR-3  | With ``m_axis_tready`` low for 20 us in live | serious  | The bit CONTROL.LIVE marks a live source. In | bench run                | fixed in the       |
-|       | operation, the next burst's L-STF arrived    |          | live operation ``s_axis_tready`` stays high  | live_backpressure        | design, bench run  |
-|       | while input was refused, and the burst       |          | outside reset, and what cannot be processed  |                          | pending            |
-|       | vanished with no record. A configuration     |          | is counted in saturating counters of dropped |                          |                    |
-|       | packet cut by a reset was parsed from its    |          | samples, configuration words and bursts,     |                          |                    |
-|       | middle.                                      |          | reported in the next SIG record.             |                          |                    |
+|       | operation, the next burst's L-STF arrived    |          | live operation output backpressure never     | live_backpressure        | design, bench run  |
+|       | while input was refused, and the burst       |          | lowers ``s_axis_tready``, and what cannot be |                          | pending            |
+|       | vanished with no record. A configuration     |          | processed is counted in saturating counters  |                          |                    |
+|       | packet cut by a reset was parsed from its    |          | of lost beats, configuration words and       |                          |                    |
+|       | middle.                                      |          | bursts, reported in the next SIG record.     |                          |                    |
 |       |                                              |          | Configuration words are dropped until the    |                          |                    |
 |       |                                              |          | next first-word mark.                        |                          |                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
@@ -101,16 +101,16 @@ findings of the plan's review are listed below.
 ========================
 
 The rules that followed from the first review (burst ends, settings per
-burst, table packets and reset) were reviewed in the same way. The cases of
-that review are listed below.
+burst, table packets and reset) were reviewed in the same way. R2-6 was found
+later, while the reference model was written. The cases are listed below.
 
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                      | Covered by               | Status             |
 +======+==============================================+==========+==============================================+==========================+====================+
-| R2-1 | A rejected or dropped burst had no defined   | serious  | Every burst has a defined end. An accepted   | bench runs wrong_format  | fixed in the       |
-|      | end. In replay its table lock was never      |          | burst ends after its last walk, a rejected   | and bad_crc, each with a | design, bench run  |
-|      | released, so a table write after it held the |          | or dropped one at E_end, one with an invalid | rejected burst followed  | pending            |
-|      | stream for ever, and the ingress could stay  |          | L-SIG at once, and an abandoned detection    | by a further burst       |                    |
+| R2-1 | A rejected or dropped burst had no defined   | serious  | Every burst has a defined end. An accepted   | bench run reject, whose  | fixed in the       |
+|      | end. In replay its table lock was never      |          | burst ends after its last walk, a rejected   | rejected bursts are each | design, bench run  |
+|      | released, so a table write after it held the |          | or dropped one at E_end, one with an invalid | followed by a further    | pending            |
+|      | stream for ever, and the ingress could stay  |          | L-SIG at once, and an abandoned detection    | burst                    |                    |
 |      | out of search and miss the next burst.       |          | 3,000 samples after detection (specification |                          |                    |
 |      |                                              |          | 5.9, interface 6.6).                         |                          |                    |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
@@ -134,4 +134,13 @@ that review are listed below.
 |      | register was high again while the units were |          | register and by its unit's reset register    | one-cycle reset          | design, bench run  |
 |      | still in reset, so the ports transferred     |          | (specification 9.2).                         |                          | pending            |
 |      | beats to logic in reset.                     |          |                                              |                          |                    |
++------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R2-6 | An invalid L-SIG ended the burst at once,    | serious  | After an invalid L-SIG the detection count z | bench run reject, whose  | fixed in the       |
+|      | and the ingress searched again before the    |          | is held at 0 until sample R+4352, when the   | third burst is an HE     | design, bench run  |
+|      | RL-SIG guard interval. That interval repeats |          | correlation window has passed the RL-SIG     | burst with an L-SIG      | pending            |
+|      | the end of L-SIG at the 256-sample lag of    |          | guard interval (specification 5.3).          | parity error, and a      |                    |
+|      | the correlation, so an HE burst with an      |          |                                              | self-check of the model  |                    |
+|      | L-SIG parity error was detected again at     |          |                                              | that detects the burst   |                    |
+|      | about R+4100 and gave a second record with a |          |                                              | twice without the hold   |                    |
+|      | new burst number.                            |          |                                              |                          |                    |
 +------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+

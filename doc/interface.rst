@@ -82,6 +82,8 @@ bit.
 Samples may come between the configuration words of a packet. The samples are
 numbered from 0 in the order in which they are accepted after reset, and this
 number is the sample index n of the Concretion-RUPA specification, section 5.
+A beat lost in live operation (section 2.2) is not accepted and gets no
+number.
 
 2.2 Flow control
 ----------------
@@ -94,8 +96,8 @@ cycle and waits whenever ``s_axis_tready`` is low.
 ``s_axis_tready`` does not depend on the beat offered in the same cycle, so it
 holds samples and configuration words alike. When a beat needs the block to
 wait, that beat may already be taken and the next one then waits. The exact
-beat at which a wait begins is free, and no beat is lost by a wait. The cases
-in which ``s_axis_tready`` is low follow.
+beat at which a wait begins is free. The cases in which ``s_axis_tready`` is
+low follow.
 
 +------------------------------------------------------+--------+------+
 | Case                                                 | Replay | Live |
@@ -103,21 +105,27 @@ in which ``s_axis_tready`` is low follow.
 | reset and the post-reset clear (256 cycles after the | low    | low  |
 | units leave reset)                                   |        |      |
 +------------------------------------------------------+--------+------+
-| a symbol window starts and no symbol buffer is free  | low    | high |
+| a symbol window starts and no symbol buffer is free  | low    | low  |
 +------------------------------------------------------+--------+------+
 | data symbol 0 of a burst and the SIG decision not    | low    | high |
 | yet known                                            |        |      |
 +------------------------------------------------------+--------+------+
-| data symbol 0 of a burst and the output not yet free | low    | high |
-| for it                                               |        |      |
+| data symbol 0 of a burst while a record is queued or | low    | high |
+| a grid record is being sent                          |        |      |
 +------------------------------------------------------+--------+------+
 | a table packet header waits for the end of the table | low    | high |
 | lock (section 4.2)                                   |        |      |
 +------------------------------------------------------+--------+------+
 
-In live operation the block never holds the source outside reset. What it
-cannot process is dropped and counted instead, as listed in section 6.4. The
-waits and drops are defined in the Concretion-RUPA specification, section 5.8.
+A replay source waits, so no beat is lost. A live source does not wait. In
+live operation a beat offered (``s_axis_tvalid`` = 1) while ``s_axis_tready``
+is low, outside reset and the post-reset clear, is lost. The block never sees
+it, whether sample or configuration word, and counts it once in
+``dropped_samples``. A live source at one sample per 3.75 cycles never finds
+all symbol buffers busy (Concretion-RUPA specification, section 5.8), so for
+such a source ``s_axis_tready`` is low only in reset and the clear. The other
+live cases reject or drop the burst instead of waiting, as listed in
+section 6.4.
 
 3. Configuration
 ================
@@ -211,13 +219,13 @@ The block then works from two copies.
   the SIG checks, LIVE and the bin of every data symbol.
 * BINS and BIN_SYMBOLS of a burst are taken from its acquisition copy and
   travel with the burst to the power stage and the output unit. They are
-  loaded there when the burst's first data symbol is admitted, which is only
-  after the previous burst's readout and clear have finished.
+  loaded there when the burst's data symbol 0 is admitted, which is only
+  while no record is queued and no grid record is being sent.
 
 A write during a burst therefore takes effect at the next burst, and the
-settings of a later burst never change an earlier one. A sample that is
-accepted within 16 cycles of a register word, before or after it, may be
-judged with either value, so the order of the two is free.
+settings of a later burst never change an earlier one. Whether a register
+word that arrives close to a detection is in that burst's acquisition copy is
+free within the window of section 6.8.
 
 4. Allocation table
 ===================
@@ -265,6 +273,9 @@ and the choice is made at its header by the rules below.
 |                                              | stalls                                             |
 +----------------------------------------------+----------------------------------------------------+
 
+LIVE is that of the acquisition copy. A rejected or dropped burst that waits
+for E_end counts as a burst whose input is not complete.
+
 If an accepted table packet is still open when a burst's SIG decision is made,
 that burst is rejected with the flag TABLE_OPEN. A packet stays open until its
 TLAST or the next first-word mark. The walks of a burst therefore always use a
@@ -302,21 +313,21 @@ Every burst that is not abandoned or dropped gets one SIG record of four
 words, unless the record finds the queue full (section 5.4). Bits that the
 table does not name are 0.
 
-====  =======  =====================================================
+====  =======  =============================
 Word  Bits     Field
-====  =======  =====================================================
+====  =======  =============================
 0     [63:48]  burst number
 0     [47:32]  flags, as below
-0     [31:16]  N, the number of data symbols (0 if L-SIG is invalid)
-0     [15:0]   L-SIG LENGTH (0 if L-SIG is invalid)
+0     [31:16]  N, the number of data symbols
+0     [15:0]   L-SIG LENGTH
 1     [23:0]   L-SIG bits
-1     [47:24]  RL-SIG bits (0 if not decoded)
-2     [51:0]   SIG-A or U-SIG bits (0 if not decoded)
+1     [47:24]  RL-SIG bits
+2     [51:0]   SIG-A or U-SIG bits
 3     [15:0]   dropped_bursts
 3     [31:16]  dropped_config_words
 3     [47:32]  discarded_table_packets
 3     [63:48]  dropped_samples
-====  =======  =====================================================
+====  =======  =============================
 
 The flags of word 0 are listed below. A check that was not reached reads 0.
 
@@ -337,17 +348,43 @@ The flags of word 0 are listed below. A check that was not reached reads 0.
 +-------+----------------+--------------------------------------------------------------+
 | 6     | TABLE_OPEN     | an accepted table packet was open at the decision            |
 +-------+----------------+--------------------------------------------------------------+
-| 7     | SKIPPED        | a window of the burst was skipped in live operation          |
+| 7     |                | reserved, reads 0                                            |
 +-------+----------------+--------------------------------------------------------------+
 | 8     | LATE           | the decision was not known at data symbol 0 in live          |
 |       |                | operation                                                    |
 +-------+----------------+--------------------------------------------------------------+
-| 10:9  | LENGTH mod 3   | 1 HE SU or TB, 2 HE MU, 0 EHT (0 if L-SIG is invalid)        |
+| 10:9  | LENGTH mod 3   | 1 HE SU or TB, 2 HE MU, 0 EHT                                |
 +-------+----------------+--------------------------------------------------------------+
 | 12:11 | FORMAT         | the configured format of the burst's acquisition copy        |
 +-------+----------------+--------------------------------------------------------------+
 | 15:13 |                | 0                                                            |
 +-------+----------------+--------------------------------------------------------------+
+
+The fields that depend on the outcome of the burst are listed below. FORMAT,
+the burst number and the counters are filled for every outcome.
+
++------------------------------+----------------+---------------------+----------------+
+| Field                        | L-SIG invalid  | Rejected            | Accepted       |
++==============================+================+=====================+================+
+| LENGTH, N, LENGTH mod 3      | 0              | from LENGTH and     | from LENGTH    |
+|                              |                | SKIP                | and SKIP       |
++------------------------------+----------------+---------------------+----------------+
+| LSIG_PARITY_OK, LSIG_RATE_OK | as checked, at | 1                   | 1              |
+|                              | least one 0    |                     |                |
++------------------------------+----------------+---------------------+----------------+
+| RL_MATCH, CRC_OK, FORMAT_OK  | 0              | as checked          | 1              |
++------------------------------+----------------+---------------------+----------------+
+| ACCEPTED                     | 0              | 0                   | 1              |
++------------------------------+----------------+---------------------+----------------+
+| TABLE_OPEN, LATE             | 0              | as found            | 0              |
++------------------------------+----------------+---------------------+----------------+
+| word 1, L-SIG bits           | as decoded     | as decoded          | as decoded     |
++------------------------------+----------------+---------------------+----------------+
+| word 1, RL-SIG bits, word 2  | 0              | as decoded          | as decoded     |
++------------------------------+----------------+---------------------+----------------+
+
+A rejected burst fails at least one of RL_MATCH, CRC_OK and FORMAT_OK, or has
+TABLE_OPEN or LATE set.
 
 5.3 Grid record
 ---------------
@@ -392,8 +429,8 @@ the moment listed below.
 | rejected             | at the SIG decision                              | when it reaches the head of the      |
 |                      |                                                  | queue                                |
 +----------------------+--------------------------------------------------+--------------------------------------+
-| accepted, N > 0      | when its input is complete (last sample of data  | after its last walk, followed at     |
-|                      | symbol N-1)                                      | once by its grid record              |
+| accepted, N > 0      | when its data symbol 0 is admitted               | after its last walk, followed at     |
+|                      |                                                  | once by its grid record              |
 +----------------------+--------------------------------------------------+--------------------------------------+
 | accepted, N = 0      | at the SIG decision                              | when it reaches the head of the      |
 |                      |                                                  | queue, followed by its grid record   |
@@ -405,15 +442,20 @@ The output unit holds at most two records. A record takes a slot when it is
 formed and frees it when its last word has been taken (for an accepted burst,
 the last word of its grid record). A record that finds both slots taken is not
 stored, and ``dropped_bursts`` is incremented instead. An accepted burst with
-N > 0 never meets a full queue, because its data symbol 0 is admitted only
-while a slot is free.
+N = 0 whose record is not stored is treated as dropped and gets no grid record
+either. An accepted burst with N > 0 never meets a full queue, because its
+data symbol 0 is admitted only while the queue is empty and no grid record is
+being sent. In replay the data symbol waits for that with ``s_axis_tready``
+low. In live operation the burst is dropped instead (section 6.4).
 
 5.5 Counters
 ------------
 
 The four counters are 16 bits and saturate at 65535. When a record is formed
-they are copied into its word 3 and cleared. An event in the cycle of the copy
-counts in the next record. The counters count the events below.
+(section 5.4) they are copied into its word 3 and cleared. An event in the
+cycle of the copy counts in the next record. Events also count while no
+burst is in process, so losses between bursts are reported in the next
+record. The counters count the events below.
 
 +-------------------------+------------------------------------------------------------------+
 | Counter                 | Event                                                            |
@@ -425,7 +467,7 @@ counts in the next record. The counters count the events below.
 +-------------------------+------------------------------------------------------------------+
 | discarded_table_packets | every table packet refused at its header                         |
 +-------------------------+------------------------------------------------------------------+
-| dropped_samples         | the samples of a skipped window (1,024 or 4,096 per window)      |
+| dropped_samples         | every beat lost in live operation (section 2.2), one per beat    |
 +-------------------------+------------------------------------------------------------------+
 
 6. Contention and ordering
@@ -463,16 +505,13 @@ The cases of the configuration path are listed below.
 | table packet accepted before a detection,    | the burst uses the new table                             |
 | closed before the SIG decision               |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| table header within 64 cycles of the         | the header may be judged locked or not locked, so the    |
-| detecting sample, before or after it         | order is free                                            |
+| configuration word close to a detection,     | the order is free within the windows of section 6.8      |
+| data symbol 0, the last data sample or E_end |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | new first-word mark while a packet is open   | the open packet ends there, a table packet with the      |
 |                                              | entries it has                                           |
 +----------------------------------------------+----------------------------------------------------------+
 | register packet during a burst               | written at once, in effect from the next burst           |
-+----------------------------------------------+----------------------------------------------------------+
-| register word within 16 cycles of a sample   | the sample may be judged with either value, so the order |
-| in search                                    | is free                                                  |
 +----------------------------------------------+----------------------------------------------------------+
 
 6.2 Grid
@@ -495,11 +534,16 @@ saturating sums do not depend on the order of the updates.
 +----------------------------------------------+----------------------------------------------------------+
 | updates of different banks                   | in parallel                                              |
 +----------------------------------------------+----------------------------------------------------------+
-| readout and clear against a new burst,       | data symbol 0 of the new burst waits with                |
-| replay                                       | ``s_axis_tready`` low until the clear has finished       |
+| data symbol 0 of a new burst while a record  | data symbol 0 waits with ``s_axis_tready`` low until the |
+| is queued or a grid record is being sent     | queue is empty and the last grid word has been taken     |
+| (readout and clear), replay                  |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| readout and clear against a new burst, live  | the new burst is dropped at data symbol 0, with no data  |
-|                                              | and no record, and ``dropped_bursts`` increments         |
+| the same, live                               | the new burst is dropped at data symbol 0, with no data  |
+|                                              | and no record, ``dropped_bursts`` increments, and the    |
+|                                              | burst ends at E_end                                      |
++----------------------------------------------+----------------------------------------------------------+
+| accepted burst with N = 0 while a grid       | its record is queued if a slot is free, and its grid     |
+| record is being sent                         | record of zeros follows the one being sent               |
 +----------------------------------------------+----------------------------------------------------------+
 | readout against updates of the same burst    | never, because the readout begins after the burst's last |
 |                                              | walk                                                     |
@@ -518,13 +562,9 @@ The buffer cases are listed below.
 +------------------------------------------+----------------------------------------------------------+
 | window start with no free buffer, replay | the stream waits, no sample is lost                      |
 +------------------------------------------+----------------------------------------------------------+
-| window start with no free buffer, live   | the whole window is skipped, its samples count in        |
-|                                          | ``dropped_samples``, the burst gets SKIPPED              |
-+------------------------------------------+----------------------------------------------------------+
-| skipped legacy or SIG window             | the burst is rejected                                    |
-+------------------------------------------+----------------------------------------------------------+
-| skipped data window of an accepted burst | the symbol is missing from the sums and counts, the      |
-|                                          | burst stays accepted                                     |
+| window start with no free buffer, live   | ``s_axis_tready`` is low until a buffer is free, and the |
+|                                          | beats offered meanwhile are lost and counted (never for  |
+|                                          | a source at one sample per 3.75 cycles)                  |
 +------------------------------------------+----------------------------------------------------------+
 | transform against readout                | one of each at a time, in symbol order, on different     |
 |                                          | buffers                                                  |
@@ -540,21 +580,26 @@ both modes are listed below, and each is reported in the next SIG record.
 +----------------------------------------------+----------------------------------------------------------+
 | Case                                         | Outcome                                                  |
 +==============================================+==========================================================+
-| window without a free buffer (live)          | window skipped, ``dropped_samples`` += window size       |
+| beat offered while ``s_axis_tready`` is low, | beat lost, ``dropped_samples`` += 1 per beat             |
+| outside reset and the clear (live)           |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| output not free at data symbol 0 (live)      | burst dropped, ``dropped_bursts`` += 1                   |
+| record queued or grid record being sent at   | burst dropped, ``dropped_bursts`` += 1                   |
+| data symbol 0 (live)                         |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| SIG decision not known at data symbol 0      | burst rejected with LATE, SIG record sent                |
+| SIG decision not known at data symbol 0      | burst rejected with LATE, SIG record formed              |
 | (live)                                       |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| record finds both queue slots taken (both    | record not stored, ``dropped_bursts`` += 1               |
-| modes)                                       |                                                          |
+| both of the two cases above (live)           | LATE is checked first, so the burst is rejected with     |
+|                                              | LATE and is not counted as dropped                       |
++----------------------------------------------+----------------------------------------------------------+
+| record finds both queue slots taken (both    | record not stored, ``dropped_bursts`` += 1, and an       |
+| modes)                                       | accepted burst with N = 0 is treated as dropped          |
 +----------------------------------------------+----------------------------------------------------------+
 | configuration word outside a packet, or      | dropped until the next first-word mark,                  |
 | after a drop (both modes)                    | ``dropped_config_words`` += 1 each                       |
 +----------------------------------------------+----------------------------------------------------------+
-| table packet refused at its header (both     | discarded to its end, ``discarded_table_packets`` += 1   |
-| modes)                                       |                                                          |
+| table packet refused at its header (both     | discarded to its end, ``discarded_table_packets`` += 1,  |
+| modes)                                       | its words not counted as dropped                         |
 +----------------------------------------------+----------------------------------------------------------+
 | counter event in the cycle a record is       | counted in the next record                               |
 | formed                                       |                                                          |
@@ -609,13 +654,14 @@ ingress can take the next burst. The ends are listed below.
 | Burst               | Ends                                       | Record              |
 +=====================+============================================+=====================+
 | accepted            | after the walk of its last data symbol (at | SIG and grid record |
-|                     | the decision when N = 0)                   |                     |
+|                     | the decision when N = 0)                   | (of zeros when N =  |
+|                     |                                            | 0)                  |
 +---------------------+--------------------------------------------+---------------------+
 | rejected            | at E_end, or at once if E_end has passed   | SIG record          |
 +---------------------+--------------------------------------------+---------------------+
 | L-SIG invalid       | at once                                    | SIG record          |
 +---------------------+--------------------------------------------+---------------------+
-| dropped (live)      | at E_end, or at once if E_end has passed   | none                |
+| dropped             | at E_end, or at once if E_end has passed   | none                |
 +---------------------+--------------------------------------------+---------------------+
 | detection abandoned | at sample n_det + 3001                     | none                |
 +---------------------+--------------------------------------------+---------------------+
@@ -624,16 +670,50 @@ The ingress searches again from the end, except for an accepted burst, where
 it searches again from the sample after data symbol N-1 while the last walks
 finish. The sample at which the ingress searches again "at once" is free
 within 64 cycles, which changes nothing while the correlation condition is
-false. A replay source therefore never hangs on a rejected or dropped burst,
-and a burst that follows a rejected one is detected.
+false. After an invalid L-SIG no burst is detected before sample R+4352,
+because the RL-SIG guard interval of the same burst would otherwise be
+detected as a new burst (Concretion-RUPA specification, section 5.3). A
+replay source therefore never hangs on a rejected or dropped burst, and a
+burst that follows a rejected one is detected.
 
 6.7 Settings across bursts
 --------------------------
 
 The settings of a later burst never change an earlier one. The acquisition
-copy is frozen at detection, BINS and BIN_SYMBOLS travel with the burst, and
-the table stays locked until the burst's end. A register write or an accepted
-table packet after a detection acts on the next burst alone.
+copy is frozen from detection until the ingress searches again, BINS and
+BIN_SYMBOLS travel with the burst, and the table stays locked until the
+burst's end. A register write or an accepted table packet after a detection
+acts on the next burst alone.
+
+6.8 Order-free windows
+----------------------
+
+The outcome of a configuration word depends on its order against the burst
+positions below. Within 64 samples of such a position, before or after it,
+the order depends on the block's latencies and is free. Outside these windows
+the outcome is fixed by the sample position of the word, and the test cases
+place every configuration word there.
+
++---------------------------------------+----------------------------------------------------------+
+| Position                              | What the order decides                                   |
++=======================================+==========================================================+
+| detection (n_det) of every burst      | whether a register word is in the burst's acquisition    |
+|                                       | copy, and whether a table header finds the table locked  |
++---------------------------------------+----------------------------------------------------------+
+| data symbol 0 of an accepted burst    | which record counts a dropped word or refused packet,    |
+|                                       | because the record is formed there                       |
++---------------------------------------+----------------------------------------------------------+
+| last sample of data symbol N-1 of an  | whether a table header in replay finds the burst's input |
+| accepted burst                        | complete (waits) or not (refused)                        |
++---------------------------------------+----------------------------------------------------------+
+| E_end of a rejected or dropped burst  | whether a table header finds the table locked            |
++---------------------------------------+----------------------------------------------------------+
+
+The moments of the L-SIG result, the SIG decision and the last walk are free
+within the latencies of the Concretion-RUPA specification, so a configuration
+word whose outcome depends on one of them has no fixed outcome. The test
+cases avoid such words, because the reference model refuses a case whose
+result changes between the earliest and the latest of these moments.
 
 7. Live operation of the configuration source
 =============================================

@@ -336,7 +336,8 @@ the implementation.
 n counts the sample beats (``s_axis_tuser[0] = 0``) accepted since reset,
 starting at 0. x(n) is the sample ``(I, Q)`` and r(n) its reduced form, with
 r(k) = 0 for k < 0. Every accepted sample goes to the running correlation and
-to the history in both modes, including the samples of a skipped window.
+to the history in both modes. A beat lost in live operation (section 5.8) is
+never accepted, so it takes no index and reaches neither.
 
 5.2 Running correlation
 -----------------------
@@ -353,12 +354,13 @@ All sums are exact integers.
 5.3 Detection and reference
 ---------------------------
 
-In SEARCH a counter z holds the number of consecutive samples with cond true,
-counted from the sample at which SEARCH was entered (z = 0 there). ENABLE = 0
-holds z at 0. When z reaches 128 at sample n_det, the burst is detected. The
-burst number (16 bits, wrapping, 1 for the first burst after reset) is
-incremented, the acquisition copy of the registers is frozen and the
-allocation table is locked. The ingress then enters PLATEAU.
+In SEARCH a counter z holds the number of consecutive samples with cond true.
+It starts at 0 when SEARCH is entered and counts from the first sample in
+SEARCH, inclusive, so the earliest detection is at the 128th sample in SEARCH.
+ENABLE = 0 holds z at 0. When z reaches 128 at sample n_det, the burst is
+detected. The burst number (16 bits, wrapping, 1 for the first burst after
+reset) is incremented, the acquisition copy of the registers is frozen and
+the allocation table is locked. The ingress then enters PLATEAU.
 
 In PLATEAU the fall n_fall is the first n > n_det with cond(n) false. The
 reference of the burst is ``R = n_fall - 97``, and every later position is
@@ -370,6 +372,14 @@ The written registers are copied into the acquisition copy in every cycle in
 which the ingress is in SEARCH. The copy is frozen from detection until the
 ingress returns to SEARCH, and it drives detection, framing, the SIG checks
 and LIVE.
+
+After a burst has ended at once because its L-SIG is invalid, the ingress is
+in SEARCH again, but z is held at 0 for every sample before R+4352. The RL-SIG
+guard interval (R+3840 to R+4095) repeats the end of the L-SIG body at the
+correlation's lag of 256 samples, so cond holds over it and would detect the
+same burst a second time. By R+4352 the correlation window has passed the
+guard interval. No other end needs the hold, because the others come after
+the RL-SIG symbol or, for an abandoned detection, have no reference.
 
 5.4 Frequency offset
 --------------------
@@ -438,8 +448,9 @@ skips a data symbol whose flag is 0.
 ----------------
 
 The L-SIG result of the SIG decoder comes as soon as L-SIG is decoded. If
-L-SIG is invalid (parity or rate), the burst ends at once. If it is valid, its
-LENGTH gives the end sample and the number of data symbols:
+L-SIG is invalid (parity or rate), the burst ends at once, with the detection
+hold of section 5.3. If it is valid, its LENGTH gives the end sample and the
+number of data symbols:
 
 * ``E_end = R + 3840 + 1280*ceil((LENGTH + 3) / 3)``,
 * ``N = floor((1280*ceil((LENGTH + 3) / 3) - 3840 - SKIP) / 4352)``, or 0 if
@@ -448,31 +459,43 @@ LENGTH gives the end sample and the number of data symbols:
 On a reject the burst has no data symbols. On an accept the data symbols
 i = 0 to N-1 are framed.
 
-5.8 Waits and skipped windows
------------------------------
+5.8 Waits and lost beats
+------------------------
 
 A window needs a FREE buffer at its first sample. Data symbol 0 also needs
-the final SIG decision, and it needs the output unit to be free for the burst,
-which means that the previous accepted burst's grid readout and clear have
-finished and a record slot is free. What happens when one of these is missing
-depends on LIVE, as below.
+the final SIG decision, and it needs grid_busy to be 0 in the output unit.
+grid_busy is 1 while the record queue is not empty or a grid readout (with
+its clear) is in progress. What happens when one of these is missing depends
+on LIVE, as below.
 
 +------------------------------+----------------------------------+--------------------------------------------+
 | Missing at the window start  | Replay (LIVE = 0)                | Live (LIVE = 1)                            |
 +==============================+==================================+============================================+
-| free buffer                  | the stream is held               | the window is skipped, its samples count   |
-|                              | (``s_axis_tready`` low)          | in dropped_samples and the burst gets      |
-|                              |                                  | SKIPPED                                    |
+| free buffer                  | ``s_axis_tready`` is low until a | ``s_axis_tready`` is low until a buffer is |
+|                              | buffer is free                   | free, and every beat offered meanwhile is  |
+|                              |                                  | lost                                       |
 +------------------------------+----------------------------------+--------------------------------------------+
-| SIG decision (data symbol 0) | the stream is held               | the burst is rejected with LATE            |
+| SIG decision (data symbol 0) | ``s_axis_tready`` is low until   | the burst is rejected with LATE            |
+|                              | the decision is known            |                                            |
 +------------------------------+----------------------------------+--------------------------------------------+
-| output free (data symbol 0)  | the stream is held               | the burst is dropped, with no data and no  |
-|                              |                                  | record, and dropped_bursts increments      |
+| grid_busy = 0 (data          | ``s_axis_tready`` is low until   | the burst is dropped with no data and no   |
+| symbol 0)                    | grid_busy falls                  | record, dropped_bursts increments, and the |
+|                              |                                  | burst ends at E_end                        |
 +------------------------------+----------------------------------+--------------------------------------------+
 
-A skipped legacy or SIG window rejects the burst. A skipped data window leaves
-its symbol out of the sums and the counts. In live operation the LATE check
-comes before the output check.
+In live operation the LATE check comes before the grid check, so a burst
+that is late and meets a busy grid is rejected with LATE and gets its SIG
+record. Samples of a window are never skipped. The window waits for its
+buffer, and a live source, which does not wait, loses the beats that it
+offers in that time.
+
+A beat is lost when it is offered (``s_axis_tvalid`` = 1) while
+``s_axis_tready`` is low in live operation, outside reset and the post-reset
+clear. The block never sees a lost beat, whether sample or configuration
+word, and each one counts once in dropped_samples. A source at one sample per
+3.75 cycles never loses a beat. A 1024-point symbol arrives every 4,800 cycles
+against about 1,700 for its transform and readout, and a data symbol every
+16,320 cycles against about 7,400 at LANES = 4 and 13,500 at LANES = 2.
 
 5.9 End of a burst
 ------------------
@@ -480,31 +503,30 @@ comes before the output check.
 Every burst that is detected has a defined end, at which its table lock is
 released. For an accepted burst the ingress returns to SEARCH before the burst
 ends, because the walks of its last data symbols are still to come. "At once"
-means from the first sample accepted after the result is known.
+means from the first sample accepted after the result is known. The records
+of each outcome are listed in the last column, and the interface document
+gives the moment at which each record is formed.
 
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| Outcome             | Ingress returns to SEARCH          | Burst ends                        | Record                         |
-+=====================+====================================+===================================+================================+
-| detection abandoned | at sample n_det + 3001             | with the return to SEARCH         | none                           |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| L-SIG invalid       | at once                            | at once                           | SIG record at once             |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| rejected            | at E_end, or at once if E_end has  | at E_end, or at once              | SIG record at the decision     |
-|                     | passed                             |                                   |                                |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| dropped (live)      | at E_end, or at once if E_end has  | at E_end, or at once              | none, dropped_bursts           |
-|                     | passed                             |                                   | increments                     |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| accepted, N > 0     | after the last sample of data      | after the walk of data symbol N-1 | SIG record and grid record     |
-|                     | symbol N-1                         |                                   | after the last walk            |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-| accepted, N = 0     | at once after the decision         | at once after the decision        | SIG record and grid record at  |
-|                     |                                    |                                   | once                           |
-+---------------------+------------------------------------+-----------------------------------+--------------------------------+
-
-If the last data window of an accepted burst is skipped, the burst ends after
-the walk of its last transformed data symbol, or at once when none was
-transformed.
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| Outcome             | Ingress returns to SEARCH          | Burst ends                        | Records                     |
++=====================+====================================+===================================+=============================+
+| detection abandoned | at sample n_det + 3001             | with the return to SEARCH         | none                        |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| L-SIG invalid       | at once, with no detection before  | at once                           | SIG record                  |
+|                     | R+4352                             |                                   |                             |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| rejected            | at E_end, or at once if E_end has  | at E_end, or at once              | SIG record                  |
+|                     | passed                             |                                   |                             |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| dropped (live, busy | at E_end, or at once if E_end has  | at E_end, or at once              | none, dropped_bursts        |
+| grid)               | passed                             |                                   | increments                  |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| accepted, N > 0     | after the last sample of data      | after the walk of data symbol N-1 | SIG record and grid record  |
+|                     | symbol N-1                         |                                   |                             |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
+| accepted, N = 0     | at once after the decision         | at once after the decision        | SIG record and a grid       |
+|                     |                                    |                                   | record of zeros             |
++---------------------+------------------------------------+-----------------------------------+-----------------------------+
 
 Windows whose fill has begun when a burst ends are completed, and their
 readouts are taken and ignored.
@@ -689,8 +711,7 @@ The checks and the decision follow.
 +-----------+------------------------------------------------------------------------+
 | format_ok | by FORMAT and LENGTH mod 3, as below                                   |
 +-----------+------------------------------------------------------------------------+
-| accept    | valid, rl_match, crc_ok and format_ok, and neither TABLE_OPEN nor      |
-|           | SKIPPED                                                                |
+| accept    | valid, rl_match, crc_ok and format_ok, and not TABLE_OPEN              |
 +-----------+------------------------------------------------------------------------+
 
 The CRC is the HT-SIG CRC of IEEE Std 802.11-2020, clause 19.3.9.4.4 (CRC
@@ -713,9 +734,11 @@ IEEE Std 802.11be-2024, clause 36. The format rules are listed below.
 | 3      | EHT MU | LENGTH mod 3 = 0, bits 2 to 0 = 0 and bit 6 = 0                |
 +--------+--------+----------------------------------------------------------------+
 
-The decision is made within 3,000 cycles after the SIG2 readout ends. When
-L-SIG is invalid, the decision is given with the L-SIG result, and the
-remaining SIG readouts of the burst are taken and ignored until the next LTF.
+The decision is made within 3,000 cycles after the SIG2 readout ends. In live
+operation a burst whose decision is not known when its data symbol 0 starts is
+rejected with LATE instead (section 5.8). When L-SIG is invalid, the decision
+is given with the L-SIG result, and the remaining SIG readouts of the burst
+are taken and ignored until the next LTF.
 
 8. Power stage
 ==============
@@ -1094,12 +1117,12 @@ four burst runs use live input.
 +-------------------+------------------------------------------------------------------------+
 | eht_mu            | EHT MU bursts                                                          |
 +-------------------+------------------------------------------------------------------------+
-| wrong_format      | a burst of another format than configured, followed by a further burst |
-+-------------------+------------------------------------------------------------------------+
-| bad_crc           | a burst with a bad SIG CRC, followed by a further burst                |
+| reject            | a burst of another format than configured, one with a bad SIG CRC, an  |
+|                   | HE burst with an L-SIG parity error and a legacy frame, followed by an |
+|                   | accepted burst                                                         |
 +-------------------+------------------------------------------------------------------------+
 | live_backpressure | long m_axis backpressure in live operation, a cut configuration        |
-|                   | packet, a burst dropped for an unfinished clear                        |
+|                   | packet, a burst dropped for a busy grid                                |
 +-------------------+------------------------------------------------------------------------+
 | saturation        | full-scale burst, saturated entries checked bit-exactly                |
 +-------------------+------------------------------------------------------------------------+
@@ -1111,6 +1134,15 @@ four burst runs use live input.
 | reset             | rst_n in mid-traffic, a one-cycle reset, a transfer in the first cycle |
 |                   | after the clear                                                        |
 +-------------------+------------------------------------------------------------------------+
+
+The model writes each run's stimulus and expected words. Outcomes that depend
+on cycle timing are not computed by the model but set for each run, and they
+are listed in the run's description: a beat lost in live operation, a burst
+rejected with LATE, a burst dropped for a busy grid, and a record that finds
+the queue full. Every configuration word of a run lies outside the order-free
+windows of the interface document (section 6.8), so its outcome does not
+depend on the RTL's latencies. The model's own checks, each with a negative
+control, run with ``python3 -m model.selftest``.
 
 A separate simulation starts every clock-gate enable flip-flop at 0. The
 figure symbol_cycles is the steady-state number of cycles per 4096-point data

@@ -55,7 +55,6 @@ class Burst:
         self.cfo = None
         self.theta = None
         self.windows = {}
-        self.skipped = set()
         self.locked = False
         self.input_complete = False
         self.lsig_bits = [0] * 24
@@ -108,7 +107,12 @@ class Burst:
 # ----------------------------------------------------------------------------
 # Block
 # ----------------------------------------------------------------------------
-UNLOCK, LSIG, DECISION, SKIP_WINDOW, DATA0, COMPLETE, SEARCH, DETECT, LOCK = range(9)
+UNLOCK, LSIG, DECISION, DATA0, COMPLETE, SEARCH, DETECT, LOCK = range(8)
+INPUT = -1
+
+# An invalid L-SIG ends the burst in the L-SIG symbol, but the RL-SIG guard interval
+# repeats the end of L-SIG at the 256-sample lag and would detect the same burst again
+RLSIG_END = 4352
 
 
 class Block:
@@ -117,10 +121,13 @@ class Block:
         self.timing = Timing(timing)
         self.keep = keep
 
-        # split samples and configuration words
-        real, imag, sample_beat, configs = [], [], [], []
+        # split samples and configuration words, leaving out beats lost in live operation
+        lost = set(self.scenario.get("lost", ()))
+        real, imag, sample_beat, configs, losses = [], [], [], [], []
         for index, (_, last, user, data) in enumerate(beats):
-            if user & 1:
+            if index in lost:
+                losses.append((len(real), index))
+            elif user & 1:
                 configs.append((len(real), data, user, last, index))
             else:
                 real.append(from_unsigned(data & 0xFFFF, 16))
@@ -130,6 +137,7 @@ class Block:
         self.imag = np.array(imag, dtype=np.int64)
         self.sample_beat = sample_beat
         self.configs = configs
+        self.losses = losses
         self.count = len(real)
 
         # register timeline, independent of the table lock
@@ -171,14 +179,20 @@ class Block:
         self.counters[index] = min(self.counters[index] + amount, COUNT_MAX)
 
     def run(self):
-        for index, config in enumerate(self.configs):
+        inputs = [(config[4], "config", index, config[0]) for index, config in enumerate(self.configs)]
+        inputs += [(beat, "lost", beat, position) for position, beat in self.losses]
+        for _, name, payload, position in sorted(inputs):
             self.sequence += 1
-            heapq.heappush(self.events, (2 * config[0] - 1, -1, self.sequence, index, config[0]))
+            heapq.heappush(self.events, (2 * position - 1, INPUT, self.sequence, (name, payload), position))
         self.push(0, SEARCH)
         while self.events:
             _, kind, _, payload, sample = heapq.heappop(self.events)
-            if kind == -1:
-                self.config_word(payload, sample)
+            if kind == INPUT:
+                name, index = payload
+                if name == "config":
+                    self.config_word(index, sample)
+                else:
+                    self.lost_beat(index, sample)
             else:
                 HANDLERS[kind](self, payload, sample)
         return self
@@ -202,14 +216,22 @@ class Block:
         if self.keep:
             self.config_log.append((beat, sample, data, user, last, events))
 
+    def lost_beat(self, beat, sample):
+        settings = self.ingress.settings if self.ingress else self.settings_at(sample)
+        if not settings.live:
+            raise ValueError("beat %d lost in replay, where the source waits" % beat)
+        self.count_event(3)
+        if self.keep:
+            self.config_log.append((beat, sample, 0, 0, 0, ["lost"]))
+
     # ------------------------------------------------------------------------
     # Acquisition
     # ------------------------------------------------------------------------
-    def on_search(self, _, sample):
+    def on_search(self, hold, sample):
         self.ingress = None
         if sample >= self.count:
             return
-        detection = self.detector.next_detection(sample)
+        detection = self.detector.next_detection(max(sample, hold or 0))
         if detection is not None:
             self.push(detection, DETECT)
 
@@ -245,10 +267,6 @@ class Block:
         # legacy and SIG windows
         for name, offset, size, kind in acquisition.LEGACY_WINDOWS:
             start = reference + offset
-            if (burst.number, name) in self.scenario.get("skip", set()):
-                burst.skipped.add(name)
-                self.push(start, SKIP_WINDOW, (burst, size))
-                continue
             if start + size <= self.count:
                 burst.windows[name] = self.window(burst, start, size, kind)
 
@@ -270,11 +288,6 @@ class Block:
             window.update(y_r=y_r, y_i=y_i, passes=passes)
         return window
 
-    def on_skip_window(self, payload, sample):
-        burst, size = payload
-        burst.set_flag(sig.SKIPPED)
-        self.count_event(3, size)
-
     # ------------------------------------------------------------------------
     # SIG decisions
     # ------------------------------------------------------------------------
@@ -283,8 +296,6 @@ class Block:
         return sig.primary_tones(window["tone_r"], window["tone_i"], burst.settings.primary)
 
     def on_lsig(self, burst, sample):
-        if "LTF" in burst.skipped or "LSIG" in burst.skipped:
-            raise AmbiguousCase("skipping the L-LTF or L-SIG window is not modelled")
         burst.lsig_bits, burst.estimate = sig.decode_lsig(self.tones(burst, "LTF"), self.tones(burst, "LSIG"))
         parity_ok, rate_ok, length = sig.lsig_fields(burst.lsig_bits)
         burst.set_flag(sig.PARITY_OK, parity_ok)
@@ -295,7 +306,7 @@ class Block:
             burst.ready = True
             burst.locked = False
             self.ingress = None
-            self.push(sample + 1, SEARCH)
+            self.push(sample + 1, SEARCH, burst.reference + RLSIG_END)
             return
 
         settings = burst.settings
@@ -314,22 +325,20 @@ class Block:
 
     def on_decision(self, burst, sample):
         settings = burst.settings
-        skipped = burst.skipped & {"RLSIG", "SIG1", "SIG2"}
-        if "RLSIG" not in burst.skipped:
-            rl_bits, _ = sig.decode_lsig(self.tones(burst, "LTF"), self.tones(burst, "RLSIG"))
-            burst.rlsig_bits = rl_bits
-            burst.set_flag(sig.RL_MATCH, rl_bits == burst.lsig_bits)
-        if not burst.skipped & {"SIG1", "SIG2"}:
-            burst.siga_bits = sig.decode_siga(self.tones(burst, "SIG1"), self.tones(burst, "SIG2"), burst.estimate)
-            burst.set_flag(sig.CRC_OK, sig.crc_ok(burst.siga_bits))
-            burst.set_flag(sig.FORMAT_OK, sig.format_ok(settings.format, burst.length % 3, burst.siga_bits))
+        rl_bits, _ = sig.decode_lsig(self.tones(burst, "LTF"), self.tones(burst, "RLSIG"))
+        burst.rlsig_bits = rl_bits
+        burst.set_flag(sig.RL_MATCH, rl_bits == burst.lsig_bits)
+        burst.siga_bits = sig.decode_siga(self.tones(burst, "SIG1"), self.tones(burst, "SIG2"), burst.estimate)
+        burst.set_flag(sig.CRC_OK, sig.crc_ok(burst.siga_bits))
+        burst.set_flag(sig.FORMAT_OK, sig.format_ok(settings.format, burst.length % 3, burst.siga_bits))
         table_open = self.parser.table_open()
         late = burst.number in self.scenario.get("late", set())
+        if late and not settings.live:
+            raise ValueError("burst %d: LATE in replay, where data symbol 0 waits" % burst.number)
         burst.set_flag(sig.TABLE_OPEN, table_open)
-        burst.set_flag(sig.SKIPPED, bool(skipped))
         burst.set_flag(sig.LATE, late)
         required = sum(1 << bit for bit in (sig.PARITY_OK, sig.RATE_OK, sig.RL_MATCH, sig.CRC_OK, sig.FORMAT_OK))
-        accept = (burst.flags & required) == required and not (table_open or skipped or late)
+        accept = (burst.flags & required) == required and not (table_open or late)
 
         if not accept:
             burst.outcome = "rejected"
@@ -348,6 +357,9 @@ class Block:
         if burst.symbols == 0:
             burst.outcome = "accepted"
             self.form_record(burst)
+            if not burst.formed:
+                burst.dropped = True
+                burst.outcome = "dropped"
             burst.ready = True
             burst.locked = False
             self.ingress = None
@@ -363,6 +375,9 @@ class Block:
     def on_data0(self, burst, sample):
         settings = burst.settings
         if burst.number in self.scenario.get("grid_busy", set()):
+            if not settings.live:
+                raise ValueError("burst %d: dropped for a busy grid in replay, where data symbol 0 waits"
+                                 % burst.number)
             burst.dropped = True
             burst.outcome = "dropped"
             self.count_event(0)
@@ -383,10 +398,6 @@ class Block:
             if start + 4096 > self.count:
                 return
             burst.data_starts.append(start)
-            if (burst.number, symbol) in self.scenario.get("skip", set()):
-                self.push(start, SKIP_WINDOW, (burst, 4096))
-                burst.updates.append([])
-                continue
             window = self.window(burst, start, 4096, 5, symbol)
             if self.keep:
                 burst.windows["DATA%d" % symbol] = window
@@ -438,7 +449,6 @@ HANDLERS = {
     UNLOCK: Block.on_unlock,
     LSIG: Block.on_lsig,
     DECISION: Block.on_decision,
-    SKIP_WINDOW: Block.on_skip_window,
     DATA0: Block.on_data0,
     COMPLETE: Block.on_complete,
     SEARCH: Block.on_search,
@@ -458,7 +468,11 @@ class Result:
 
 
 def run(beats, scenario=None, reset=None, timing="early", keep=False):
-    """reset = (reset beat, resume beat); scenario may hold 'before' and 'after' parts."""
+    """reset = (reset beat, resume beat); scenario may hold 'before' and 'after' parts.
+
+    Scenario keys give what depends on cycle timing: 'lost' (beat indices of the part lost in
+    live operation), 'late', 'grid_busy' and 'record_full' (burst numbers).
+    """
     scenario = scenario or {}
     if reset is None:
         block = Block(beats, scenario, timing, keep).run()

@@ -187,7 +187,7 @@ def case_reject():
     bursts = [
         (Burst("eht_mu", 80, 2, preamble_only=True, cfo=26e3, seed=161), "rejected"),
         (Burst("he_mu", 80, 2, preamble_only=True, crc_error=True, cfo=-38e3, seed=162), "rejected"),
-        (Burst("legacy", 80, 2, legacy_length=6, parity_error=True, cfo=44e3, seed=163), "lsig_invalid"),
+        (Burst("he_tb", 80, 2, preamble_only=True, parity_error=True, cfo=44e3, seed=163), "lsig_invalid"),
     ]
     stream.config(0, registers("he_mu", 2, 0, bins=1))
     stream.config(0, table_packet(good.entries))
@@ -204,8 +204,9 @@ def case_reject():
     case.add(good, "accepted")
     stream.idle(300)
     case.notes.append("SKIP is 0 for the first four bursts, so replay holds the input at their data symbol 0 "
-                      "position until the SIG decision. The good burst starts 16 us after the legacy frame's "
-                      "L-SIG ends.")
+                      "position until the SIG decision. The third burst fails the L-SIG parity and ends at "
+                      "its L-SIG, and its RL-SIG guard interval must not detect it again. The good burst "
+                      "starts 16 us after the legacy frame's L-SIG ends.")
     return case
 
 

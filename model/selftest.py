@@ -9,9 +9,9 @@ import time
 
 import numpy as np
 
-from . import acquisition, fft, power, sig
-from .config import Entry
-from .generator import convolutional_encode, crc4, interleave
+from . import acquisition, block, fft, power, sig
+from .config import Entry, register_packet
+from .generator import FORMATS, Burst, Stream, convolutional_encode, crc4, interleave
 
 
 # ----------------------------------------------------------------------------
@@ -140,6 +140,49 @@ def check_correlation(window, real, imag):
 
 
 # ----------------------------------------------------------------------------
+# Block runs
+# ----------------------------------------------------------------------------
+def parity_error_stream(live):
+    """One HE TB burst whose L-SIG parity fails, FORMAT HE TB, PRIMARY 2."""
+    stream = Stream(seed=5)
+    control = live | (1 << 1) | (FORMATS["he_tb"] << 2) | (2 << 4)
+    stream.config(0, register_packet(0, [control]))
+    if live:
+        stream.live(0)
+    stream.idle(300)
+    stream.add(Burst("he_tb", 80, 2, preamble_only=True, parity_error=True, cfo=44e3, seed=163))
+    stream.idle(2000)
+    return stream.beats()
+
+
+def check_redetection(hold):
+    saved = block.RLSIG_END
+    block.RLSIG_END = hold
+    try:
+        counts = [len(block.run(parity_error_stream(0), timing=timing).blocks[0].bursts)
+                  for timing in ("early", "late")]
+    finally:
+        block.RLSIG_END = saved
+    return counts == [1, 1], "%s bursts detected (early, late), search count held to R+%d" % (counts, hold)
+
+
+def check_lost_beats(live):
+    beats = parity_error_stream(live)
+    lost = [index for index, beat in enumerate(beats) if not beat[2] & 1][10:15]
+    try:
+        clean = block.run(beats)
+        lossy = block.run(beats, {"lost": set(lost)})
+    except ValueError as error:
+        return False, str(error)
+    shift = lossy.blocks[0].bursts[0].reference - clean.blocks[0].bursts[0].reference
+    counted = lossy.words[3][2] >> 48
+    same = lossy.words[:3] == clean.words[:3]
+    ok = same and counted == len(lost) and shift == -len(lost)
+    return ok, "%d beats lost: dropped_samples %d, R moved by %d, words 0 to 2 %s" % (
+        len(lost), counted, shift, "unchanged" if same else "changed")
+
+
+# ----------------------------------------------------------------------------
 # Bad inputs for the negative controls
 # ----------------------------------------------------------------------------
 def mirrored_input_transform(real, imag):
@@ -229,6 +272,11 @@ def main():
     imag = rng.integers(-32768, 32768, 3000)
     run("running correlation", lambda: check_correlation(256, real, imag),
         lambda: check_correlation(255, real, imag))
+
+    # Block: invalid L-SIG against the RL-SIG guard interval, and beats lost in live operation
+    run("invalid L-SIG, no second detection", lambda: check_redetection(block.RLSIG_END),
+        lambda: check_redetection(0))
+    run("lost beats in live operation", lambda: check_lost_beats(1), lambda: check_lost_beats(0))
 
     failed = [name for name, ok, control in results if not ok or not control]
     print("%d checks, %d failed, %d negative controls blind; %.1f s" % (

@@ -10,8 +10,9 @@ SIGA_TONES = tuple(k for k in range(-28, 29) if k not in (0, -7, 7, -21, 21))
 LSIG_COLUMNS = 16
 SIGA_COLUMNS = 13
 
-# SIG record flag bits
-PARITY_OK, RATE_OK, RL_MATCH, CRC_OK, FORMAT_OK, ACCEPTED, TABLE_OPEN, SKIPPED, LATE = range(9)
+# SIG record flag bits, bit 7 reserved
+PARITY_OK, RATE_OK, RL_MATCH, CRC_OK, FORMAT_OK, ACCEPTED, TABLE_OPEN = range(7)
+LATE = 8
 LENGTH_MOD_SHIFT = 9
 FORMAT_SHIFT = 11
 
