@@ -1,0 +1,327 @@
+// ============================================================================
+// rupa_output.sv    Record queue, drop counters and output stream
+// ============================================================================
+
+module rupa_output (
+    input  logic        clk,
+    input  logic        reset,
+
+    // SIG records from the ingress
+    input  logic        record_valid,
+    input  logic [15:0] record_burst,
+    input  logic [15:0] record_flags,
+    input  logic [15:0] record_symbols,
+    input  logic [15:0] record_length,
+    input  logic [23:0] record_lsig,
+    input  logic [23:0] record_rlsig,
+    input  logic [51:0] record_siga,
+    input  logic [2:0]  record_bins,
+
+    input  logic        burst_done,
+
+    // Grid readout
+    output logic        grid_readout_start,
+    output logic [2:0]  grid_readout_bins,
+    input  logic        grid_readout_valid,
+    input  logic [63:0] grid_readout_data,
+    input  logic        grid_readout_last,
+    output logic        grid_readout_ready,
+    output logic        grid_busy,
+
+    // Drop events
+    input  logic        event_dropped_burst,
+    input  logic        event_dropped_config_word,
+    input  logic        event_discarded_table_packet,
+    input  logic        event_dropped_samples,
+    input  logic [12:0] event_dropped_count,
+
+    // Output stream
+    output logic [63:0] m_axis_tdata,
+    output logic [1:0]  m_axis_tuser,
+    output logic        m_axis_tlast,
+    output logic        m_axis_tvalid,
+    input  logic        m_axis_tready
+);
+
+    localparam int ACCEPTED_FLAG = 5;
+    localparam int GRID_ROWS     = 149;
+    localparam int CREDIT_WIDTH  = 3;
+
+    localparam logic [1:0] USER_SIG_FIRST  = 2'b01;
+    localparam logic [1:0] USER_SIG        = 2'b00;
+    localparam logic [1:0] USER_GRID_FIRST = 2'b11;
+    localparam logic [1:0] USER_GRID       = 2'b10;
+
+    // ------------------------------------------------------------------------
+    // Drop counters
+    // ------------------------------------------------------------------------
+
+    logic [15:0] dropped_bursts;
+    logic [15:0] dropped_config_words;
+    logic [15:0] discarded_table_packets;
+    logic [15:0] dropped_samples;
+
+    logic        slots_full;
+    logic        record_store;
+    logic        record_drop;
+
+    assign record_store = record_valid & ~slots_full;
+    assign record_drop  = record_valid & slots_full;
+
+    // Saturating add. A snapshot restarts from zero with this cycle's events.
+    function automatic logic [15:0] count_up(input logic [15:0] value, input logic clear, input logic [13:0] increment);
+        logic [16:0] total;
+        total = 17'(clear ? 16'd0 : value) + 17'(increment);
+        return total[16] ? 16'hffff : total[15:0];
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dropped_bursts          <= '0;
+            dropped_config_words    <= '0;
+            discarded_table_packets <= '0;
+            dropped_samples         <= '0;
+        end else begin
+            dropped_bursts          <= count_up(dropped_bursts, record_store, 14'(event_dropped_burst) + 14'(record_drop));
+            dropped_config_words    <= count_up(dropped_config_words, record_store, 14'(event_dropped_config_word));
+            discarded_table_packets <= count_up(discarded_table_packets, record_store, 14'(event_discarded_table_packet));
+            dropped_samples         <= count_up(dropped_samples, record_store, event_dropped_samples ? 14'(event_dropped_count) : 14'd0);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Record queue, two slots, head in slot 0
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic [15:0] burst;
+        logic [15:0] flags;
+        logic [15:0] symbols;
+        logic [15:0] length;
+        logic [23:0] lsig;
+        logic [23:0] rlsig;
+        logic [51:0] siga;
+        logic [2:0]  bin_count;
+        logic [63:0] counters;
+    } record_t;
+
+    record_t incoming;
+    record_t head;
+    record_t second;
+    record_t slot [2];
+    logic    slot_valid [2];
+    logic    head_pop;
+    logic    store_in_first;
+
+    assign incoming.burst    = record_burst;
+    assign incoming.flags    = record_flags;
+    assign incoming.symbols  = record_symbols;
+    assign incoming.length   = record_length;
+    assign incoming.lsig     = record_lsig;
+    assign incoming.rlsig    = record_rlsig;
+    assign incoming.siga     = record_siga;
+    assign incoming.counters = {dropped_samples, discarded_table_packets, dropped_config_words, dropped_bursts};
+
+    logic [2:0] bin_count;
+
+    always_comb begin
+        case (record_bins)
+            3'd0:    bin_count = 3'd1;
+            3'd7:    bin_count = 3'd6;
+            default: bin_count = record_bins;
+        endcase
+    end
+
+    assign incoming.bin_count = bin_count;
+
+    assign head           = slot[0];
+    assign second         = slot[1];
+    assign slots_full     = slot_valid[1];
+    assign store_in_first = ~slot_valid[0] | (head_pop & ~slot_valid[1]);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_valid[0] <= 1'b0;
+            slot_valid[1] <= 1'b0;
+        end else begin
+            if (head_pop) begin
+                slot_valid[0] <= slot_valid[1];
+                slot_valid[1] <= 1'b0;
+            end
+            if (record_store && store_in_first) begin
+                slot_valid[0] <= 1'b1;
+            end
+            if (record_store && !store_in_first) begin
+                slot_valid[1] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (record_store && store_in_first) begin
+            slot[0] <= incoming;
+        end else if (head_pop) begin
+            slot[0] <= slot[1];
+        end
+        if (record_store && !store_in_first) begin
+            slot[1] <= incoming;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Walk completions not yet claimed by a record
+    // ------------------------------------------------------------------------
+
+    logic [CREDIT_WIDTH-1:0] done_credit;
+    logic                    credit_take;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            done_credit <= '0;
+        end else begin
+            done_credit <= done_credit + CREDIT_WIDTH'(burst_done) - CREDIT_WIDTH'(credit_take);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sender
+    // ------------------------------------------------------------------------
+
+    typedef enum logic [1:0] {
+        SEND_IDLE,
+        SEND_SIG,
+        SEND_GRID_HEADER,
+        SEND_GRID
+    } send_t;
+
+    send_t       send_state;
+    logic [1:0]  word_index;
+    logic        sending_accepted;
+    logic [15:0] grid_burst;
+    logic [15:0] grid_symbols;
+    logic [2:0]  grid_bins;
+
+    logic        head_accepted;
+    logic        head_walked;
+    logic        head_start;
+    logic        output_load;
+    logic [63:0] sig_word;
+
+    assign head_accepted = head.flags[ACCEPTED_FLAG];
+    assign head_walked   = (head.symbols == 16'd0) | (done_credit != '0);
+    assign head_start    = (send_state == SEND_IDLE) & slot_valid[0] & (~head_accepted | head_walked);
+    assign credit_take   = head_start & head_accepted & (head.symbols != 16'd0);
+    assign head_pop      = (send_state == SEND_SIG) & output_load & (word_index == 2'd3);
+
+    assign grid_readout_start = head_start & head_accepted;
+    assign grid_readout_bins  = head.bin_count;
+    assign grid_readout_ready = (send_state == SEND_GRID) & output_load;
+
+    always_comb begin
+        case (word_index)
+            2'd0:    sig_word = {head.burst, head.flags, head.symbols, head.length};
+            2'd1:    sig_word = {16'd0, head.rlsig, head.lsig};
+            2'd2:    sig_word = {12'd0, head.siga};
+            default: sig_word = head.counters;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            send_state       <= SEND_IDLE;
+            word_index       <= '0;
+            sending_accepted <= 1'b0;
+        end else begin
+            case (send_state)
+                SEND_IDLE: begin
+                    if (head_start) begin
+                        send_state       <= SEND_SIG;
+                        word_index       <= '0;
+                        sending_accepted <= head_accepted;
+                    end
+                end
+                SEND_SIG: begin
+                    if (output_load) begin
+                        word_index <= word_index + 2'd1;
+                        if (word_index == 2'd3 && sending_accepted) begin
+                            send_state <= SEND_GRID_HEADER;
+                        end else if (word_index == 2'd3) begin
+                            send_state <= SEND_IDLE;
+                        end
+                    end
+                end
+                SEND_GRID_HEADER: begin
+                    if (output_load) begin
+                        send_state <= SEND_GRID;
+                    end
+                end
+                default: begin
+                    if (grid_readout_ready && grid_readout_valid && grid_readout_last) begin
+                        send_state       <= SEND_IDLE;
+                        sending_accepted <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_start) begin
+            grid_burst   <= head.burst;
+            grid_symbols <= head.symbols;
+            grid_bins    <= head.bin_count;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    assign output_load = ~m_axis_tvalid | m_axis_tready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            m_axis_tvalid <= 1'b0;
+            m_axis_tdata  <= '0;
+            m_axis_tuser  <= '0;
+            m_axis_tlast  <= 1'b0;
+        end else if (output_load) begin
+            case (send_state)
+                SEND_SIG: begin
+                    m_axis_tvalid <= 1'b1;
+                    m_axis_tdata  <= sig_word;
+                    m_axis_tuser  <= (word_index == 2'd0) ? USER_SIG_FIRST : USER_SIG;
+                    m_axis_tlast  <= (word_index == 2'd3);
+                end
+                SEND_GRID_HEADER: begin
+                    m_axis_tvalid <= 1'b1;
+                    m_axis_tdata  <= {grid_burst, grid_symbols, 5'd0, grid_bins, 8'(GRID_ROWS), 16'd0};
+                    m_axis_tuser  <= USER_GRID_FIRST;
+                    m_axis_tlast  <= 1'b0;
+                end
+                SEND_GRID: begin
+                    m_axis_tvalid <= grid_readout_valid;
+                    m_axis_tdata  <= grid_readout_data;
+                    m_axis_tuser  <= USER_GRID;
+                    m_axis_tlast  <= grid_readout_last;
+                end
+                default: begin
+                    m_axis_tvalid <= 1'b0;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Grid in use
+    // ------------------------------------------------------------------------
+
+    // A full queue also reads as busy, so that no burst has its data admitted
+    // while its record could not be stored.
+    assign grid_busy = (slot_valid[0] & head.flags[ACCEPTED_FLAG])
+                     | (slot_valid[1] & second.flags[ACCEPTED_FLAG])
+                     | sending_accepted
+                     | slots_full
+                     | (done_credit != '0);
+
+endmodule

@@ -1,0 +1,566 @@
+// ============================================================================
+// rupa_power.sv    Tone power stage with segmented sums
+// ============================================================================
+
+module rupa_power (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         scan_en,
+
+    // Data symbol readout
+    input  logic         readout_valid,
+    output logic         readout_ready,
+    input  logic [127:0] readout_tones,
+    input  logic [9:0]   readout_index,
+    input  logic [4:0]   readout_exponent,
+    input  logic [23:0]  readout_tag,
+    input  logic         readout_first,
+    input  logic         readout_last,
+
+    // Allocation table writes
+    input  logic         table_write,
+    input  logic [7:0]   table_address,
+    input  logic [31:0]  table_data,
+    input  logic [8:0]   table_count,
+
+    // Grid updates
+    output logic         update_valid,
+    output logic [7:0]   update_row,
+    output logic [2:0]   update_bin,
+    output logic [47:0]  update_sum,
+    output logic         update_first,
+    input  logic         update_ready,
+
+    output logic         burst_done
+);
+
+    localparam int ROWS        = 149;
+    localparam int UNALLOCATED = 148;
+
+    // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    logic power_clk;
+    logic advance;
+    logic busy;
+    logic gate_enable;
+
+    // The whole unit holds while an update waits for the grid, so the gate
+    // enable doubles as the pipeline stall.
+    assign advance     = ~(update_valid & ~update_ready);
+    assign gate_enable = reset | table_write | (advance & busy);
+
+    rupa_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Input queue, two groups deep
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic [127:0] tones;
+        logic [9:0]   index;
+        logic [4:0]   exponent;
+        logic [2:0]   bin;
+        logic         accepted;
+        logic         burst_last;
+        logic         last;
+    } group_t;
+
+    group_t incoming;
+    group_t current;
+    group_t spare;
+    logic   current_valid;
+    logic   spare_valid;
+    logic   take;
+    logic   consume;
+    logic   current_free;
+
+    assign incoming.tones      = readout_tones;
+    assign incoming.index      = readout_index;
+    assign incoming.exponent   = readout_exponent;
+    assign incoming.bin        = readout_tag[22:20];
+    assign incoming.accepted   = readout_tag[23];
+    assign incoming.burst_last = readout_tag[3];
+    assign incoming.last       = readout_last;
+
+    assign readout_ready = ~spare_valid & advance;
+    assign take          = readout_valid & readout_ready;
+    assign current_free  = ~current_valid | consume;
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            current_valid <= 1'b0;
+            spare_valid   <= 1'b0;
+        end else if (current_free) begin
+            current_valid <= spare_valid | take;
+            spare_valid   <= 1'b0;
+        end else if (take) begin
+            spare_valid   <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (current_free) begin
+            current <= spare_valid ? spare : incoming;
+        end
+        if (!current_free && take) begin
+            spare <= incoming;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Allocation table and entry queue
+    // ------------------------------------------------------------------------
+
+    logic        entry_restart;
+    logic        entry_stop;
+    logic        entry_pop;
+    logic        head_valid;
+    logic        head_ready;
+    logic [11:0] head_start;
+    logic [12:0] head_end;
+    logic [7:0]  head_row;
+    logic        fetch_busy;
+    logic        alloc_enable;
+    logic        alloc_write;
+    logic [7:0]  alloc_address;
+    logic [31:0] alloc_write_data;
+    logic [31:0] alloc_read_data;
+
+    rupa_power_entries u_entries (
+        .clk               (power_clk),
+        .reset             (reset),
+        .table_write       (table_write),
+        .table_address     (table_address),
+        .table_data        (table_data),
+        .table_count       (table_count),
+        .restart           (entry_restart),
+        .stop              (entry_stop),
+        .pop               (entry_pop),
+        .head_valid        (head_valid),
+        .head_ready        (head_ready),
+        .head_start        (head_start),
+        .head_end          (head_end),
+        .head_row          (head_row),
+        .fetch_busy        (fetch_busy),
+        .memory_enable     (alloc_enable),
+        .memory_write      (alloc_write),
+        .memory_address    (alloc_address),
+        .memory_write_data (alloc_write_data),
+        .memory_read_data  (alloc_read_data)
+    );
+
+    rupa_sram_256x32 u_alloc (
+        .clk        (power_clk),
+        .enable     (alloc_enable),
+        .write      (alloc_write),
+        .address    (alloc_address),
+        .write_data (alloc_write_data),
+        .read_data  (alloc_read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Entry pointer walk
+    // ------------------------------------------------------------------------
+
+    logic            walk_loaded;
+    logic [1:0]      lane;
+    logic [ROWS-1:0] touched;
+
+    logic [11:0] position;
+    logic [12:0] next_base;
+    logic        skip;
+    logic        covered;
+    logic        end_inside;
+    logic        start_inside;
+    logic [2:0]  end_offset;
+    logic [2:0]  start_offset;
+    logic [2:0]  stop_offset;
+    logic        boundary;
+    logic        pop_at_stop;
+    logic [3:0]  mask;
+    logic        walk_close;
+    logic        symbol_end;
+
+    assign position  = {current.index, lane};
+    assign next_base = {current.index + 11'd1, 2'b00};
+
+    // Tone u keeps entry j while start + length > u and is covered once start <= u
+    assign skip         = head_valid & (head_end <= 13'(position));
+    assign covered      = head_valid & (head_start <= position);
+    assign end_inside   = head_valid & (head_end <= next_base);
+    assign start_inside = head_valid & ~covered & (13'(head_start) <= next_base);
+
+    // Both lie in (position, group base + 4], so the low bits give the lane
+    assign end_offset   = (head_end[1:0] == 2'd0) ? 3'd4 : {1'b0, head_end[1:0]};
+    assign start_offset = (head_start[1:0] == 2'd0) ? 3'd4 : {1'b0, head_start[1:0]};
+
+    assign boundary    = start_inside | end_inside;
+    assign stop_offset = start_inside ? start_offset : (end_inside ? end_offset : 3'd4);
+    assign pop_at_stop = end_inside & (end_offset == stop_offset);
+
+    logic [4:0] below_stop;
+
+    assign below_stop = (5'd1 << stop_offset) - 5'd1;
+    assign mask       = (4'b1111 << lane) & below_stop[3:0];
+
+    assign walk_close = boundary | current.last;
+
+    // Walk step
+    typedef enum logic [2:0] {
+        STEP_NONE,
+        STEP_PASS,
+        STEP_LOAD,
+        STEP_SKIP,
+        STEP_EMIT
+    } step_t;
+
+    step_t step;
+
+    always_comb begin
+        if (!current_valid || !advance) begin
+            step = STEP_NONE;
+        end else if (!current.accepted) begin
+            step = STEP_PASS;
+        end else if (!walk_loaded) begin
+            step = STEP_LOAD;
+        end else if (!head_ready) begin
+            step = STEP_NONE;
+        end else if (skip) begin
+            step = STEP_SKIP;
+        end else begin
+            step = STEP_EMIT;
+        end
+    end
+
+    assign consume       = (step == STEP_PASS) | ((step == STEP_EMIT) & (stop_offset == 3'd4));
+    assign symbol_end    = (step == STEP_EMIT) & (stop_offset == 3'd4) & current.last;
+    assign entry_restart = (step == STEP_LOAD);
+    assign entry_stop    = symbol_end;
+    assign entry_pop     = (step == STEP_SKIP) | ((step == STEP_EMIT) & pop_at_stop);
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            walk_loaded <= 1'b0;
+            lane        <= 2'd0;
+        end else begin
+            if (step == STEP_LOAD) begin
+                walk_loaded <= 1'b1;
+            end
+            if (symbol_end) begin
+                walk_loaded <= 1'b0;
+            end
+            if (step == STEP_EMIT) begin
+                lane <= stop_offset[1:0];
+            end
+        end
+    end
+
+    // Touched rows of the symbol
+    logic [7:0]      close_row;
+    logic            close_first;
+    logic            head_first;
+    logic [ROWS-1:0] head_decode;
+
+    assign close_row   = covered ? head_row : 8'(UNALLOCATED);
+    assign head_first  = ~touched[head_row];
+    assign close_first = covered ? head_first : ~touched[UNALLOCATED];
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_touched
+        assign head_decode[row] = (head_row == 8'(row));
+
+        always_ff @(posedge power_clk) begin
+            if (reset || symbol_end) begin
+                touched[row] <= 1'b0;
+            end else if (step == STEP_EMIT && walk_close) begin
+                if (covered ? head_decode[row] : (row == UNALLOCATED)) begin
+                    touched[row] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Walk output register
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic       valid;
+        logic       close;
+        logic       done;
+        logic [7:0] row;
+        logic [2:0] bin;
+        logic       first;
+        logic [4:0] exponent;
+    } token_t;
+
+    token_t       walk_token;
+    logic [127:0] walk_tones;
+    logic [127:0] folded_tones;
+
+    // Sign and inverted low bits for the squares
+    for (genvar part = 0; part < 8; part++) begin : g_fold
+        logic sign;
+        assign sign = current.tones[16*part+15];
+        assign folded_tones[16*part +: 16] = {sign, current.tones[16*part +: 15] ^ {15{sign}}};
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            walk_token.valid <= 1'b0;
+            walk_token.close <= 1'b0;
+            walk_token.done  <= 1'b0;
+        end else begin
+            walk_token.valid <= (step == STEP_EMIT) | ((step == STEP_PASS) & current.last & current.burst_last);
+            walk_token.close <= (step == STEP_EMIT) & walk_close;
+            walk_token.done  <= current.last & current.burst_last & (symbol_end | (step == STEP_PASS));
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        walk_token.row      <= close_row;
+        walk_token.bin      <= current.bin;
+        walk_token.first    <= close_first;
+        walk_token.exponent <= current.exponent;
+        for (int part = 0; part < 8; part++) begin
+            walk_tones[16*part +: 16] <= (step == STEP_EMIT && mask[part/2]) ? folded_tones[16*part +: 16] : 16'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: tone squares in carry-save form
+    // ------------------------------------------------------------------------
+
+    token_t      square_token;
+    logic [31:0] square_rows [8];
+    logic [31:0] square_next [8];
+
+    for (genvar tone = 0; tone < 4; tone++) begin : g_square
+        rupa_power_square u_square (
+            .folded    (walk_tones[32*tone +: 32]),
+            .sum_row   (square_next[2*tone]),
+            .carry_row (square_next[2*tone+1])
+        );
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            square_token.valid <= 1'b0;
+            square_token.close <= 1'b0;
+            square_token.done  <= 1'b0;
+        end else begin
+            square_token.valid <= walk_token.valid;
+            square_token.close <= walk_token.close;
+            square_token.done  <= walk_token.done;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        square_token.row      <= walk_token.row;
+        square_token.bin      <= walk_token.bin;
+        square_token.first    <= walk_token.first;
+        square_token.exponent <= walk_token.exponent;
+        for (int row = 0; row < 8; row++) begin
+            square_rows[row] <= square_next[row];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: group rows
+    // ------------------------------------------------------------------------
+
+    token_t      compress_token;
+    logic [33:0] group_rows [8];
+    logic [33:0] compress_sum_next;
+    logic [33:0] compress_carry_next;
+    logic [33:0] compress_sum;
+    logic [33:0] compress_carry;
+
+    for (genvar row = 0; row < 8; row++) begin : g_group_rows
+        assign group_rows[row] = 34'(square_rows[row]);
+    end
+
+    rupa_power_compress #(
+        .WIDTH (34),
+        .ROWS  (8)
+    ) u_group_compress (
+        .rows      (group_rows),
+        .sum_row   (compress_sum_next),
+        .carry_row (compress_carry_next)
+    );
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            compress_token.valid <= 1'b0;
+            compress_token.close <= 1'b0;
+            compress_token.done  <= 1'b0;
+        end else begin
+            compress_token.valid <= square_token.valid;
+            compress_token.close <= square_token.close;
+            compress_token.done  <= square_token.done;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        compress_token.row      <= square_token.row;
+        compress_token.bin      <= square_token.bin;
+        compress_token.first    <= square_token.first;
+        compress_token.exponent <= square_token.exponent;
+        compress_sum            <= compress_sum_next;
+        compress_carry          <= compress_carry_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: group total
+    // ------------------------------------------------------------------------
+
+    token_t      group_token;
+    logic [33:0] group_total;
+    logic [33:0] group_next;
+
+    rupa_power_adder #(
+        .WIDTH (34)
+    ) u_group_adder (
+        .left  (compress_sum),
+        .right (compress_carry),
+        .sum   (group_next),
+        .carry ()
+    );
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            group_token.valid <= 1'b0;
+            group_token.close <= 1'b0;
+            group_token.done  <= 1'b0;
+        end else begin
+            group_token.valid <= compress_token.valid;
+            group_token.close <= compress_token.close;
+            group_token.done  <= compress_token.done;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        group_token.row      <= compress_token.row;
+        group_token.bin      <= compress_token.bin;
+        group_token.first    <= compress_token.first;
+        group_token.exponent <= compress_token.exponent;
+        group_total          <= group_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: segment accumulator, unscaled
+    // ------------------------------------------------------------------------
+
+    // Every tone of a segment shares the symbol exponent, so the raw sum is
+    // scaled once at the close. 4096 tones of at most 2^31 fit 44 bits.
+    logic        segment_close;
+    logic        segment_done;
+    logic [7:0]  segment_row;
+    logic [2:0]  segment_bin;
+    logic        segment_first;
+    logic [4:0]  segment_exponent;
+    logic [43:0] segment_sum;
+    logic [43:0] segment_base;
+    logic [43:0] segment_next;
+
+    assign segment_base = segment_close ? 44'd0 : segment_sum;
+
+    rupa_power_adder #(
+        .WIDTH (44)
+    ) u_segment_adder (
+        .left  (segment_base),
+        .right (group_token.valid ? 44'(group_total) : 44'd0),
+        .sum   (segment_next),
+        .carry ()
+    );
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            segment_close <= 1'b0;
+            segment_done  <= 1'b0;
+            segment_sum   <= '0;
+        end else begin
+            segment_close <= group_token.valid & group_token.close;
+            segment_done  <= group_token.valid & group_token.done;
+            segment_sum   <= segment_next;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (group_token.valid) begin
+            segment_row      <= group_token.row;
+            segment_bin      <= group_token.bin;
+            segment_first    <= group_token.first;
+            segment_exponent <= group_token.exponent;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: scale by 2^(2e), saturate, update register
+    // ------------------------------------------------------------------------
+
+    logic [47:0] scaled [6];
+    logic        overflow [6];
+
+    assign scaled[0]   = 48'(segment_sum);
+    assign overflow[0] = 1'b0;
+
+    // Shift by 2, 4, 8, 16 and 32 bits, keeping 48 bits and a sticky overflow
+    for (genvar stage = 0; stage < 5; stage++) begin : g_scale
+        localparam int DISTANCE = 2 << stage;
+        logic lost;
+        assign lost = |scaled[stage][47 -: DISTANCE];
+        assign scaled[stage+1]   = segment_exponent[stage] ? {scaled[stage][47-DISTANCE:0], DISTANCE'(0)} : scaled[stage];
+        assign overflow[stage+1] = overflow[stage] | (segment_exponent[stage] & lost);
+    end
+
+    logic update_done;
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            update_valid <= 1'b0;
+            update_done  <= 1'b0;
+        end else begin
+            update_valid <= segment_close;
+            update_done  <= segment_done;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (segment_close) begin
+            update_row   <= segment_row;
+            update_bin   <= segment_bin;
+            update_first <= segment_first;
+            update_sum   <= scaled[5] | {48{overflow[5]}};
+        end
+    end
+
+    assign burst_done = update_done & advance;
+
+    // Table writes come only while no burst holds the table, so never in a stall
+    assert property (@(posedge clk) disable iff (reset) !(table_write && !advance));
+
+    // ------------------------------------------------------------------------
+    // Gate enable
+    // ------------------------------------------------------------------------
+
+    assign busy = readout_valid
+                | current_valid
+                | spare_valid
+                | walk_token.valid
+                | square_token.valid
+                | compress_token.valid
+                | group_token.valid
+                | segment_close
+                | segment_done
+                | update_valid
+                | update_done
+                | fetch_busy;
+
+endmodule
