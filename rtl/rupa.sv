@@ -28,6 +28,9 @@ module rupa (
 
     localparam logic [2:0] KIND_DATA = 3'd5;
 
+    // Two complex samples per cycle, chosen from the first synthesis's cell count
+    localparam int LANES = 2;
+
     // ------------------------------------------------------------------------
     // Reset
     // ------------------------------------------------------------------------
@@ -260,7 +263,9 @@ module rupa (
     // FFT engine
     // ------------------------------------------------------------------------
 
-    rupa_fft u_fft (
+    rupa_fft #(
+        .LANES (LANES)
+    ) u_fft (
         .clk              (clk),
         .reset            (reset_fft),
         .scan_en          (scan_en),

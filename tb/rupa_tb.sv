@@ -6,7 +6,7 @@
 
 module rupa_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   // ==========================================================================
   // Limits
