@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x128.sv    Simulation model of the 256x128 macro
+// ============================================================================
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // A write replaces the word, a read returns the old word, and rd_out holds
+  // its value in every cycle without a read.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
