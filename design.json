@@ -71,7 +71,8 @@
    "+test=saturation",
    "+test=table_write",
    "+test=grid_conflict",
-   "+test=reset"
+   "+test=reset",
+   "+test=record_queue"
   ]
  },
  "spec": "doc/specification.rst",

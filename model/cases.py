@@ -17,6 +17,10 @@ CASE_ROOT = ROOT / "tests" / "cases"
 # R within 64 samples of the L-STF end keeps every window in its guard interval and the CFO lag in the L-LTF
 REFERENCE_TOLERANCE = 64
 CONFIG_MARGIN = 64
+# 24 samples at this gap end about 130 cycles before the L-SIG result of the reject case's parity burst in
+# the RTL (LANES = 2). The burst then ends near R+3920 on back-to-back samples, and a search started there,
+# before R+4076, would find its RL-SIG guard interval. Retune the gap when the SIG path latency changes.
+PARITY_GAP = 197
 
 # resource unit sizes per bandwidth, laid out in this order
 UNIT_SIZES = {
@@ -192,9 +196,14 @@ def case_reject():
     stream.config(0, registers("he_mu", 2, 0, bins=1))
     stream.config(0, table_packet(good.entries))
     stream.idle(300)
+    places = []
     for burst, outcome in bursts:
-        case.add(burst, outcome)
+        places.append(case.add(burst, outcome))
         stream.idle(400)
+
+    # slow source after the parity burst's L-SIG window, so that the burst ends before R+4352
+    parity = places[2]["reference"]
+    stream.pace(parity + 3776, parity + 3800, PARITY_GAP)
 
     # SKIP for the good burst is written inside the legacy frame and takes effect at the next search
     legacy = Burst("legacy", 80, 2, legacy_length=3, cfo=-15e3, seed=164)
@@ -205,7 +214,9 @@ def case_reject():
     stream.idle(300)
     case.notes.append("SKIP is 0 for the first four bursts, so replay holds the input at their data symbol 0 "
                       "position until the SIG decision. The third burst fails the L-SIG parity and ends at "
-                      "its L-SIG, and its RL-SIG guard interval must not detect it again. The good burst "
+                      "its L-SIG, and its RL-SIG guard interval must not detect it again. The source slows "
+                      "down for 24 samples after that burst's L-SIG window, so that its L-SIG result comes "
+                      "before R+4352 while samples arrive in every cycle. The good burst "
                       "starts 16 us after the legacy frame's L-SIG ends.")
     return case
 
@@ -306,6 +317,31 @@ def case_table_write():
     return case
 
 
+def case_record_queue():
+    case = Case("record_queue", backpressure=True, seed=121)
+    stream = case.stream
+    bursts = [
+        (Burst("he_tb", 80, 5, preamble_only=True, crc_error=True, cfo=29e3, seed=221), "rejected"),
+        (Burst("eht_tb", 80, 5, preamble_only=True, cfo=-36e3, seed=222), "rejected"),
+        (Burst("he_mu", 80, 5, preamble_only=True, cfo=41e3, seed=223), "rejected"),
+        (Burst("he_tb", 80, 5, preamble_only=True, cfo=-24e3, seed=224), "accepted"),
+    ]
+    stream.config(0, registers("he_tb", 5, 0, bins=2, bin_symbols=1))
+    stream.idle(300)
+    places = []
+    for burst, outcome in bursts:
+        places.append(case.add(burst, outcome))
+        stream.idle(400)
+    case.scenario["record_full"] = {3}
+    case.hold = (places[0]["start"], places[2]["reference"] + acquisition.DATA_OFFSET + 300)
+    case.notes.append("m_axis_tready is held low over three rejected bursts, so the first record waits in "
+                      "the output register, the second fills the other slot and the third finds both "
+                      "slots taken and is counted in dropped_bursts. The fourth burst is accepted with "
+                      "N = 0, so its record is formed at the decision while the grid is idle, carries the "
+                      "dropped burst, and is followed by a grid record of zeros.")
+    return case
+
+
 def conflict_table():
     entries = []
     u = 300
@@ -323,6 +359,7 @@ def conflict_table():
         entries.append((u, 100 + 20 * index, station))
         u += 100 + 20 * index + 1
     entries += [(2600, 1, 0), (2601, 1, 0), (2602, 1, 4), (2603, 0, 8), (2603, 1, 8)]
+    entries += [(2700, 16, 134), (2720, 16, 134)]
     entries += [(3000, 100, 20), (3050, 100, 21), (2900, 50, 22), (3300, 700, 23)]
     return entries
 
@@ -339,8 +376,9 @@ def case_grid_conflict():
     stream.idle(300)
     case.notes.append("A table of short entries: stations 0, 4 and 8 alternate (one bank, different "
                       "entries), 48 adjacent entries of station 5 with lengths 1, 2, 0, 3, 1, 4 (same "
-                      "entry in consecutive updates), entries of length 1 and 0, two overlapping entries "
-                      "and one out of order, which the pointer walk skips.")
+                      "entry in consecutive updates), entries of length 1 and 0, station 134 in two "
+                      "separate entries (one symbol counted once per bin), two overlapping entries and one "
+                      "out of order, which the pointer walk skips.")
     return case
 
 
@@ -387,6 +425,7 @@ CASES = {
     "table_write": case_table_write,
     "grid_conflict": case_grid_conflict,
     "reset": case_reset,
+    "record_queue": case_record_queue,
 }
 
 

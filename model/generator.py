@@ -320,6 +320,7 @@ class Stream:
         self.bursts = []
         self.configs = []
         self.live_from = None
+        self.paced = []
 
     def idle(self, count):
         self.chunks.append(np.zeros(count, dtype=complex))
@@ -339,6 +340,11 @@ class Stream:
 
     def live(self, position=0):
         self.live_from = position
+
+    def pace(self, first, stop, gap):
+        """Samples first .. stop - 1 each follow gap idle cycles (a slow source)."""
+        assert 0 <= gap <= 255
+        self.paced.append((first, stop, gap))
 
     def quantised(self):
         samples = np.concatenate(self.chunks) if self.chunks else np.zeros(0, dtype=complex)
@@ -367,5 +373,8 @@ class Stream:
             gap = 0
             if self.live_from is not None and n >= self.live_from:
                 gap = pace[(n - self.live_from) % 4]
+            for first, stop, slow in self.paced:
+                if first <= n < stop:
+                    gap = slow
             beats.append((gap, 0, 0, sample_word(real[n], imag[n])))
         return beats

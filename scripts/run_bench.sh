@@ -14,7 +14,7 @@ runargs=${RUPA_RUNARGS:-}
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset)
+  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset record_queue)
 fi
 
 mkdir -p "$folder"
