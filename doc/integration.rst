@@ -221,7 +221,7 @@ The configuration packets come in the same stream as the samples. With a live
 source, a table packet sent while a burst is in process is refused, and
 this includes the time after the burst's last sample in which its last data
 symbol is still processed. The configuration source must therefore leave about
-7,400 cycles (6.2 us) after the last sample of a burst before it sends a table
+13,500 cycles (11.3 us) after the last sample of a burst before it sends a table
 packet, and send none between the next burst's L-STF and its end. The rule
 and its figure are given in the Concretion-RUPA interface document,
 section 7. A replay source needs no such gap, because the block holds it with

@@ -91,19 +91,22 @@ number.
 ``CONTROL.LIVE`` tells the block which kind of source it has. A live source
 delivers one sample every 3.75 cycles on average (320 Msps at 1.2 GHz) and
 does not wait on ``s_axis_tready``. A replay source delivers up to one beat per
-cycle and waits whenever ``s_axis_tready`` is low.
+cycle and waits whenever ``s_axis_tready`` is low. A replay source may leave
+idle cycles (``s_axis_tvalid`` = 0) between any two beats. Idle cycles change
+no result, because the sample index counts accepted beats only.
 
-``s_axis_tready`` does not depend on the beat offered in the same cycle, so it
-holds samples and configuration words alike. When a beat needs the block to
-wait, that beat may already be taken and the next one then waits. The exact
-beat at which a wait begins is free. The cases in which ``s_axis_tready`` is
-low follow.
+``s_axis_tready`` comes from a register and does not depend on the beat
+offered in the same cycle, so it holds samples and configuration words alike.
+When a beat needs the block to wait, that beat may already be taken and the
+next one then waits. The exact beat at which a wait begins is free. The cases
+in which ``s_axis_tready`` is low follow. Positions such as R are those of the
+Concretion-RUPA specification, section 5, and the last four cases are short
+holds of the acquisition pipeline (specification, section 5.8).
 
 +------------------------------------------------------+--------+------+
 | Case                                                 | Replay | Live |
 +======================================================+========+======+
-| reset and the post-reset clear (256 cycles after the | low    | low  |
-| units leave reset)                                   |        |      |
+| reset and the post-reset clear (section 6.5)         | low    | low  |
 +------------------------------------------------------+--------+------+
 | a symbol window starts and no symbol buffer is free  | low    | low  |
 +------------------------------------------------------+--------+------+
@@ -116,16 +119,29 @@ low follow.
 | a table packet header waits for the end of the table | low    | high |
 | lock (section 4.2)                                   |        |      |
 +------------------------------------------------------+--------+------+
+| samples R+1088 to R+1343 of a burst, every other     | low    | low  |
+| cycle (256 cycles per burst)                         |        |      |
++------------------------------------------------------+--------+------+
+| sample R+1400 of a burst, until its frequency offset | low    | low  |
+| is known                                             |        |      |
++------------------------------------------------------+--------+------+
+| the first sample of a symbol window, until the last  | low    | low  |
+| fill word of the previous window has been written    |        |      |
++------------------------------------------------------+--------+------+
+| a configuration word, until every sample taken       | low    | high |
+| before it has passed detection (at most about 8      |        |      |
+| cycles)                                              |        |      |
++------------------------------------------------------+--------+------+
 
 A replay source waits, so no beat is lost. A live source does not wait. In
 live operation a beat offered (``s_axis_tvalid`` = 1) while ``s_axis_tready``
 is low, outside reset and the post-reset clear, is lost. The block never sees
 it, whether sample or configuration word, and counts it once in
 ``dropped_samples``. A live source at one sample per 3.75 cycles never finds
-all symbol buffers busy (Concretion-RUPA specification, section 5.8), so for
-such a source ``s_axis_tready`` is low only in reset and the clear. The other
-live cases reject or drop the burst instead of waiting, as listed in
-section 6.4.
+all symbol buffers busy (Concretion-RUPA specification, section 5.8) and
+never reaches the holds of the acquisition pipeline, so for such a source
+``s_axis_tready`` is low only in reset and the clear. The other live cases
+reject or drop the burst instead of waiting, as listed in section 6.4.
 
 3. Configuration
 ================
@@ -439,9 +455,12 @@ the moment listed below.
 +----------------------+--------------------------------------------------+--------------------------------------+
 
 The output unit holds at most two records. A record takes a slot when it is
-formed and frees it when its last word has been taken (for an accepted burst,
-the last word of its grid record). A record that finds both slots taken is not
-stored, and ``dropped_bursts`` is incremented instead. An accepted burst with
+formed and frees it when word 3 of its SIG record is offered on ``m_axis``
+(``m_axis_tvalid`` = 1 with ``m_axis_tlast`` = 1 and ``m_axis_tuser`` = 00).
+The grid record of an accepted burst follows without a slot of its own. It
+counts as a grid record being sent until its last word is offered on
+``m_axis``. A record that finds both slots taken is not stored, and
+``dropped_bursts`` is incremented instead. An accepted burst with
 N = 0 whose record is not stored is treated as dropped and gets no grid record
 either. An accepted burst with N > 0 never meets a full queue, because its
 data symbol 0 is admitted only while the queue is empty and no grid record is
@@ -513,6 +532,10 @@ The cases of the configuration path are listed below.
 +----------------------------------------------+----------------------------------------------------------+
 | register packet during a burst               | written at once, in effect from the next burst           |
 +----------------------------------------------+----------------------------------------------------------+
+| configuration word right behind samples,     | held (section 2.2) until those samples have passed       |
+| replay                                       | detection. It then acts between the same samples as in   |
+|                                              | the stream.                                              |
++----------------------------------------------+----------------------------------------------------------+
 
 6.2 Grid
 --------
@@ -535,7 +558,7 @@ saturating sums do not depend on the order of the updates.
 | updates of different banks                   | in parallel                                              |
 +----------------------------------------------+----------------------------------------------------------+
 | data symbol 0 of a new burst while a record  | data symbol 0 waits with ``s_axis_tready`` low until the |
-| is queued or a grid record is being sent     | queue is empty and the last grid word has been taken     |
+| is queued or a grid record is being sent     | queue is empty and the last grid word has been offered   |
 | (readout and clear), replay                  |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | the same, live                               | the new burst is dropped at data symbol 0, with no data  |
@@ -561,6 +584,9 @@ The buffer cases are listed below.
 |                                          | ended                                                    |
 +------------------------------------------+----------------------------------------------------------+
 | window start with no free buffer, replay | the stream waits, no sample is lost                      |
++------------------------------------------+----------------------------------------------------------+
+| window start while the previous window's | the first sample waits (section 2.2), never reached by a |
+| last fill word is not yet written        | live source                                              |
 +------------------------------------------+----------------------------------------------------------+
 | window start with no free buffer, live   | ``s_axis_tready`` is low until a buffer is free, and the |
 |                                          | beats offered meanwhile are lost and counted (never for  |
@@ -612,8 +638,9 @@ both modes are listed below, and each is reported in the next SIG record.
 ---------
 
 The reset of the block is the reset of its only clock domain, and it resets
-every unit. Let edge k be the first edge at which ``rst_n`` is sampled low.
-The cases are listed below.
+every unit. Let edge k be the first edge at which ``rst_n`` is sampled low,
+and edge j the first edge after it at which ``rst_n`` is sampled high. The
+cases are listed below.
 
 +------------------------------------------+----------------------------------------------------------+
 | Case                                     | Outcome                                                  |
@@ -621,7 +648,9 @@ The cases are listed below.
 | transfer at edge k                       | may complete, and its beat or word is lost with the rest |
 |                                          | of the state                                             |
 +------------------------------------------+----------------------------------------------------------+
-| transfers from edge k+1                  | none, on either stream, until the units have left reset  |
+| transfers from edge k+1                  | none, on either stream, until the units have left reset. |
+|                                          | ``s_axis_tvalid`` and ``m_axis_tready`` are ignored      |
+|                                          | meanwhile.                                               |
 +------------------------------------------+----------------------------------------------------------+
 | record being sent                        | cut without TLAST, and the receiver finds the next       |
 |                                          | record by ``m_axis_tuser[0]``                            |
@@ -631,9 +660,11 @@ The cases are listed below.
 | reset of one cycle                       | the same outcome as a longer reset, the ports stay low   |
 |                                          | throughout                                               |
 +------------------------------------------+----------------------------------------------------------+
-| leaving reset                            | the units leave reset one edge after ``rst_n`` is        |
-|                                          | sampled high, clear the history and the grid in 256      |
-|                                          | cycles, and then raise ``s_axis_tready``                 |
+| leaving reset                            | the units leave reset at edge j+1 and clear the history  |
+|                                          | and the grid in 256 cycles                               |
++------------------------------------------+----------------------------------------------------------+
+| ``s_axis_tready`` after the clear        | rises no earlier than 255 and no later than 264 cycles   |
+|                                          | after edge j+1 (258 in this design)                      |
 +------------------------------------------+----------------------------------------------------------+
 | first beat after the clear               | taken in the first cycle in which ``s_axis_tready`` is   |
 |                                          | high, and it is sample 0 or a configuration word         |
@@ -643,6 +674,12 @@ The cases are listed below.
 +------------------------------------------+----------------------------------------------------------+
 | registers, table, counters, burst number | reset values, empty table, 0, 0                          |
 +------------------------------------------+----------------------------------------------------------+
+
+A source that must lose no beat keeps ``s_axis_tvalid`` low in the cycle that
+ends at edge k, because a beat taken at edge k is lost. It may then offer its
+next beat throughout reset and the clear, and that beat is taken in the first
+cycle in which ``s_axis_tready`` is high. The testbench drives the input this
+way.
 
 6.6 End of every burst
 ----------------------
@@ -710,10 +747,11 @@ place every configuration word there.
 +---------------------------------------+----------------------------------------------------------+
 
 The moments of the L-SIG result, the SIG decision and the last walk are free
-within the latencies of the Concretion-RUPA specification, so a configuration
-word whose outcome depends on one of them has no fixed outcome. The test
-cases avoid such words, because the reference model refuses a case whose
-result changes between the earliest and the latest of these moments.
+within the latencies of the Concretion-RUPA specification (sections 6.3 and
+7.5), so a configuration word whose outcome depends on one of them has no
+fixed outcome. The test cases avoid such words, because the reference model
+refuses a case whose result changes between the earliest and the latest of
+these moments.
 
 7. Live operation of the configuration source
 =============================================
@@ -722,8 +760,9 @@ In live operation a table packet that arrives while a burst is in process is
 refused, including the time after the burst's last sample in which its last
 data symbol is still transformed and walked. The configuration source must
 therefore leave one data symbol's processing time after the last sample of a
-burst before it sends a table packet. At LANES = 4 this is about 7,400 cycles
-(6.2 us, about 2,000 samples), made of the 6,300 cycles of the transform, the
-1,024 of the readout and the pipeline. A table packet thus belongs in the gap
-between two bursts, at least that long after the last sample of the first and
-before the L-STF of the next. Register packets may be sent at any time.
+burst before it sends a table packet. At LANES = 2 this is about 13,500
+cycles (11.3 us, about 3,600 samples), made of the 12,384 cycles of the
+transform, the 1,024 of the readout and the pipeline. A table packet thus
+belongs in the gap between two bursts, at least that long after the last
+sample of the first and before the L-STF of the next. Register packets may be
+sent at any time.

@@ -20,8 +20,8 @@ on the primary 20 MHz channel. For an accepted burst the power of every tone
 is summed per station and time bin, and the grid of sums is sent on an
 AXI4-Stream output after a record of the burst's SIG fields.
 
-The block is one flat ASAP7 hard macro named ``rupa`` after its top module.
-It holds about 61,000 standard cells at the planned size and ten single-port
+The block is one flat ASAP7 hard macro named ``rupa`` after its top module. It
+holds about 74,000 standard cells at LANES = 2 (section 2) and ten single-port
 SRAM macros. One clock of 1.2 GHz (833.3 ps) runs the whole block, which gives
 15 cycles for every four samples of a live capture. There is no other clock
 domain. The block has the two modes below.
@@ -43,41 +43,38 @@ The units are modules of their own under ``rupa``, one module per file, with
 the instance names below. Parts of a unit are modules named
 ``rupa_<unit>_<part>``.
 
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Unit                   | Instance            | Module           | Function                                           | Planned  |
-|                        |                     |                  |                                                    | cells    |
-+========================+=====================+==================+====================================================+==========+
-| Ingress and            | ``u_ingress``       | ``rupa_ingress`` | splits configuration words from samples,           | 7,000    |
-| acquisition            |                     |                  | correlation and detection, fine timing, frequency  |          |
-|                        |                     |                  | offset, NCO derotation, symbol framing, gathers 8  |          |
-|                        |                     |                  | samples per buffer word                            |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Configuration          | ``u_config``        | ``rupa_config``  | packet parser, written registers, allocation table | 1,500    |
-|                        |                     |                  | writes                                             |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| FFT engine             | ``u_fft``           | ``rupa_fft``     | pass sequencer, addresses, block floating point,   | 25,000   |
-|                        |                     |                  | twiddle table, radix-4 butterfly of LANES lanes,   |          |
-|                        |                     |                  | readout                                            |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Permutation network    | ``u_fft.u_network`` | ``rupa_network`` | 512-bit read and write paths between the four      | 12,000   |
-|                        |                     |                  | buffer macros and the butterfly, fill and readout  |          |
-|                        |                     |                  | lanes, read and write group registers              |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| SIG decoder            | ``u_sig``           | ``rupa_sig``     | L-LTF estimate on the primary 20 MHz, demap,       | 6,000    |
-|                        |                     |                  | deinterleave, Viterbi, L-SIG parity, HE-SIG-A or   |          |
-|                        |                     |                  | U-SIG CRC, format check                            |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Tone power stage       | ``u_power``         | ``rupa_power``   | tone power of 4 tones per cycle, walk of the       | 6,000    |
-|                        |                     |                  | allocation table, segment sums                     |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Grid                   | ``u_grid``          | ``rupa_grid``    | read-modify-write of four banks with bypass,       | 2,500    |
-|                        |                     |                  | readout and clear                                  |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Output                 | ``u_output``        | ``rupa_output``  | record queue, SIG and grid records on m_axis, drop | 1,000    |
-|                        |                     |                  | counters                                           |          |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
-| Total                  |                     |                  |                                                    | 61,000   |
-+------------------------+---------------------+------------------+----------------------------------------------------+----------+
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Unit                   | Instance            | Module           | Function                                           |
++========================+=====================+==================+====================================================+
+| Ingress and            | ``u_ingress``       | ``rupa_ingress`` | splits configuration words from samples,           |
+| acquisition            |                     |                  | correlation and detection, fine timing, frequency  |
+|                        |                     |                  | offset, NCO derotation, symbol framing, gathers 8  |
+|                        |                     |                  | samples per buffer word                            |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Configuration          | ``u_config``        | ``rupa_config``  | packet parser, written registers, allocation table |
+|                        |                     |                  | writes                                             |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| FFT engine             | ``u_fft``           | ``rupa_fft``     | pass sequencer, addresses, block floating point,   |
+|                        |                     |                  | twiddle table, radix-4 butterfly of LANES lanes,   |
+|                        |                     |                  | readout                                            |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Permutation network    | ``u_fft.u_network`` | ``rupa_network`` | 512-bit read and write paths between the four      |
+|                        |                     |                  | buffer macros and the butterfly, fill and readout  |
+|                        |                     |                  | lanes, read and write group registers              |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| SIG decoder            | ``u_sig``           | ``rupa_sig``     | L-LTF estimate on the primary 20 MHz, demap,       |
+|                        |                     |                  | deinterleave, Viterbi, L-SIG parity, HE-SIG-A or   |
+|                        |                     |                  | U-SIG CRC, format check                            |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Tone power stage       | ``u_power``         | ``rupa_power``   | tone power of 4 tones per cycle, walk of the       |
+|                        |                     |                  | allocation table, segment sums                     |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Grid                   | ``u_grid``          | ``rupa_grid``    | read-modify-write of four banks with bypass,       |
+|                        |                     |                  | readout and clear                                  |
++------------------------+---------------------+------------------+----------------------------------------------------+
+| Output                 | ``u_output``        | ``rupa_output``  | record queue, SIG and grid records on m_axis, drop |
+|                        |                     |                  | counters                                           |
++------------------------+---------------------+------------------+----------------------------------------------------+
 
 The top module holds the reset registers, the port gating of section 9.2 and
 the readout demultiplexer, which passes readouts of data symbols to
@@ -94,46 +91,53 @@ which sends one grid update for every closed segment of tones. After the last
 data symbol has been walked, the output unit sends the records and clears the
 grid.
 
-LANES is the number of complex samples per butterfly cycle. It is 4
-(planned). It may be 2 or 4, and it is fixed after the first synthesis at the
-value whose cell count lies nearest 50,000. LANES = 2 halves the butterfly's
-throughput but saves only about a third of its multipliers, because a radix-4
-butterfly still needs 1.5 twiddle products per cycle. The butterfly and the
-twiddle table are synthesized on their own first.
+LANES is the number of complex samples per butterfly cycle. It may be 2 or 4
+and is set to the value whose cell count lies nearest 50,000. The first
+synthesis gave LANES = 2 (run record "r01 Trial synthesis"). LANES = 2 halves
+the butterfly's throughput but saves only about a third of its multipliers,
+because a radix-4 butterfly still needs 1.5 twiddle products per cycle. LANES
+is a parameter of ``rupa_fft`` and is fixed at 2 in the top module.
 
-The measured counts replace the planned ones in the table below, which is to
-be filled from the first synthesis run.
+The cell counts of the first synthesis are listed below. The flow mapping is
+the flow's own synthesis of the whole block (hierarchical, without ABC) at
+LANES = 4, which maps about a third more cells than ABC. The unit syntheses
+map each unit alone with ABC at 833 ps, at both values of LANES. The network
+is counted in ``u_fft`` in both.
 
-+---------------------+------------------------------------------+
-| Unit                | Measured cells                           |
-+=====================+==========================================+
-| ``u_ingress``       | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_config``        | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_fft``           | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_fft.u_network`` | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_sig``           | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_power``         | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_grid``          | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| ``u_output``        | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
-| LANES               | to be filled from the first synthesis    |
-|                     | run                                      |
-+---------------------+------------------------------------------+
++----------------------------+---------+--------------+--------------+--------------+
+| Unit                       | Planned | Flow mapping | Unit         | Unit         |
+|                            |         | LANES = 4    | synthesis    | synthesis    |
+|                            |         |              | LANES = 4    | LANES = 2    |
++============================+=========+==============+==============+==============+
+| ``u_ingress``              | 7,000   | 22,425       | 18,327       | 18,327       |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_config``               | 1,500   | 844          | 588          | 588          |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_fft`` with             | 37,000  | 43,403       | 35,543       | 29,174       |
+| ``u_fft.u_network``        |         |              |              |              |
++----------------------------+---------+--------------+--------------+--------------+
+| butterfly and twiddle      |         |              | 18,392       | 12,415       |
+| table (in ``u_fft``)       |         |              |              |              |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_sig``                  | 6,000   | 13,733       | 8,423        | 8,423        |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_power``                | 6,000   | 21,292       | 11,606       | 11,606       |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_grid``                 | 2,500   | 4,146        | 3,090        | 3,090        |
++----------------------------+---------+--------------+--------------+--------------+
+| ``u_output``               | 1,000   | 3,395        | 2,781        | 2,781        |
++----------------------------+---------+--------------+--------------+--------------+
+| block                      | 61,000  | 109,269      | about 80,000 | about 74,000 |
++----------------------------+---------+--------------+--------------+--------------+
+
+The flow mapping's block count includes the ten macros and the top module's
+own cells. It has 14,658 flip-flops and 29,772 um2 of area, of which
+15,736 um2 are macros. The counts of the ingress, the power stage and the SIG
+decoder exceed the plan by two to three times, because their arithmetic alone
+(correlator and derotation multipliers, four squarers, the ACS array and its
+survivor store) is larger than planned. Every count lies within the
+specification's size limit of 100,000 cells, which a synthesized netlist may
+exceed by half.
 
 3. Memories
 ===========
@@ -175,13 +179,25 @@ per word. Sample n is stored at word ``(n >> 2) mod 256`` in bits
 ``[32*(n mod 4) +: 32]`` as ``{Q, I}``. The macro is cleared to zero after
 reset, so samples before the first beat read as zero.
 
-The acquisition gets one access per cycle. Each word is written once, when its
-fourth sample arrives, and up to three words are read for every four samples.
-The reads fetch the samples 256 and 512 beats back for the running sums, and
-the samples 1,024 beats back for the frequency-offset sum. At one sample per
-cycle in replay these accesses fill every cycle. The word 1,024 beats back
-shares its address with the word being written, so it is read before that
-write.
+The acquisition gets one access per cycle, tied to the admission of a
+sample. Each word is written once, when its fourth sample arrives, and three
+words are read for every four samples: the samples 256 and 512 beats back for
+the running sums and the samples 1,024 beats back for the frequency-offset
+sum. The reads of a word are made while the word before it is gathered, as
+listed below for sample ``4*w + j``.
+
+=====  ===============================  ========================
+j      Access                           Address
+=====  ===============================  ========================
+0      read word w+1, 256 beats back    ``(w + 1 - 64) mod 256``
+1      read word w+1, 512 beats back    ``(w + 1 - 128) mod 256``
+2      read word w+1, 1,024 beats back  ``(w + 1) mod 256``
+3      write word w                     ``w mod 256``
+=====  ===============================  ========================
+
+At one sample per cycle in replay these accesses fill every cycle. The word
+1,024 beats back shares its address with the word that is written next, so
+it is read one word ahead of that write.
 
 3.2 Symbol buffers
 ------------------
@@ -206,8 +222,8 @@ its readout has ended. The accesses of each phase are listed below.
 | Fill      | sample n to word ``n >> 3``, lane ``n & 7``    | one word write per 8 samples       |
 |           | (natural order)                                |                                    |
 +-----------+------------------------------------------------+------------------------------------+
-| Transform | each group of 4 words is read in 2 cycles and  | both macros in 4 of every 8 cycles |
-|           | written back in 2 later cycles, in place       |                                    |
+| Transform | each group of 4 words is read in 2 cycles and  | both macros in 4 of every          |
+|           | written back in 2 later cycles, in place       | 32 / LANES cycles (section 6.3)    |
 +-----------+------------------------------------------------+------------------------------------+
 | Readout   | one word every 2 cycles, 4 tones per cycle in  | one macro per read                 |
 |           | tone order                                     |                                    |
@@ -224,14 +240,16 @@ bank ``r mod 4`` at address ``6*(r >> 2) + b``, so the highest address used is
 227. An entry word holds the 48-bit power sum in bits [63:16] and the 16-bit
 symbol count in bits [15:0].
 
-An update reads its entry in cycle t, adds in cycle t+1 and writes in cycle
-t+2. The bank's read data goes into the 48-bit saturating add without a
-register, and the sum is registered at the edge that ends cycle t+1. When the
-same entry is updated in consecutive cycles, the second update does not read.
-Its add takes the sum still in flight through the bypass, and every update
-writes its own sum. One bank port serves both the read and the write of an
-update, so two different entries of one bank take four cycles. The schedule
-for updates A and B of one bank follows.
+The grid registers every update from the power stage before its read. An
+update read in cycle t adds in cycle t+1 and writes in cycle t+2, which is 3
+to 4 cycles after the grid took the update. The bank's read data goes
+into the 48-bit saturating add without a register, and the sum is registered
+at the edge that ends cycle t+1. When the same entry is updated in
+consecutive cycles, the second update does not read. Its add takes the sum
+still in flight through the bypass, and every update writes its own sum. One
+bank port serves both the read and the write of an update, so two different
+entries of one bank take four cycles. The schedule for updates A and B of one
+bank follows.
 
 =========================  ======  ======  =======  =======
 Case                       t       t+1     t+2      t+3
@@ -240,16 +258,22 @@ A and B different entries  read A  read B  write A  write B
 A then A (consecutive)     read A          write A  write A
 =========================  ======  ======  =======  =======
 
-An update may read only in a cycle in which its bank does not write. The power
-stage stalls while an update would meet a write, so a third entry of one bank
-reads at t+4 at the earliest. A read that follows a write of the same entry
+A read waits while the write stage writes the same bank, and the power stage
+stalls meanwhile, so a third entry of one bank reads at t+4 at the earliest.
+An update of the same entry two cycles after another is held one cycle and
+reads the word just written. A read that follows a write of the same entry
 returns the new word, so every schedule gives the sums of the updates applied
 in order. Updates of different banks proceed in parallel.
 
-After a burst the output unit reads the entries of the burst's bins in row
-order (row 0 bins 0 to BINS-1, then row 1, and so on) and writes each entry to
-zero after reading it. After reset all 256 addresses of the four banks are
-written with zero in 256 cycles.
+The readout of a burst starts when the output unit begins the burst's SIG
+record, and it waits until the update pipeline is empty. It reads the entries
+of the burst's bins in row order (row 0 bins 0 to BINS-1, then row 1, and so
+on), one entry per cycle, and writes each entry to zero after reading it.
+Entry (r, b) is read in the same cycle in which entry (r-1, b), which lies in
+another bank, is zeroed. The grid takes no update from the power stage during
+the post-reset clear and from the start of a readout to its last word. After
+reset all 256 addresses of the four banks are written with zero in 256
+cycles.
 
 3.4 Allocation table
 --------------------
@@ -396,7 +420,9 @@ value with 2*pi = 65536, computed as follows.
 3. ``theta`` is ``z mod 65536`` read as a signed 16-bit value.
 
 The constants are ``A[i] = round(65536*atan(2^-i)/(2*pi))``, listed below. The
-RTL carries them in a generated file.
+RTL carries them in a generated file. Because each part of F is at most 2^23
+in magnitude, x and y stay below 2^25 with the CORDIC gain, and the RTL's
+26-bit CORDIC gives the same theta as the 28 bits above.
 
 ====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
 i     0     1     2     3     4    5    6    7   8   9   10  11  12  13  14  15
@@ -417,8 +443,9 @@ Every sample from R+1400 on is derotated with the 10-bit table index
 * ``yI = sat16((I*c + Q*s + 16384) >>> 15)``,
 * ``yQ = sat16((Q*c - I*s + 16384) >>> 15)``,
 
-where ``sat16`` clamps to -32768 to 32767. The table holds 1,024 entries of
-each function in logic.
+where ``sat16`` clamps to -32768 to 32767. The table in logic holds the first
+octant only (p = 0 to 128, 129 entries of c and s), and the other octants
+are folded onto it by symmetry.
 
 5.6 Symbol windows
 ------------------
@@ -493,9 +520,35 @@ A beat is lost when it is offered (``s_axis_tvalid`` = 1) while
 ``s_axis_tready`` is low in live operation, outside reset and the post-reset
 clear. The block never sees a lost beat, whether sample or configuration
 word, and each one counts once in dropped_samples. A source at one sample per
-3.75 cycles never loses a beat. A 1024-point symbol arrives every 4,800 cycles
-against about 1,700 for its transform and readout, and a data symbol every
-16,320 cycles against about 7,400 at LANES = 4 and 13,500 at LANES = 2.
+3.75 cycles never loses a beat. At LANES = 2 a 1024-point symbol arrives
+every 4,800 cycles against at most about 3,300 for its transform and readout
+(2,640 and 256 cycles, and up to about 400 cycles of SIG decoder stall), and
+a data symbol every 16,320 cycles against about 13,500 (12,384 and 1,024
+cycles, and the pipeline).
+
+The ingress also lowers ``s_axis_tready`` for the short holds of its own
+pipeline below. They slow only a replay source, because a source at one
+sample per 3.75 cycles never reaches them.
+
++-----------------------------------------+----------------------------------------------------------+
+| Hold                                    | Reason                                                   |
++=========================================+==========================================================+
+| samples R+1088 to R+1343 are taken at   | every sample of the offset sum F needs a second cycle    |
+| most every other cycle, 256 extra       | for its second product                                   |
+| cycles per burst                        |                                                          |
++-----------------------------------------+----------------------------------------------------------+
+| sample R+1400 waits until theta is      | the NCO starts only from a known offset                  |
+| known                                   |                                                          |
++-----------------------------------------+----------------------------------------------------------+
+| the first sample of a window waits      | no sample of a window may wait for room in the fill      |
+| until the previous window's last fill   | words once the window has begun                          |
+| word has been written                   |                                                          |
++-----------------------------------------+----------------------------------------------------------+
+| a configuration word waits, in replay   | register writes and table decisions then fall between    |
+| only, until every sample taken before   | the same samples as in the stream                        |
+| it has passed detection (at most about  |                                                          |
+| 8 cycles)                               |                                                          |
++-----------------------------------------+----------------------------------------------------------+
 
 5.9 End of a burst
 ------------------
@@ -596,32 +649,56 @@ is read once and used over two cycles, with no reorder buffer.
 
 Each pass reads a group of four words in two cycles, with both macros read
 together (512 bits), and writes the results to the same four words in two
-later cycles. Every butterfly takes the same lane of all four words, so the
-read group register holds the words until the group's last butterfly, and the
-write group register gathers results until their words are complete. Each
-group register is two groups deep (2,048 bits), so that the next group is read
-and the previous group written while one group is in the butterfly.
+later cycles. The butterfly does LANES / 4 radix-4 butterflies per cycle, so
+the eight butterflies of a group take 32 / LANES cycles, which is one frame.
+Every access keeps to its own offsets in the frame, listed below.
 
-At LANES = 4 the butterfly does one radix-4 butterfly per cycle, which is
-eight cycles per group. The cycle counts that follow are planned figures.
++-----------------------------+-------------------------+-------------------------+
+| Access                      | LANES = 2 (16 cycles)   | LANES = 4 (8 cycles)    |
++=============================+=========================+=========================+
+| engine read, two word pairs | offsets 0 and 2         | offsets 0 and 2         |
++-----------------------------+-------------------------+-------------------------+
+| engine write, two word      | offsets 11 and 12       | offsets 3 and 4         |
+| pairs                       |                         |                         |
++-----------------------------+-------------------------+-------------------------+
+| readout read                | odd cycles              | odd cycles              |
++-----------------------------+-------------------------+-------------------------+
+| fill word write             | every cycle except the  | every cycle except the  |
+|                             | two engine writes       | two engine writes       |
++-----------------------------+-------------------------+-------------------------+
 
-===============================  ==============================
-Item                             Cycles at LANES = 4
-===============================  ==============================
-one pass of a 4096-point symbol  1,024 + about 30
-4096-point symbol (6 passes)     about 6,300
-1024-point symbol                about 1,450
-readout of 4,096 tones           1,024
-limit for a 4096-point symbol    24,600 / LANES + 1,050 = 7,200
-===============================  ==============================
+The engine reads on even offsets and the readout on odd cycles, so the two
+never meet in the network read register. Fill words and engine results share
+the macro write buses, and the fill is held off in the two write cycles of
+every group. The readout reads one word every two cycles at full rate.
 
-The 30 cycles of each pass drain the pipeline and settle the next shift. In
-replay the next fill of a buffer (4,352 samples with guard interval) follows
-its readout, and 1,024 + 4,352 is below 6,300, so the engine sets the symbol
-rate. Live data symbols arrive every 16,320 cycles and legacy symbols every
-4,800. At LANES = 2 a pass takes about 2,048 cycles and a 4096-point symbol
-about 12,500. The readout shares the read network with the engine, which uses
-2 of every 8 cycles.
+The cycle counts below are measured in simulation at both values of LANES.
+The block uses LANES = 2, at which the workload run reports 12,384 cycles per
+4096-point data symbol. A pass of G groups takes one frame per group and 16
+cycles more, which drain the pipeline and settle the next shift.
+
++--------------------------------------+--------------------+--------------------+
+| Item                                 | LANES = 2          | LANES = 4          |
++======================================+====================+====================+
+| one pass of G groups                 | 16*G + 16          | 8*G + 16           |
++--------------------------------------+--------------------+--------------------+
+| one pass of a 4096-point symbol      | 2,064              | 1,040              |
+| (G = 128)                            |                    |                    |
++--------------------------------------+--------------------+--------------------+
+| 4096-point symbol (6 passes)         | 12,384             | 6,240              |
++--------------------------------------+--------------------+--------------------+
+| 1024-point symbol (5 passes, G = 32) | 2,640              | 1,360              |
++--------------------------------------+--------------------+--------------------+
+| readout of 4,096 tones               | 1,024              | 1,024              |
++--------------------------------------+--------------------+--------------------+
+| limit for a 4096-point symbol,       | 13,350             | 7,200              |
+| 24,600 / LANES + 1,050               |                    |                    |
++--------------------------------------+--------------------+--------------------+
+
+In replay the next fill of a buffer (4,352 samples with guard interval)
+follows its readout, and 1,024 + 4,352 is below 12,384, so the engine sets
+the symbol rate. Live data symbols arrive every 16,320 cycles and legacy
+symbols every 4,800.
 
 6.4 Network latencies
 ---------------------
@@ -631,9 +708,42 @@ register, in three cycles. The address register at the hub launches at edge 0,
 the macro captures the address at edge 1, the data is captured in the network
 read register at edge 2, and the permutation writes it into the read group
 register at edge 3. An assertion in the RTL checks this latency in every bench
-run. A write leaves the butterfly output register and reaches the macro pins
-through the write permutation in one cycle, with no flip-flop at the macro
-side. The network has no multicycle or false-path exception.
+run. A write leaves the write group register and reaches the macro pins
+through the pair select and the fill select in one cycle, with no flip-flop
+at the macro side. The network has no multicycle or false-path exception.
+
+6.5 Engine parts
+----------------
+
+The parts of the engine and the network are built as listed below.
+
++----------------------+-------------------------------------------------------------+
+| Part                 | Implementation                                              |
++======================+=============================================================+
+| read group register  | one shift chain per word pair and macro, 1,152 bits in all. |
+|                      | The next group's first pair is loaded two lanes behind the  |
+|                      | group in the butterfly.                                     |
++----------------------+-------------------------------------------------------------+
+| write group register | one group (1,024 bits) and a 64-bit side register. The      |
+|                      | permutations of passes 0 and 1 are applied as the results   |
+|                      | enter it.                                                   |
++----------------------+-------------------------------------------------------------+
+| readout buffer       | three words, which cover the three cycles from a read to    |
+|                      | its arrival. A read is issued on credits from the           |
+|                      | registered occupancy, which keeps the consumer's ready away |
+|                      | from the macro ports.                                       |
++----------------------+-------------------------------------------------------------+
+| twiddle table        | first octant of the 4096-point circle, 513 entries, three   |
+|                      | lookups per cycle                                           |
++----------------------+-------------------------------------------------------------+
+| multipliers          | radix-4 Booth, two pipeline stages                          |
++----------------------+-------------------------------------------------------------+
+| pass shift           | peak flags taken from the rounded results of each pass. The |
+|                      | shift of pass 0 comes from the peak measured in the fill.   |
++----------------------+-------------------------------------------------------------+
+
+The engine's clock gate drives the butterfly, the read chains and the write
+group register (section 9.4).
 
 7. SIG decoder
 ==============
@@ -642,6 +752,8 @@ The decoder takes the readouts of the kinds LTF to SIG2. The primary channel
 is centred on the 1024-point tone ``t_c = -480 + 64*PRIMARY``, and
 ``Y(k)`` is the readout tone ``t_c + k`` for k = -32 to 31. Other tones are
 ignored. The exponents of the symbols differ and do not affect the result.
+An LTF readout starts a new burst in the decoder and drops any decoding of
+the previous burst that is not finished.
 
 7.1 Channel estimate and demapping
 ----------------------------------
@@ -652,6 +764,10 @@ ignored. The exponents of the symbols differ and do not affect the result.
   Layer (PHY) Specifications*, clause 17.3.3 (PHY preamble).
 * ``H(+-27) = H(+-28) = H(+-26)``, taken on the same side.
 * ``bit(k) = 1`` if ``Re Y(k)*Re H(k) + Im Y(k)*Im H(k) > 0``, otherwise 0.
+
+The decoder forms the exact sum of products against the stored L-LTF tone
+and then applies the sign of L(k). This gives the same bit as H and cannot
+overflow.
 
 7.2 Deinterleaving
 ------------------
@@ -688,6 +804,14 @@ its two predecessors ``s = ((s' << 1) & 63) | x``, and on a tie the
 predecessor with x = 0 wins. After the last step the path is traced back from
 state 0. The decoder gives 24 bits for L-SIG and RL-SIG and 52 bits for SIG-A
 or U-SIG, bit 0 first.
+
+The decoder has 8 ACS units, which take 16 cycles per trellis step, and a
+survivor store of 17 columns of 64 bits. A block longer than the store is
+decoded in passes. Each pass runs the trellis again from the start metrics
+and traces back its 17 newest steps, or down to step 0 in the last pass, and
+the next pass ends just before the steps already decoded. The passes run 52,
+35 and 18 steps for SIG-A or U-SIG and 24 and 7 steps for L-SIG and RL-SIG.
+The result is bit-exact to a full traceback.
 
 7.4 Fields and checks
 ---------------------
@@ -734,11 +858,32 @@ IEEE Std 802.11be-2024, clause 36. The format rules are listed below.
 | 3      | EHT MU | LENGTH mod 3 = 0, bits 2 to 0 = 0 and bit 6 = 0                |
 +--------+--------+----------------------------------------------------------------+
 
-The decision is made within 3,000 cycles after the SIG2 readout ends. In live
-operation a burst whose decision is not known when its data symbol 0 starts is
-rejected with LATE instead (section 5.8). When L-SIG is invalid, the decision
-is given with the L-SIG result, and the remaining SIG readouts of the burst
-are taken and ignored until the next LTF.
+When L-SIG is invalid, the decision comes with the L-SIG result and gives
+LENGTH and LENGTH mod 3 as 0. The remaining SIG readouts of the burst are
+taken and ignored until the next LTF. In live operation a burst whose
+decision is not known when its data symbol 0 starts is rejected with LATE
+instead (section 5.8).
+
+7.5 Latencies
+-------------
+
+The decoder's measured latencies are listed below against the design target.
+The decoder may stall a readout while its estimate store, a ring of 208
+slots, is full. The stall stays inside the block and is counted in the
+1024-point figures of section 5.8.
+
++------------------------------------------------+----------------+--------+
+| Item                                           | Measured       | Target |
++================================================+================+========+
+| L-SIG result after the end of the L-SIG        | at most 516    |        |
+| readout                                        | cycles         |        |
++------------------------------------------------+----------------+--------+
+| SIG decision after the end of the SIG2 readout | at most 1,720  | 3,000  |
+|                                                | cycles         |        |
++------------------------------------------------+----------------+--------+
+| stall of one SIG readout                       | up to about    |        |
+|                                                | 400 cycles     |        |
++------------------------------------------------+----------------+--------+
 
 8. Power stage
 ==============
@@ -752,19 +897,26 @@ The walk gives every tone one entry of the allocation table. With
 j >= count or ``start_j + length_j > u``. Tone u belongs to row
 ``station_j`` (148 if ``station_j`` >= 148) when j < count and
 ``start_j <= u``, and to row 148 otherwise. Entries are meant to be sorted and
-disjoint, and the rule defines the result for any table.
+disjoint, and the rule defines the result for any table. The walk starts
+again at entry 0 for every accepted data symbol and takes the table's entry
+count at that moment. Entries are fetched from the allocation macro four
+ahead of the walk.
 
 A segment is a maximal run of consecutive tones with the same entry and the
 same covered state. Each segment gives one grid update of (row, bin,
 saturating sum of its tone powers). At most one segment closes per cycle, and
 the readout is stalled while more than one closes in one group of four tones.
+The stage sums the unscaled powers ``I^2 + Q^2`` of a segment exactly, then
+shifts the sum left by 2e and saturates it once when the segment closes.
+Because no term is negative, this gives the same result as saturating
+each tone.
 
 For every symbol, every row that receives at least one tone gets
 ``sum = min(sum + segment sum, 2^48 - 1)``, and its count becomes
 ``min(count + 1, 65535)`` at its first update in the symbol. A 149-bit touched
-vector, cleared at each data symbol, marks the first update. After the
-readout of the symbol with the last-data-symbol mark, the power stage signals
-that the burst is done.
+vector, cleared at each data symbol, marks the first update. The power stage
+signals that the burst is done when the grid takes the last update of the
+symbol with the last-data-symbol mark, which carries the burst's done mark.
 
 9. Clocking and reset
 =====================
@@ -795,6 +947,10 @@ register:
 * ``s_axis_tready = ingress_ready & reset_sync_n & ~reset_ingress``,
 * ``m_axis_tvalid = output_valid & reset_sync_n & ~reset_output``.
 
+The same two conditions gate ``s_axis_tvalid`` into the ingress and
+``m_axis_tready`` into the output unit. A unit therefore never sees a
+handshake while its port is closed.
+
 No transfer therefore completes from the first edge after the one at which
 rst_n is sampled low until the units have left reset, even for a reset of one
 cycle. The sequence for a reset sampled low at edge k and high at edge j
@@ -821,7 +977,8 @@ cycle and the ports stay low throughout.
 
 After reset the history macro and the four grid banks are written with zeros,
 all in parallel in 256 cycles, and ``s_axis_tready`` stays low until both are
-done. The registers return to their reset values, the table's entry count is
+done. The interface document (section 6.5) gives the cycle at which it
+rises. The registers return to their reset values, the table's entry count is
 0, every counter is 0, the burst number is 0, and the configuration parser
 drops configuration words until one carries the first-word mark. A record
 that was being sent is cut without TLAST, and the records waiting in the
@@ -832,12 +989,27 @@ queue are lost.
 
 Clock gates are instances of ``rupa_clock_gate`` (ports ``clk``, ``enable``,
 ``test_enable``, ``gated_clk``), which holds the kit cell ICGx1_ASAP7_75t_R.
-Three gates are used, one each for the engine datapath of ``u_fft``, for
-``u_power`` and for the bank side of ``u_grid``. The test enable of every gate is
-``scan_en``. The enable of every gate is the functional enable or the unit's
-reset, because a flip-flop behind a closed gate would miss its synchronous
-reset. One simulation starts every enable flip-flop at 0 to show this, since
-a four-state simulation treats an unknown gated clock as toggling.
+The test enable of every gate is ``scan_en``. The enable of every gate is the
+functional enable or the unit's reset, because a flip-flop behind a closed
+gate would miss its synchronous reset. One simulation starts every enable
+flip-flop at 0 to show this, since a four-state simulation treats an unknown
+gated clock as toggling. The three gates and their domains are listed below.
+
++--------------------------+--------------------------------+----------------------------+------------------------------+
+| Gate                     | Functional enable              | Gated clock                | Free-running clk             |
++==========================+================================+============================+==============================+
+| ``u_fft.u_clock_gate``   | the engine is busy             | butterfly, read chains,    | network read register, fill  |
+|                          |                                | write group register       | register, readout buffer,    |
+|                          |                                |                            | buffer macros, control       |
++--------------------------+--------------------------------+----------------------------+------------------------------+
+| ``u_power.u_clock_gate`` | a table write, or work in the  | the whole stage with       | none                         |
+|                          | stage that the grid does not   | ``u_alloc``                |                              |
+|                          | stall                          |                            |                              |
++--------------------------+--------------------------------+----------------------------+------------------------------+
+| ``u_grid.u_clock_gate``  | the post-reset clear, an       | the whole grid with its    | none                         |
+|                          | update offered or in the       | four banks                 |                              |
+|                          | pipeline, a readout            |                            |                              |
++--------------------------+--------------------------------+----------------------------+------------------------------+
 
 10. Scan
 ========
@@ -921,10 +1093,10 @@ their margins. The write cycle counts that clock against it.
 +----------------------------------------------+------+-------+----------+
 
 The read cycle runs from the buffer macro to the network read register, the
-write cycle from the butterfly output register to the macro pins, and the
-grid add from the bank's read data through the bypass select and the add to
-the sum register. If placed timing misses on one of them, its RTL is
-restructured first.
+write cycle from the write group register through the pair and fill selects to
+the macro pins, and the grid add from the bank's read data through the bypass
+select and the add to the sum register. If placed timing misses on one of
+them, its RTL is restructured first.
 
 12. Floorplan
 =============
@@ -934,11 +1106,13 @@ restructured first.
 
 The outline is an L whose bounding box is about 1.1 to 1, with its northeast
 quarter notched for the capture controller's record-memory macros. It is
-sized from the areas below at a utilization of 46%, counted as standard cells
-and macros over the L.
+sized from the cell and macro areas at a utilization of 46%, counted as
+standard cells and macros over the L. The method is shown below at the two
+planned cell counts.
 
 +------------------------------------------+--------------+------------------+
-| Item                                     | 50,000 cells | 61,000 cells     |
+| Item                                     | Planned,     | Planned,         |
+|                                          | 50,000 cells | 61,000 cells     |
 +==========================================+==============+==================+
 | standard cells at 0.16 um2 each, plus    | 9,200 um2    | 11,224 um2       |
 | 15% for scan and repair                  |              |                  |
@@ -955,13 +1129,17 @@ and macros over the L.
 | notch                                    | 141 x 128 um | 146.5 x 133.5 um |
 +------------------------------------------+--------------+------------------+
 
-The first synthesis gives the real cell area, from which the outline is
-sized. Utilization is lowered below 46% where the wire-bound center needs it.
-The outline is fixed at RTL freeze and never grows. Utilization is measured
-over the L by the project's own script, because the sign-off figure counts the
-bounding box. The die is drawn as the L polygon. If a flow step cannot handle
-it, the notch becomes a full placement and routing blockage, and the abstract
-LEF still gives the L.
+The outline is sized by the same method from the measured cell area of the
+LANES = 2 netlist, and it will be fixed at RTL freeze. The first synthesis
+(run record "r01 Trial synthesis") measured 14,036 um2 of standard cells in
+the flow mapping at LANES = 4, and the unit syntheses give about 74,000 cells
+at LANES = 2, above both planned counts. Until the freeze the placement runs
+use a trial outline of the same shape. Utilization is lowered below 46% where
+the wire-bound center needs it. Once fixed, the outline never grows.
+Utilization is measured over the L by the project's own script, because the
+sign-off figure counts the bounding box. The die is drawn as the L polygon. If
+a flow step cannot handle it, the notch becomes a full placement and routing
+blockage, and the abstract LEF still gives the L.
 
 12.2 Regions
 ------------
@@ -1100,39 +1278,45 @@ Total             10              19.6
 
 A Python model is bit-exact to the RTL and generates the test bursts. The
 self-checking testbench is written from this specification and the interface
-document, independently of the RTL. Its runs are listed below, and some of the
-four burst runs use live input.
+document, independently of the RTL. Its twelve runs are listed below. They
+take under 40 s together in Verilator.
 
 +-------------------+------------------------------------------------------------------------+
 | Run               | Content                                                                |
 +===================+========================================================================+
-| workload          | sustained replay, prints ``FIGURE symbol_cycles N`` and                |
-|                   | ``FIGURE lanes N``, gives the activity for power                       |
+| workload          | sustained replay of two 320 MHz EHT MU bursts of 9 data symbols,       |
+|                   | prints ``FIGURE symbol_cycles N`` and ``FIGURE lanes N`` and gives the |
+|                   | activity for power                                                     |
 +-------------------+------------------------------------------------------------------------+
-| he_tb             | HE TB bursts                                                           |
+| he_tb             | HE TB bursts from a live source, with a raised detection threshold     |
 +-------------------+------------------------------------------------------------------------+
-| he_mu             | HE MU bursts                                                           |
+| he_mu             | HE MU bursts in replay with idle gaps, a table packet right after a    |
+|                   | burst waits and is accepted                                            |
 +-------------------+------------------------------------------------------------------------+
-| eht_tb            | EHT TB bursts                                                          |
+| eht_tb            | EHT TB bursts in replay, BINS changed between bursts while the first   |
+|                   | is still processed                                                     |
 +-------------------+------------------------------------------------------------------------+
-| eht_mu            | EHT MU bursts                                                          |
+| eht_mu            | EHT MU bursts from a live source under random output backpressure      |
 +-------------------+------------------------------------------------------------------------+
-| reject            | a burst of another format than configured, one with a bad SIG CRC, an  |
-|                   | HE burst with an L-SIG parity error and a legacy frame, followed by an |
-|                   | accepted burst                                                         |
+| reject            | wrong format, bad CRC, an L-SIG parity error decided before the RL-SIG |
+|                   | hold ends, a legacy frame, then an accepted burst                      |
 +-------------------+------------------------------------------------------------------------+
-| live_backpressure | long m_axis backpressure in live operation, a cut configuration        |
-|                   | packet, a burst dropped for a busy grid                                |
+| live_backpressure | long m_axis backpressure in live operation, dropped configuration      |
+|                   | words, a packet cut by the next header, a burst dropped for a busy     |
+|                   | grid                                                                   |
 +-------------------+------------------------------------------------------------------------+
-| saturation        | full-scale burst, saturated entries checked bit-exactly                |
+| saturation        | full-scale bursts, saturated entries checked bit-exactly               |
 +-------------------+------------------------------------------------------------------------+
-| table_write       | table writes in mid-burst (replay and live) and right after a burst    |
-|                   | (replay), BINS changed between bursts                                  |
+| table_write       | table packets in mid-burst and right after a burst in replay and live, |
+|                   | and TABLE_OPEN                                                         |
 +-------------------+------------------------------------------------------------------------+
 | grid_conflict     | back-to-back updates of different entries of one bank and of one entry |
 +-------------------+------------------------------------------------------------------------+
-| reset             | rst_n in mid-traffic, a one-cycle reset, a transfer in the first cycle |
-|                   | after the clear                                                        |
+| reset             | a one-cycle reset in mid-traffic that cuts a record, a transfer in the |
+|                   | first cycle after the clear                                            |
++-------------------+------------------------------------------------------------------------+
+| record_queue      | three rejected records under a held m_axis, the third refused, then an |
+|                   | accepted N = 0 burst                                                   |
 +-------------------+------------------------------------------------------------------------+
 
 The model writes each run's stimulus and expected words. Outcomes that depend
@@ -1141,10 +1325,20 @@ are listed in the run's description: a beat lost in live operation, a burst
 rejected with LATE, a burst dropped for a busy grid, and a record that finds
 the queue full. Every configuration word of a run lies outside the order-free
 windows of the interface document (section 6.8), so its outcome does not
-depend on the RTL's latencies. The model's own checks, each with a negative
+depend on the RTL's latencies. Replay stimulus may leave idle cycles between
+beats, as the interface allows. The model's own checks, each with a negative
 control, run with ``python3 -m model.selftest``.
 
-A separate simulation starts every clock-gate enable flip-flop at 0. The
-figure symbol_cycles is the steady-state number of cycles per 4096-point data
-symbol in the workload, and it must be at most 24,600 / LANES + 1,050, which
-is the specification's goal.
+The testbench checks the reset timing of the interface document (section
+6.5) in every run, since every run starts with a reset. A run fails on its
+watchdog after 4 cycles per input beat plus 216,384 cycles in all, or after
+100,000 cycles with no transfer on either port. A separate simulation starts
+every clock-gate enable flip-flop at 0.
+
+The figure symbol_cycles is the steady-state number of cycles per 4096-point
+data symbol in the workload. The testbench takes the intervals between the
+data-symbol markers of the input, starts a new burst where two markers lie
+more than 6,528 beats apart, skips the first two intervals of each burst and
+reports the median. The figure must be at most 24,600 / LANES + 1,050, which
+is the specification's goal. At LANES = 2 the workload reports 12,384 against
+a limit of 13,350.
