@@ -46,14 +46,38 @@ module rupa (
 
     // rst_n is synchronous to clk, so one port register is enough
     always_ff @(posedge clk) begin
-        reset_sync_n  <= rst_n;
+        reset_sync_n <= rst_n;
+    end
+
+    // The unit registers are identical, so synthesis would merge them into
+    // one flip-flop that drives the whole block. Each is kept, so that it can
+    // be placed beside its own unit.
+    (* keep *) always_ff @(posedge clk) begin
         reset_ingress <= ~reset_sync_n;
-        reset_config  <= ~reset_sync_n;
-        reset_fft     <= ~reset_sync_n;
-        reset_sig     <= ~reset_sync_n;
-        reset_power   <= ~reset_sync_n;
-        reset_grid    <= ~reset_sync_n;
-        reset_output  <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_config <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_fft <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_sig <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_power <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_grid <= ~reset_sync_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        reset_output <= ~reset_sync_n;
     end
 
     // ------------------------------------------------------------------------

@@ -232,6 +232,35 @@ module rupa_fft #(
     logic          readout_start;
     logic          readout_handshake;
 
+    buffer_state_t buffer_state_next [2];
+    logic          fill_pointer_next;
+
+    // Next state, also read by the fill ready registers
+    always_comb begin
+        for (int index = 0; index < 2; index++) begin
+            buffer_state_next[index] = buffer_state[index];
+            if (fill_accept && fill_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_FILLING;
+            end
+            if (fill_write && fill_last && fill_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_FULL;
+            end
+            if (engine_start && engine_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_TRANSFORMING;
+            end
+            if (engine_finish && engine_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_DONE;
+            end
+            if (readout_start && readout_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_READING;
+            end
+            if (readout_handshake && readout_last && readout_pointer == 1'(index)) begin
+                buffer_state_next[index] = BUFFER_FREE;
+            end
+        end
+        fill_pointer_next = fill_pointer ^ (fill_write && fill_last);
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             buffer_state[0] <= BUFFER_FREE;
@@ -240,25 +269,13 @@ module rupa_fft #(
             engine_pointer <= 1'b0;
             readout_pointer <= 1'b0;
         end else begin
-            if (fill_accept) begin
-                buffer_state[fill_pointer] <= BUFFER_FILLING;
-            end
-            if (fill_write && fill_last) begin
-                buffer_state[fill_pointer] <= BUFFER_FULL;
-                fill_pointer <= ~fill_pointer;
-            end
-            if (engine_start) begin
-                buffer_state[engine_pointer] <= BUFFER_TRANSFORMING;
-            end
+            buffer_state[0] <= buffer_state_next[0];
+            buffer_state[1] <= buffer_state_next[1];
+            fill_pointer <= fill_pointer_next;
             if (engine_finish) begin
-                buffer_state[engine_pointer] <= BUFFER_DONE;
                 engine_pointer <= ~engine_pointer;
             end
-            if (readout_start) begin
-                buffer_state[readout_pointer] <= BUFFER_READING;
-            end
             if (readout_handshake && readout_last) begin
-                buffer_state[readout_pointer] <= BUFFER_FREE;
                 readout_pointer <= ~readout_pointer;
             end
         end
@@ -272,17 +289,28 @@ module rupa_fft #(
     logic       fill_size_current;
     logic       fill_active;
     logic       engine_writing;
+    logic       engine_writing_next;
 
     assign fill_active = buffer_state[fill_pointer] == BUFFER_FILLING;
     assign fill_size_current = buffer_size[fill_pointer];
-    assign fill_begin_ready = !reset && buffer_state[fill_pointer] == BUFFER_FREE;
     assign fill_accept = fill_begin && fill_begin_ready;
-
-    // A fill word is taken only in a cycle in which the engine does not write,
-    // because both use the same macro write buses.
-    assign fill_ready = fill_active && !engine_writing;
     assign fill_write = fill_valid && fill_ready;
     assign fill_last = fill_count == (fill_size_current ? 9'd511 : 9'd127);
+
+    // Both ready signals are registered from the next buffer state, because
+    // the ingress decides its sample admission on them. A fill word is taken
+    // only in a cycle in which the engine does not write, because both use
+    // the same macro write buses. In reset the begin ready reads high, which
+    // no unit sees, and is right for the first cycle after reset.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fill_begin_ready <= 1'b1;
+            fill_ready <= 1'b0;
+        end else begin
+            fill_begin_ready <= buffer_state_next[fill_pointer_next] == BUFFER_FREE;
+            fill_ready <= buffer_state_next[fill_pointer_next] == BUFFER_FILLING && !engine_writing_next;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -342,6 +370,7 @@ module rupa_fft #(
     logic          engine_access;
 
     logic          butterfly_output_valid;
+    logic          butterfly_output_last_next;
     logic [2:0]    butterfly_output_lane;
     logic          butterfly_output_parity;
     logic [127:0]  butterfly_output_samples;
@@ -363,6 +392,10 @@ module rupa_fft #(
     assign engine_access = engine_read_first || engine_read_second || engine_writing;
     assign pass_done = engine_state == ENGINE_DRAIN && groups_in_flight == 2'd0;
     assign engine_finish = pass_done && pass == last_pass;
+
+    // The butterfly's clock is gated, so its output changes at the next edge
+    // only while the engine is busy.
+    assign engine_writing_next = engine_write_first || (engine_busy ? butterfly_output_last_next : engine_write_first);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -528,19 +561,20 @@ module rupa_fft #(
     rupa_fft_butterfly #(
         .LANES (LANES)
     ) u_butterfly (
-        .clk            (engine_clock),
-        .reset          (reset),
-        .input_valid    (lane_active),
-        .input_phase    (phase),
-        .input_lane     (lane),
-        .input_parity   (butterfly_parity),
-        .input_samples  (butterfly_samples),
-        .input_exponent (butterfly_exponent),
-        .shift          (shift),
-        .output_valid   (butterfly_output_valid),
-        .output_lane    (butterfly_output_lane),
-        .output_parity  (butterfly_output_parity),
-        .output_samples (butterfly_output_samples)
+        .clk              (engine_clock),
+        .reset            (reset),
+        .input_valid      (lane_active),
+        .input_phase      (phase),
+        .input_lane       (lane),
+        .input_parity     (butterfly_parity),
+        .input_samples    (butterfly_samples),
+        .input_exponent   (butterfly_exponent),
+        .shift            (shift),
+        .output_valid     (butterfly_output_valid),
+        .output_last_next (butterfly_output_last_next),
+        .output_lane      (butterfly_output_lane),
+        .output_parity    (butterfly_output_parity),
+        .output_samples   (butterfly_output_samples)
     );
 
     // ------------------------------------------------------------------------
@@ -549,7 +583,6 @@ module rupa_fft #(
 
     logic       readout_active;
     logic       readout_read;
-    logic       readout_leaving;
     logic       readout_advance;
     logic [9:0] readout_request_count;
     logic [9:0] readout_beat;
@@ -567,13 +600,15 @@ module rupa_fft #(
     assign readout_word_address = readout_address(readout_size_current, readout_request_count[8:0]);
     assign readout_macro = ^readout_word_address;
 
-    // Three words of space cover the three cycles from a read to its arrival
-    // at full rate, whatever the consumer does meanwhile.
+    // Three words of space cover the three cycles from a read to its arrival,
+    // whatever the consumer does meanwhile. A read is issued on the credits
+    // of the registered occupancy alone, so the consumer's ready never
+    // reaches the macro ports. At full rate a word leaves every second cycle
+    // and the credit is back in time for the next read slot.
     assign readout_inflight = 3'(readout_token[0]) + 3'(readout_token[1]) + 3'(readout_token[2]);
-    assign readout_leaving = readout_handshake && readout_beat[0];
     assign readout_read = readout_active && slot[0]
                        && readout_request_count != (readout_size_current ? 10'd512 : 10'd128)
-                       && 3'(readout_occupancy) + readout_inflight <= 3'd2 + 3'(readout_leaving);
+                       && 3'(readout_occupancy) + readout_inflight <= 3'd2;
 
     assign readout_valid = readout_occupancy != 2'd0;
     assign readout_handshake = readout_valid && readout_ready;

@@ -15,6 +15,7 @@ module rupa_fft_butterfly #(
     input  logic [9:0]   input_exponent,
     input  logic [1:0]   shift,
     output logic         output_valid,
+    output logic         output_last_next,
     output logic [2:0]   output_lane,
     output logic         output_parity,
     output logic [127:0] output_samples
@@ -362,6 +363,8 @@ module rupa_fft_butterfly #(
                 output_valid <= token_valid[4];
             end
         end
+
+        assign output_last_next = token_valid[4] && token_lane[4] == 3'd7;
     end else begin : g_output_shared
         logic [15:0] held_real [1:3];
 
@@ -389,6 +392,8 @@ module rupa_fft_butterfly #(
                 output_valid <= token_valid[4] & token_phase[4];
             end
         end
+
+        assign output_last_next = token_valid[4] && token_phase[4] && token_lane[4] == 3'd7;
     end
 
     always_ff @(posedge clk) begin

@@ -108,16 +108,22 @@ module rupa_grid (
     logic       clearing;
     logic [7:0] clear_address;
 
+    logic clear_done_next;
+
+    assign clear_done_next = clear_done | (clearing & (clear_address == 8'd255));
+
     always_ff @(posedge bank_clk) begin
         if (reset) begin
             clearing      <= 1'b1;
             clear_done    <= 1'b0;
             clear_address <= '0;
-        end else if (clearing) begin
-            clear_address <= clear_address + 8'd1;
-            if (clear_address == 8'd255) begin
-                clearing   <= 1'b0;
-                clear_done <= 1'b1;
+        end else begin
+            clear_done <= clear_done_next;
+            if (clearing) begin
+                clear_address <= clear_address + 8'd1;
+                if (clear_address == 8'd255) begin
+                    clearing <= 1'b0;
+                end
             end
         end
     end
@@ -161,8 +167,7 @@ module rupa_grid (
     assign incoming.sum     = update_sum;
     assign incoming.first   = update_first;
 
-    assign update_ready = ~skid_valid & clear_done & ~readout_busy;
-    assign take         = update_valid & update_ready;
+    assign take = update_valid & update_ready;
 
     // An update of the entry now in the add stage skips its read and takes the
     // sum in flight
@@ -172,15 +177,19 @@ module rupa_grid (
     assign read_issue   = read_moves & ~read_bypass;
     assign read_free    = ~read_valid | read_moves;
 
+    logic skid_valid_next;
+
+    assign skid_valid_next = ~read_free & (skid_valid | take);
+
     always_ff @(posedge bank_clk) begin
         if (reset) begin
             skid_valid <= 1'b0;
             read_valid <= 1'b0;
-        end else if (read_free) begin
-            read_valid <= skid_valid | take;
-            skid_valid <= 1'b0;
-        end else if (take) begin
-            skid_valid <= 1'b1;
+        end else begin
+            skid_valid <= skid_valid_next;
+            if (read_free) begin
+                read_valid <= skid_valid | take;
+            end
         end
     end
 
@@ -285,23 +294,37 @@ module rupa_grid (
     assign zero_address    = base_previous + 8'(readout_bin);
     assign row_done        = (readout_bin == readout_bin_last);
 
+    logic readout_waiting_next;
+    logic readout_issuing_next;
+
+    always_comb begin
+        readout_waiting_next = readout_waiting;
+        readout_issuing_next = readout_issuing;
+        if (readout_start) begin
+            readout_waiting_next = 1'b1;
+        end else if (readout_waiting && pipeline_empty) begin
+            readout_waiting_next = 1'b0;
+            readout_issuing_next = 1'b1;
+        end else if (readout_step && row_done && readout_row == 8'(LAST_ROW + 1)) begin
+            readout_issuing_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge bank_clk) begin
         if (reset) begin
             readout_waiting  <= 1'b0;
             readout_issuing  <= 1'b0;
             readout_bin_last <= '0;
-        end else if (readout_start) begin
-            readout_waiting  <= 1'b1;
-            case (readout_bins)
-                3'd0:    readout_bin_last <= 3'd0;
-                3'd7:    readout_bin_last <= 3'd5;
-                default: readout_bin_last <= readout_bins - 3'd1;
-            endcase
-        end else if (readout_waiting && pipeline_empty) begin
-            readout_waiting <= 1'b0;
-            readout_issuing <= 1'b1;
-        end else if (readout_step && row_done && readout_row == 8'(LAST_ROW + 1)) begin
-            readout_issuing <= 1'b0;
+        end else begin
+            readout_waiting <= readout_waiting_next;
+            readout_issuing <= readout_issuing_next;
+            if (readout_start) begin
+                case (readout_bins)
+                    3'd0:    readout_bin_last <= 3'd0;
+                    3'd7:    readout_bin_last <= 3'd5;
+                    default: readout_bin_last <= readout_bins - 3'd1;
+                endcase
+            end
         end
     end
 
@@ -350,11 +373,15 @@ module rupa_grid (
     assign readout_data  = fifo_data[0];
     assign readout_last  = fifo_last[0];
 
+    logic [2:0] fifo_count_next;
+
+    assign fifo_count_next = fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+
     always_ff @(posedge bank_clk) begin
         if (reset) begin
             fifo_count <= '0;
         end else begin
-            fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+            fifo_count <= fifo_count_next;
         end
     end
 
@@ -374,6 +401,21 @@ module rupa_grid (
 
     // Readout and updates never overlap
     assert property (@(posedge clk) disable iff (reset) !(readout_issuing && !pipeline_empty));
+
+    // ------------------------------------------------------------------------
+    // Update ready
+    // ------------------------------------------------------------------------
+
+    // Registered from the next state, so that the power stage's stall starts
+    // at a flip-flop. While the gate is closed no term of it can change.
+    always_ff @(posedge bank_clk) begin
+        if (reset) begin
+            update_ready <= 1'b0;
+        end else begin
+            update_ready <= ~skid_valid_next & clear_done_next & ~readout_waiting_next & ~readout_issuing_next
+                          & ~readout_reads & (fifo_count_next == 3'd0);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Bank ports

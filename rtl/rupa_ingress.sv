@@ -87,6 +87,9 @@ module rupa_ingress (
   localparam logic [2:0]  KIND_SIG2      = 3'd4;
   localparam logic [2:0]  KIND_DATA      = 3'd5;
 
+  // header kind of a table packet
+  localparam logic [3:0]  PACKET_TABLE   = 4'd2;
+
   typedef enum logic [1:0] {
     SEARCH,
     PLATEAU,
@@ -105,18 +108,23 @@ module rupa_ingress (
   // Declarations
   // ---------------------------------------------------------------------------
   // input buffer
+  logic          port_valid;
+  logic [34:0]   port_entry;
   logic [34:0]   entry_first;
   logic [34:0]   entry_second;
+  logic [34:0]   entry_third;
+  logic [34:0]   entry_first_next;
   logic [1:0]    entry_count;
   logic [1:0]    entry_count_next;
   logic          input_ready;
   logic          input_open;
+  logic          input_open_next;
   logic          head_valid;
   logic          head_sample;
   logic          head_config;
   logic [31:0]   head_data;
-  logic          push;
   logic          pop;
+  logic          config_wait;
   logic          config_take;
 
   // history clear
@@ -137,19 +145,35 @@ module rupa_ingress (
   logic [11:0]   bin_length;
 
   // admission
-  logic          admit;
-  logic          at_window;
+  logic          admit_input;
+  logic          admit_history;
+  logic          admit_framing;
+  logic          admit_derotate;
+  logic          admit_pass_input;
+  logic          admit_pass_history;
+  logic          admit_pass_framing;
+  logic          admit_pass_derotate;
+  logic          admit_frame_input;
+  logic          admit_frame_history;
+  logic          admit_frame_framing;
+  logic          admit_frame_derotate;
+  logic          admit_pass_next;
+  logic          admit_frame_next;
   logic          window_due;
+  logic          window_due_next;
   logic          nco_due;
+  logic          nco_due_next;
   logic          data_first_due;
+  logic          data_first_due_next;
   logic          at_data_first;
+  logic          at_data_first_next;
   logic          window_framed;
+  logic          window_framed_derotate;
   logic          window_late;
+  logic          window_late_next;
   logic          window_dropped_burst;
+  logic          window_dropped_next;
   logic          fill_sample;
-  logic          fill_idle;
-  logic          window_wait;
-  logic          structure_wait;
   logic          offset_sample;
   logic          offset_admitted;
   logic          nco_restart;
@@ -203,17 +227,21 @@ module rupa_ingress (
 
   // frequency offset
   logic          theta_valid;
+  logic          theta_valid_next;
   logic          cordic_done;
   logic [15:0]   theta;
 
   // framing
   logic          framing_active;
+  logic          framing_next;
   logic [21:0]   position;
-  logic [21:0]   window_start;
+  logic [21:0]   before_window;
   logic [2:0]    window_kind;
   logic [15:0]   data_index;
   logic          windows_stopped;
+  logic          windows_stopped_next;
   logic          window_open;
+  logic          window_open_next;
   logic          window_final;
   logic [12:0]   window_remaining;
   logic [2:0]    data_bin;
@@ -232,6 +260,7 @@ module rupa_ingress (
   logic [11:0]   length;
   logic          decision_seen;
   logic          decision_taken;
+  logic          decision_taken_next;
   logic          deciding;
   logic [7:0]    decision_flags;
   logic          table_open_seen;
@@ -262,52 +291,67 @@ module rupa_ingress (
   logic [2:0]    gather_slot;
   logic [223:0]  fill_gather;
   logic [4:0]    fill_credit;
+  logic [4:0]    fill_credit_next;
+  logic          fill_begin_next;
   logic          fill_transfer;
   logic          beat_lost;
 
   // ---------------------------------------------------------------------------
   // Input buffer
   // ---------------------------------------------------------------------------
-  // Two entries, so s_axis_tready comes straight from a flip-flop.
+  // The port register takes every offered beat while s_axis_tready is high,
+  // and three entries behind it let the ready come from a flip-flop at one
+  // beat per cycle. The next ready leaves room for the beat offered now.
   assign head_valid  = entry_count != 2'd0;
   assign head_sample = head_valid && !entry_first[32];
   assign head_config = head_valid && entry_first[32];
   assign head_data   = entry_first[31:0];
 
-  assign push = s_axis_tvalid && input_ready;
-  assign pop  = config_take || admit;
-
-  always_comb begin
-    entry_count_next = entry_count;
-    if (push && !pop) begin
-      entry_count_next = entry_count + 2'd1;
-    end
-    if (pop && !push) begin
-      entry_count_next = entry_count - 2'd1;
-    end
-  end
+  assign pop              = config_take || admit_input;
+  assign entry_count_next = entry_count + 2'(port_valid) - 2'(pop);
+  assign input_open_next  = !clearing && grid_clear_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      port_valid  <= 1'b0;
       entry_count <= '0;
       input_ready <= 1'b0;
       input_open  <= 1'b0;
     end else begin
+      port_valid  <= s_axis_tvalid && input_ready;
       entry_count <= entry_count_next;
-      input_open  <= !clearing && grid_clear_done;
-      input_ready <= !clearing && grid_clear_done && entry_count_next != 2'd2;
+      input_open  <= input_open_next;
+      input_ready <= input_open_next && (3'(entry_count_next) + 3'(s_axis_tvalid && input_ready) <= 3'd2);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry_first <= entry_count == 2'd2 ? entry_second : {s_axis_tlast, s_axis_tuser, s_axis_tdata};
-    end else if (push && entry_count == 2'd0) begin
-      entry_first <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    if (input_ready) begin
+      port_entry <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
     end
-    // written whenever one entry is held, and used only if it stays
-    if (push && entry_count == 2'd1) begin
-      entry_second <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  end
+
+  // The port beat joins behind the entries that stay
+  always_comb begin
+    if (pop) begin
+      entry_first_next = entry_count >= 2'd2 ? entry_second : port_entry;
+    end else begin
+      entry_first_next = entry_count >= 2'd1 ? entry_first : port_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_first <= entry_first_next;
+    if (pop) begin
+      entry_second <= entry_count == 2'd3 ? entry_third : port_entry;
+      entry_third  <= port_entry;
+    end else begin
+      if (entry_count <= 2'd1) begin
+        entry_second <= port_entry;
+      end
+      if (entry_count <= 2'd2) begin
+        entry_third <= port_entry;
+      end
     end
   end
 
@@ -319,11 +363,19 @@ module rupa_ingress (
   // In replay a configuration word waits until every accepted sample has
   // passed detection, so that register writes and table decisions fall
   // between the same samples as in the stream.
-  assign config_valid = head_config && input_open && (copy_live || in_flight == 4'd0);
+  //
+  // A table header that must wait for the last walk of a replay burst is held
+  // here by the configuration unit's own rule, so every word offered is taken
+  // and the buffer pops without a round trip through that unit.
+  assign config_wait  = entry_first[33] && head_data[31:28] == PACKET_TABLE &&
+                        table_lock && burst_input_complete && !copy_live;
+  assign config_valid = head_config && input_open && (copy_live || in_flight == 4'd0) && !config_wait;
   assign config_data  = head_data;
   assign config_first = entry_first[33];
   assign config_last  = entry_first[34];
-  assign config_take  = config_valid && config_ready;
+  assign config_take  = config_valid;
+
+  assert property (@(posedge clk) disable iff (reset) !config_valid || config_ready);
 
   // ---------------------------------------------------------------------------
   // Acquisition copy of the registers
@@ -385,42 +437,99 @@ module rupa_ingress (
   // ---------------------------------------------------------------------------
   // Sample admission
   // ---------------------------------------------------------------------------
-  assign at_window     = framing_active && !windows_stopped && !window_open && window_due;
-  assign at_data_first = at_window && data_first_due;
-  assign fill_idle     = fill_credit == 5'd0 && !fill_begin;
-
-  // Data symbol 0 needs the decision and, for an accepted burst, an idle
-  // output; in live operation a late decision rejects the burst and a busy
-  // output drops it, the decision being checked first.
+  // An offset sample leaves the next cycle free for its second product, the
+  // NCO starts only with a known frequency offset, and a window sample needs
+  // room in the fill words. A window starts only with a free buffer and no
+  // fill credit in use, so its first sample never waits for room. In replay
+  // data symbol 0 also waits for the decision and an idle output, and in
+  // live operation a late decision rejects the burst and a busy output drops
+  // it, the decision being checked first.
+  //
+  // The admission fans out to several hundred flip-flops, so it is decided a
+  // cycle ahead from the next state and registered. Only the buffer's ready
+  // joins it in the cycle itself. grid_busy is therefore seen a cycle late.
   always_comb begin
-    window_late          = 1'b0;
-    window_dropped_burst = 1'b0;
-    window_framed        = 1'b0;
-    if (at_data_first && !decision_taken) begin
-      window_late = 1'b1;
-    end else if (at_data_first && grid_busy) begin
-      window_dropped_burst = 1'b1;
-    end else if (at_window && fill_begin_ready && fill_idle) begin
-      window_framed = 1'b1;
+    logic head_next;
+    logic blocked_next;
+    logic window_next;
+    head_next           = entry_count_next != 2'd0 && !entry_first_next[32] && input_open_next;
+    blocked_next        = (admit_framing && offset_sample) ||
+                          (framing_next && nco_due_next && !theta_valid_next) ||
+                          (window_open_next && fill_credit_next >= FILL_CREDITS);
+    window_next         = framing_next && !windows_stopped_next && !window_open_next && window_due_next;
+    at_data_first_next  = window_next && data_first_due_next;
+    window_late_next    = at_data_first_next && !decision_taken_next;
+    window_dropped_next = at_data_first_next && decision_taken_next && grid_busy;
+    admit_pass_next     = head_next && !blocked_next &&
+                          (!window_next || (copy_live && (window_late_next || window_dropped_next)));
+    admit_frame_next    = head_next && !blocked_next && window_next && !window_late_next && !window_dropped_next &&
+                          fill_credit_next == 5'd0 && !fill_begin_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at_data_first        <= 1'b0;
+      window_late          <= 1'b0;
+      window_dropped_burst <= 1'b0;
+    end else begin
+      at_data_first        <= at_data_first_next;
+      window_late          <= window_late_next;
+      window_dropped_burst <= window_dropped_next;
     end
   end
 
-  // A window waits for a free buffer in both modes, and in replay data
-  // symbol 0 also waits for the decision and the output.
-  assign window_wait = at_window && !window_framed && !(copy_live && (window_late || window_dropped_burst));
+  // One copy for each group of loads. The copies are identical, so each is
+  // kept, or synthesis would merge them back into one.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_pass_input  <= 1'b0;
+      admit_frame_input <= 1'b0;
+    end else begin
+      admit_pass_input  <= admit_pass_next;
+      admit_frame_input <= admit_frame_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_pass_history  <= 1'b0;
+      admit_frame_history <= 1'b0;
+    end else begin
+      admit_pass_history  <= admit_pass_next;
+      admit_frame_history <= admit_frame_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_pass_framing  <= 1'b0;
+      admit_frame_framing <= 1'b0;
+    end else begin
+      admit_pass_framing  <= admit_pass_next;
+      admit_frame_framing <= admit_frame_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      admit_pass_derotate  <= 1'b0;
+      admit_frame_derotate <= 1'b0;
+    end else begin
+      admit_pass_derotate  <= admit_pass_next;
+      admit_frame_derotate <= admit_frame_next;
+    end
+  end
+
+  assign window_framed          = admit_frame_framing && fill_begin_ready;
+  assign window_framed_derotate = admit_frame_derotate && fill_begin_ready;
+  assign admit_input            = admit_pass_input || (admit_frame_input && fill_begin_ready);
+  assign admit_history          = admit_pass_history || (admit_frame_history && fill_begin_ready);
+  assign admit_framing          = admit_pass_framing || window_framed;
+  assign admit_derotate         = admit_pass_derotate || window_framed_derotate;
 
   assign offset_sample = framing_active && position >= OFFSET_FIRST && position <= OFFSET_LAST;
   assign nco_restart   = framing_active && nco_due;
-  assign fill_sample   = window_framed || window_open;
-
-  // An offset sample leaves the next cycle free for its second product, the
-  // NCO starts only with a known frequency offset, and a window sample needs
-  // room in the fill words. A window starts only with no fill credit in use,
-  // so its first sample never waits for room.
-  assign structure_wait = offset_admitted || (nco_restart && !theta_valid) ||
-                          (window_open && fill_credit >= FILL_CREDITS);
-
-  assign admit = head_sample && input_open && !structure_wait && !window_wait;
+  assign fill_sample   = window_framed_derotate || window_open;
 
   assign ending       = framing_active && (end_at_once || input_done || (end_at_position && position >= end_position));
   // After an invalid L-SIG the search resumes at R+4352 at the earliest
@@ -431,8 +540,8 @@ module rupa_ingress (
       sample_count    <= '0;
       offset_admitted <= 1'b0;
     end else begin
-      offset_admitted <= admit && offset_sample;
-      if (admit) begin
+      offset_admitted <= admit_framing && offset_sample;
+      if (admit_history) begin
         sample_count <= sample_count + 22'd1;
       end
     end
@@ -457,7 +566,7 @@ module rupa_ingress (
       history_write   <= 1'b1;
       history_address <= clear_address;
     end else begin
-      history_enable <= admit;
+      history_enable <= admit_history;
       history_write  <= sample_count[1:0] == 2'd3;
       operation_kind <= sample_count[1:0];
       case (sample_count[1:0])
@@ -472,7 +581,7 @@ module rupa_ingress (
   always_ff @(posedge clk) begin
     if (reset) begin
       history_gather <= '0;
-    end else if (admit) begin
+    end else if (admit_history) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (sample_count[1:0] == 2'(slot)) begin
           history_gather[32*slot +: 32] <= head_data;
@@ -527,7 +636,7 @@ module rupa_ingress (
     if (reset) begin
       load_valid <= 1'b0;
     end else begin
-      load_valid <= admit;
+      load_valid <= admit_history;
     end
   end
 
@@ -542,12 +651,9 @@ module rupa_ingress (
 
   // The first sample of a word takes its lag words from the capture
   // registers and moves them to the active registers for the other three.
+  // Sample 0 is the first of a word, so they need no reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      active_256  <= '0;
-      active_512  <= '0;
-      active_1024 <= '0;
-    end else if (load_valid && load_slot == 2'd0) begin
+    if (load_valid && load_slot == 2'd0) begin
       active_256  <= capture_256[63:16];
       active_512  <= capture_512[63:16];
       active_1024 <= capture_1024[63:16];
@@ -642,7 +748,7 @@ module rupa_ingress (
     if (reset) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 4'(admit) - 4'(condition_valid);
+      in_flight <= in_flight + 4'(admit_history) - 4'(condition_valid);
     end
   end
 
@@ -659,65 +765,110 @@ module rupa_ingress (
     .angle       (theta)
   );
 
+  assign theta_valid_next = !falling && (theta_valid || cordic_done);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       theta_valid <= 1'b0;
-    end else if (falling) begin
-      theta_valid <= 1'b0;
-    end else if (cordic_done) begin
-      theta_valid <= 1'b1;
+    end else begin
+      theta_valid <= theta_valid_next;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Framing
   // ---------------------------------------------------------------------------
+  // The registers that the admission reads have their next state here
+  always_comb begin
+    framing_next         = framing_active;
+    window_due_next      = window_due;
+    nco_due_next         = nco_due;
+    data_first_due_next  = data_first_due;
+    windows_stopped_next = windows_stopped;
+    window_open_next     = window_open;
+
+    // open a burst at the fall, R = n_fall - 97
+    if (falling) begin
+      framing_next         = 1'b1;
+      window_due_next      = 1'b0;
+      nco_due_next         = 1'b0;
+      data_first_due_next  = 1'b0;
+      windows_stopped_next = 1'b0;
+    end else if (admit_framing) begin
+      window_due_next = !window_framed && position == before_window;
+      nco_due_next    = position == NCO_START - 22'd1;
+    end
+    if (ending) begin
+      framing_next = 1'b0;
+    end
+
+    // windows
+    if (admit_framing && window_framed) begin
+      window_open_next = 1'b1;
+      if (window_kind == KIND_DATA) begin
+        if (data_index == symbols - 16'd1) begin
+          windows_stopped_next = 1'b1;
+        end
+        data_first_due_next = 1'b0;
+      end else if (window_kind == KIND_SIG2) begin
+        data_first_due_next = 1'b1;
+      end
+    end else if (admit_framing && window_open && window_remaining == 13'd1) begin
+      window_open_next = 1'b0;
+    end
+
+    // no further windows after a late or dropped data symbol 0 or a rejection
+    if (admit_framing && (window_late || window_dropped_burst)) begin
+      windows_stopped_next = 1'b1;
+    end
+    if (deciding && (!accept_now || symbols == 16'd0)) begin
+      windows_stopped_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      framing_active  <= 1'b0;
-      window_due      <= 1'b0;
-      nco_due         <= 1'b0;
-      data_first_due  <= 1'b0;
-      position        <= '0;
-      window_start    <= '0;
-      window_kind     <= '0;
-      data_index      <= '0;
-      windows_stopped <= 1'b0;
-      window_open     <= 1'b0;
-      window_final    <= 1'b0;
+      framing_active   <= 1'b0;
+      window_due       <= 1'b0;
+      nco_due          <= 1'b0;
+      data_first_due   <= 1'b0;
+      windows_stopped  <= 1'b0;
+      window_open      <= 1'b0;
+      position         <= '0;
+      before_window    <= '0;
+      window_kind      <= '0;
+      data_index       <= '0;
+      window_final     <= 1'b0;
       window_remaining <= '0;
-      data_bin        <= '0;
-      data_bin_fill   <= '0;
-      input_done      <= 1'b0;
-      entry_pending   <= 1'b0;
-      entry_hold      <= 1'b0;
+      data_bin         <= '0;
+      data_bin_fill    <= '0;
+      input_done       <= 1'b0;
+      entry_pending    <= 1'b0;
+      entry_hold       <= 1'b0;
     end else begin
+      framing_active  <= framing_next;
+      window_due      <= window_due_next;
+      nco_due         <= nco_due_next;
+      data_first_due  <= data_first_due_next;
+      windows_stopped <= windows_stopped_next;
+      window_open     <= window_open_next;
 
-      // open a burst at the fall, R = n_fall - 97
       if (falling) begin
-        framing_active  <= 1'b1;
-        window_due      <= 1'b0;
-        nco_due         <= 1'b0;
-        data_first_due  <= 1'b0;
-        position        <= FALL_OFFSET + 22'(in_flight) + 22'(admit);
-        window_start    <= FIRST_WINDOW;
-        window_kind     <= '0;
-        data_index      <= '0;
-        windows_stopped <= 1'b0;
-        data_bin        <= '0;
-        data_bin_fill   <= '0;
-        input_done      <= 1'b0;
-      end else if (admit) begin
-        position   <= position + 22'd1;
-        window_due <= !window_framed && position + 22'd1 == window_start;
-        nco_due    <= position + 22'd1 == NCO_START;
+        position      <= FALL_OFFSET + 22'(in_flight) + 22'(admit_framing);
+        before_window <= FIRST_WINDOW - 22'd1;
+        window_kind   <= '0;
+        data_index    <= '0;
+        data_bin      <= '0;
+        data_bin_fill <= '0;
+        input_done    <= 1'b0;
+      end else if (admit_framing) begin
+        position <= position + 22'd1;
       end
 
       if (ending) begin
-        framing_active <= 1'b0;
-        input_done     <= 1'b0;
+        input_done <= 1'b0;
       end
-      if (admit && entry_marker) begin
+      if (admit_framing && entry_marker) begin
         entry_pending <= 1'b0;
         entry_hold    <= 1'b0;
       end else if (ending) begin
@@ -725,14 +876,12 @@ module rupa_ingress (
         entry_hold    <= !lsig_ok;
       end
 
-      // windows
-      if (admit && window_framed) begin
-        window_open      <= 1'b1;
+      if (admit_framing && window_framed) begin
         window_final     <= window_kind == KIND_DATA && data_index == symbols - 16'd1;
         window_remaining <= window_kind == KIND_DATA ? 13'd4095 : 13'd1023;
         if (window_kind == KIND_DATA) begin
-          window_start <= window_start + DATA_SPACING;
-          data_index   <= data_index + 16'd1;
+          before_window <= before_window + DATA_SPACING;
+          data_index    <= data_index + 16'd1;
           if (data_bin_fill == bin_length - 12'd1) begin
             data_bin_fill <= '0;
             if (data_bin != bin_count - 3'd1) begin
@@ -741,34 +890,18 @@ module rupa_ingress (
           end else begin
             data_bin_fill <= data_bin_fill + 12'd1;
           end
-          if (data_index == symbols - 16'd1) begin
-            windows_stopped <= 1'b1;
-          end
-          data_first_due <= 1'b0;
         end else if (window_kind == KIND_SIG2) begin
-          window_start   <= window_start + LEGACY_SPACING + 22'(copy_skip);
-          window_kind    <= KIND_DATA;
-          data_first_due <= 1'b1;
+          before_window <= before_window + LEGACY_SPACING + 22'(copy_skip);
+          window_kind   <= KIND_DATA;
         end else begin
-          window_start <= window_start + LEGACY_SPACING;
-          window_kind  <= window_kind + 3'd1;
+          before_window <= before_window + LEGACY_SPACING;
+          window_kind   <= window_kind + 3'd1;
         end
-      end else if (admit && window_open) begin
+      end else if (admit_framing && window_open) begin
         window_remaining <= window_remaining - 13'd1;
-        if (window_remaining == 13'd1) begin
-          window_open <= 1'b0;
-          if (window_final) begin
-            input_done <= 1'b1;
-          end
+        if (window_remaining == 13'd1 && window_final) begin
+          input_done <= 1'b1;
         end
-      end
-
-      // no further windows after a late or dropped data symbol 0 or a rejection
-      if (admit && (window_late || window_dropped_burst)) begin
-        windows_stopped <= 1'b1;
-      end
-      if (deciding && (!accept_now || symbols == 16'd0)) begin
-        windows_stopped <= 1'b1;
       end
     end
   end
@@ -854,12 +987,21 @@ module rupa_ingress (
   // ---------------------------------------------------------------------------
   // SIG decision
   // ---------------------------------------------------------------------------
+  assign decision_taken_next = !falling && (decision_taken || deciding);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decision_taken <= 1'b0;
+    end else begin
+      decision_taken <= decision_taken_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lsig_seen       <= 1'b0;
       lsig_ok         <= 1'b0;
       decision_seen   <= 1'b0;
-      decision_taken  <= 1'b0;
       table_open_seen <= 1'b0;
       burst_late      <= 1'b0;
       burst_accepted  <= 1'b0;
@@ -869,7 +1011,6 @@ module rupa_ingress (
       lsig_seen       <= 1'b0;
       lsig_ok         <= 1'b0;
       decision_seen   <= 1'b0;
-      decision_taken  <= 1'b0;
       table_open_seen <= 1'b0;
       burst_late      <= 1'b0;
       burst_accepted  <= 1'b0;
@@ -879,18 +1020,15 @@ module rupa_ingress (
       if (framing_active && lsig_done && !lsig_seen) begin
         lsig_seen <= 1'b1;
         lsig_ok   <= lsig_valid;
-        length    <= lsig_length;
       end
       if (framing_active && decision_done && !decision_seen) begin
         decision_seen   <= 1'b1;
-        decision_flags  <= sig_flags;
         table_open_seen <= table_open;
       end
-      if (admit && window_late) begin
+      if (admit_framing && window_late) begin
         burst_late <= 1'b1;
       end
       if (deciding) begin
-        decision_taken <= 1'b1;
         burst_accepted <= accept_now;
         if (!lsig_ok || (accept_now && symbols == 16'd0)) begin
           end_at_once <= 1'b1;
@@ -898,13 +1036,23 @@ module rupa_ingress (
           end_at_position <= 1'b1;
         end
       end
-      if (admit && window_dropped_burst) begin
+      if (admit_framing && window_dropped_burst) begin
         end_at_position <= 1'b1;
       end
       if (ending) begin
         end_at_once     <= 1'b0;
         end_at_position <= 1'b0;
       end
+    end
+  end
+
+  // Reloaded at every burst before use, so they need no reset
+  always_ff @(posedge clk) begin
+    if (framing_active && lsig_done && !lsig_seen) begin
+      length <= lsig_length;
+    end
+    if (framing_active && decision_done && !decision_seen) begin
+      decision_flags <= sig_flags;
     end
   end
 
@@ -915,7 +1063,7 @@ module rupa_ingress (
   // A rejected burst or one without data symbols is recorded at the
   // decision, an accepted one at the start of data symbol 0.
   assign record_now = (deciding && (!accept_now || symbols == 16'd0)) ||
-                      (admit && at_data_first && window_framed);
+                      (admit_framing && at_data_first && window_framed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -923,7 +1071,7 @@ module rupa_ingress (
       event_dropped_burst <= 1'b0;
     end else begin
       record_valid        <= record_now;
-      event_dropped_burst <= admit && window_dropped_burst;
+      event_dropped_burst <= admit_framing && window_dropped_burst;
     end
   end
 
@@ -954,8 +1102,8 @@ module rupa_ingress (
     if (reset) begin
       walks_pending <= '0;
     end else begin
-      walks_pending <= walks_pending + 2'(admit && window_framed && window_kind == KIND_DATA &&
-                                          data_index == symbols - 16'd1) - 2'(burst_done);
+      walks_pending <= walks_pending + 2'(admit_framing && window_framed && window_kind == KIND_DATA &&
+                                                  data_index == symbols - 16'd1) - 2'(burst_done);
     end
   end
 
@@ -968,12 +1116,14 @@ module rupa_ingress (
   // A live beat offered while tready is low is lost and counted
   assign beat_lost = s_axis_tvalid && !input_ready && input_open && copy_live;
 
+  assign fill_begin_next = admit_framing && window_framed;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_begin            <= 1'b0;
       event_dropped_samples <= 1'b0;
     end else begin
-      fill_begin            <= admit && window_framed;
+      fill_begin            <= fill_begin_next;
       event_dropped_samples <= beat_lost;
     end
   end
@@ -981,7 +1131,7 @@ module rupa_ingress (
   assign event_dropped_count = 13'd1;
 
   always_ff @(posedge clk) begin
-    if (admit && window_framed) begin
+    if (admit_framing && window_framed) begin
       fill_size <= window_kind == KIND_DATA;
       fill_tag  <= {window_kind == KIND_DATA, window_kind == KIND_DATA ? data_bin : 3'd0,
                     window_kind == KIND_DATA ? data_index : 16'd0,
@@ -995,11 +1145,11 @@ module rupa_ingress (
   rupa_ingress_nco u_nco (
     .clk             (clk),
     .reset           (reset),
-    .advance         (admit),
+    .advance         (admit_derotate),
     .restart         (nco_restart),
     .frequency       (theta),
     .sample_valid    (fill_sample),
-    .sample_first    (window_framed),
+    .sample_first    (window_framed_derotate),
     .sample_data     (head_data),
     .derotated_valid (derotated_valid),
     .derotated_first (derotated_first),
@@ -1050,11 +1200,13 @@ module rupa_ingress (
   end
 
   // Samples admitted to a window and not yet sent in a fill word
+  assign fill_credit_next = fill_credit + 5'(admit_derotate && fill_sample) - (fill_transfer ? 5'd8 : 5'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_credit <= '0;
     end else begin
-      fill_credit <= fill_credit + 5'(admit && fill_sample) - (fill_transfer ? 5'd8 : 5'd0);
+      fill_credit <= fill_credit_next;
     end
   end
 

@@ -26,6 +26,13 @@ module rupa_ingress_cordic (
   logic signed [WIDTH-1:0] start_y;
   logic signed [WIDTH-1:0] shifted_x;
   logic signed [WIDTH-1:0] shifted_y;
+  logic [WIDTH-1:0]        x_addend;
+  logic [WIDTH-1:0]        y_addend;
+  logic [15:0]             angle_addend;
+  logic                    negative;
+  logic [WIDTH:0]          x_sum;
+  logic [WIDTH:0]          y_sum;
+  logic [16:0]             angle_sum;
   logic [15:0]             step_angle;
 
   rupa_ingress_angle u_angle (
@@ -66,12 +73,24 @@ module rupa_ingress_cordic (
   // ---------------------------------------------------------------------------
   // Rotation
   // ---------------------------------------------------------------------------
+  // The shift cycle also takes the direction from the sign of y and inverts
+  // the addends, so the add cycle is three plain adders. A subtraction adds
+  // the inverted addend with a carry into the bit below the sum.
+  assign shifted_x = x >>> step;
+  assign shifted_y = y >>> step;
+
   always_ff @(posedge clk) begin
     if (busy && shift_phase) begin
-      shifted_x <= x >>> step;
-      shifted_y <= y >>> step;
+      negative     <= y[WIDTH-1];
+      x_addend     <= shifted_y ^ {WIDTH{y[WIDTH-1]}};
+      y_addend     <= shifted_x ^ {WIDTH{!y[WIDTH-1]}};
+      angle_addend <= step_angle ^ {16{y[WIDTH-1]}};
     end
   end
+
+  assign x_sum     = {x, 1'b1} + {x_addend, negative};
+  assign y_sum     = {y, 1'b1} + {y_addend, !negative};
+  assign angle_sum = {angle, 1'b1} + {angle_addend, negative};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -85,15 +104,9 @@ module rupa_ingress_cordic (
         angle <= 16'h0000;
       end
     end else if (busy && !shift_phase) begin
-      if (y >= 0) begin
-        x     <= x + shifted_y;
-        y     <= y - shifted_x;
-        angle <= angle + step_angle;
-      end else begin
-        x     <= x - shifted_y;
-        y     <= y + shifted_x;
-        angle <= angle - step_angle;
-      end
+      x     <= x_sum[WIDTH:1];
+      y     <= y_sum[WIDTH:1];
+      angle <= angle_sum[16:1];
     end
   end
 

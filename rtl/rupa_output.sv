@@ -134,9 +134,15 @@ module rupa_output (
 
     assign incoming.bin_count = bin_count;
 
+    // A record frees its slot when its last SIG word leaves the sender. While
+    // that word waits in the skid register the slot still counts as taken, so
+    // a record is refused exactly when it would be with the word unsent.
+    logic skid_valid;
+    logic skid_record_end;
+
     assign head           = slot[0];
     assign second         = slot[1];
-    assign slots_full     = slot_valid[1];
+    assign slots_full     = skid_record_end ? slot_valid[0] : slot_valid[1];
     assign store_in_first = ~slot_valid[0] | (head_pop & ~slot_valid[1]);
 
     always_ff @(posedge clk) begin
@@ -204,18 +210,21 @@ module rupa_output (
     logic        head_accepted;
     logic        head_walked;
     logic        head_start;
-    logic        output_load;
+    logic        emit_ready;
     logic [63:0] sig_word;
 
+    // The sender moves only while the skid register is empty, so it is never
+    // more than the skid word ahead of the port.
+    assign emit_ready    = ~skid_valid;
     assign head_accepted = head.flags[ACCEPTED_FLAG];
     assign head_walked   = (head.symbols == 16'd0) | (done_credit != '0);
-    assign head_start    = (send_state == SEND_IDLE) & slot_valid[0] & (~head_accepted | head_walked);
+    assign head_start    = (send_state == SEND_IDLE) & slot_valid[0] & (~head_accepted | head_walked) & emit_ready;
     assign credit_take   = head_start & head_accepted & (head.symbols != 16'd0);
-    assign head_pop      = (send_state == SEND_SIG) & output_load & (word_index == 2'd3);
+    assign head_pop      = (send_state == SEND_SIG) & emit_ready & (word_index == 2'd3);
 
     assign grid_readout_start = head_start & head_accepted;
     assign grid_readout_bins  = head.bin_count;
-    assign grid_readout_ready = (send_state == SEND_GRID) & output_load;
+    assign grid_readout_ready = (send_state == SEND_GRID) & emit_ready;
 
     always_comb begin
         case (word_index)
@@ -241,7 +250,7 @@ module rupa_output (
                     end
                 end
                 SEND_SIG: begin
-                    if (output_load) begin
+                    if (emit_ready) begin
                         word_index <= word_index + 2'd1;
                         if (word_index == 2'd3 && sending_accepted) begin
                             send_state <= SEND_GRID_HEADER;
@@ -251,7 +260,7 @@ module rupa_output (
                     end
                 end
                 SEND_GRID_HEADER: begin
-                    if (output_load) begin
+                    if (emit_ready) begin
                         send_state <= SEND_GRID;
                     end
                 end
@@ -274,10 +283,48 @@ module rupa_output (
     end
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Output and skid registers
     // ------------------------------------------------------------------------
 
-    assign output_load = ~m_axis_tvalid | m_axis_tready;
+    // m_axis_tready reaches only the output register and the skid flag. A word
+    // that the sender offers while the port stalls waits in the skid register.
+    logic        emit_valid;
+    logic [63:0] emit_data;
+    logic [1:0]  emit_user;
+    logic        emit_last;
+    logic        port_load;
+    logic [63:0] skid_data;
+    logic [1:0]  skid_user;
+    logic        skid_last;
+
+    always_comb begin
+        emit_valid = 1'b0;
+        emit_data  = grid_readout_data;
+        emit_user  = USER_GRID;
+        emit_last  = grid_readout_last;
+        case (send_state)
+            SEND_SIG: begin
+                emit_valid = 1'b1;
+                emit_data  = sig_word;
+                emit_user  = (word_index == 2'd0) ? USER_SIG_FIRST : USER_SIG;
+                emit_last  = (word_index == 2'd3);
+            end
+            SEND_GRID_HEADER: begin
+                emit_valid = 1'b1;
+                emit_data  = {grid_burst, grid_symbols, 5'd0, grid_bins, 8'(GRID_ROWS), 16'd0};
+                emit_user  = USER_GRID_FIRST;
+                emit_last  = 1'b0;
+            end
+            SEND_GRID: begin
+                emit_valid = grid_readout_valid;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    assign port_load       = ~m_axis_tvalid | m_axis_tready;
+    assign skid_record_end = skid_valid & ~skid_user[1] & skid_last;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -285,30 +332,38 @@ module rupa_output (
             m_axis_tdata  <= '0;
             m_axis_tuser  <= '0;
             m_axis_tlast  <= 1'b0;
-        end else if (output_load) begin
-            case (send_state)
-                SEND_SIG: begin
-                    m_axis_tvalid <= 1'b1;
-                    m_axis_tdata  <= sig_word;
-                    m_axis_tuser  <= (word_index == 2'd0) ? USER_SIG_FIRST : USER_SIG;
-                    m_axis_tlast  <= (word_index == 2'd3);
+        end else if (port_load) begin
+            if (skid_valid) begin
+                m_axis_tvalid <= 1'b1;
+                m_axis_tdata  <= skid_data;
+                m_axis_tuser  <= skid_user;
+                m_axis_tlast  <= skid_last;
+            end else begin
+                m_axis_tvalid <= emit_valid;
+                if (send_state != SEND_IDLE) begin
+                    m_axis_tdata <= emit_data;
+                    m_axis_tuser <= emit_user;
+                    m_axis_tlast <= emit_last;
                 end
-                SEND_GRID_HEADER: begin
-                    m_axis_tvalid <= 1'b1;
-                    m_axis_tdata  <= {grid_burst, grid_symbols, 5'd0, grid_bins, 8'(GRID_ROWS), 16'd0};
-                    m_axis_tuser  <= USER_GRID_FIRST;
-                    m_axis_tlast  <= 1'b0;
-                end
-                SEND_GRID: begin
-                    m_axis_tvalid <= grid_readout_valid;
-                    m_axis_tdata  <= grid_readout_data;
-                    m_axis_tuser  <= USER_GRID;
-                    m_axis_tlast  <= grid_readout_last;
-                end
-                default: begin
-                    m_axis_tvalid <= 1'b0;
-                end
-            endcase
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            skid_valid <= 1'b0;
+        end else if (port_load) begin
+            skid_valid <= 1'b0;
+        end else if (emit_valid && emit_ready) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (emit_ready) begin
+            skid_data <= emit_data;
+            skid_user <= emit_user;
+            skid_last <= emit_last;
         end
     end
 
@@ -318,10 +373,12 @@ module rupa_output (
 
     // A full queue also reads as busy, so that no burst has its data admitted
     // while its record could not be stored.
+    // A grid word in the skid register counts as still being sent.
     assign grid_busy = (slot_valid[0] & head.flags[ACCEPTED_FLAG])
                      | (slot_valid[1] & second.flags[ACCEPTED_FLAG])
                      | sending_accepted
                      | slots_full
-                     | (done_credit != '0);
+                     | (done_credit != '0)
+                     | (skid_valid & skid_user[1]);
 
 endmodule

@@ -62,6 +62,10 @@ module rupa_power (
     // Input queue, two groups deep
     // ------------------------------------------------------------------------
 
+    // The groups stay where they were written and a pointer selects the one
+    // being walked, so the walk's consume reaches only the pointer and the
+    // valid flags.
+
     typedef struct packed {
         logic [127:0] tones;
         logic [9:0]   index;
@@ -74,12 +78,13 @@ module rupa_power (
 
     group_t incoming;
     group_t current;
-    group_t spare;
+    group_t queue [2];
+    logic   queue_valid [2];
+    logic   read_select;
+    logic   write_select;
     logic   current_valid;
-    logic   spare_valid;
     logic   take;
     logic   consume;
-    logic   current_free;
 
     assign incoming.tones      = readout_tones;
     assign incoming.index      = readout_index;
@@ -89,28 +94,35 @@ module rupa_power (
     assign incoming.burst_last = readout_tag[3];
     assign incoming.last       = readout_last;
 
-    assign readout_ready = ~spare_valid & advance;
+    assign readout_ready = ~(queue_valid[0] & queue_valid[1]) & advance;
     assign take          = readout_valid & readout_ready;
-    assign current_free  = ~current_valid | consume;
+    assign current       = read_select ? queue[1] : queue[0];
+    assign current_valid = read_select ? queue_valid[1] : queue_valid[0];
 
     always_ff @(posedge power_clk) begin
         if (reset) begin
-            current_valid <= 1'b0;
-            spare_valid   <= 1'b0;
-        end else if (current_free) begin
-            current_valid <= spare_valid | take;
-            spare_valid   <= 1'b0;
-        end else if (take) begin
-            spare_valid   <= 1'b1;
+            queue_valid[0] <= 1'b0;
+            queue_valid[1] <= 1'b0;
+            read_select    <= 1'b0;
+            write_select   <= 1'b0;
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                if (take && write_select == 1'(index)) begin
+                    queue_valid[index] <= 1'b1;
+                end else if (consume && read_select == 1'(index)) begin
+                    queue_valid[index] <= 1'b0;
+                end
+            end
+            read_select  <= read_select ^ consume;
+            write_select <= write_select ^ take;
         end
     end
 
     always_ff @(posedge power_clk) begin
-        if (current_free) begin
-            current <= spare_valid ? spare : incoming;
-        end
-        if (!current_free && take) begin
-            spare <= incoming;
+        for (int index = 0; index < 2; index++) begin
+            if (take && write_select == 1'(index)) begin
+                queue[index] <= incoming;
+            end
         end
     end
 
@@ -173,8 +185,6 @@ module rupa_power (
     logic [1:0]      lane;
     logic [ROWS-1:0] touched;
 
-    logic [11:0] position;
-    logic [12:0] next_base;
     logic        skip;
     logic        covered;
     logic        end_inside;
@@ -188,14 +198,52 @@ module rupa_power (
     logic        walk_close;
     logic        symbol_end;
 
-    assign position  = {current.index, lane};
-    assign next_base = {current.index + 11'd1, 2'b00};
+    // The head entry's start and end are compared with the group in words of
+    // four tones, and the results (below, at, or one word after the group)
+    // are registered. The next group moves them on by one word, and a new
+    // head entry costs one cycle in which they are compared afresh, so the
+    // walk itself needs only the lane and the low bits.
+    typedef struct packed {
+        logic below;
+        logic same;
+        logic next;
+    } place_t;
+
+    logic        places_valid;
+    place_t      start_place;
+    place_t      end_place;
+    place_t      start_fresh;
+    place_t      end_fresh;
+    logic        start_later;
+    logic        end_later;
+    logic [10:0] group_word;
+    logic [10:0] group_plus_one;
+    logic [10:0] group_plus_two;
+    logic [10:0] start_word;
+    logic [10:0] end_word;
+    logic        refresh;
+
+    assign group_word     = 11'(current.index);
+    assign group_plus_one = group_word + 11'd1;
+    assign group_plus_two = group_word + 11'd2;
+    assign start_word     = 11'(head_start[11:2]);
+    assign end_word       = head_end[12:2];
+
+    assign start_fresh.below = start_word < group_word;
+    assign start_fresh.same  = start_word == group_word;
+    assign start_fresh.next  = start_word == group_plus_one;
+    assign end_fresh.below   = end_word < group_word;
+    assign end_fresh.same    = end_word == group_word;
+    assign end_fresh.next    = end_word == group_plus_one;
+    assign start_later       = start_word == group_plus_two;
+    assign end_later         = end_word == group_plus_two;
 
     // Tone u keeps entry j while start + length > u and is covered once start <= u
-    assign skip         = head_valid & (head_end <= 13'(position));
-    assign covered      = head_valid & (head_start <= position);
-    assign end_inside   = head_valid & (head_end <= next_base);
-    assign start_inside = head_valid & ~covered & (13'(head_start) <= next_base);
+    assign skip         = head_valid & (end_place.below | (end_place.same & (head_end[1:0] <= lane)));
+    assign covered      = head_valid & (start_place.below | (start_place.same & (head_start[1:0] <= lane)));
+    assign end_inside   = head_valid & (end_place.below | end_place.same | (end_place.next & (head_end[1:0] == 2'd0)));
+    assign start_inside = head_valid & ~covered
+                        & (start_place.below | start_place.same | (start_place.next & (head_start[1:0] == 2'd0)));
 
     // Both lie in (position, group base + 4], so the low bits give the lane
     assign end_offset   = (head_end[1:0] == 2'd0) ? 3'd4 : {1'b0, head_end[1:0]};
@@ -230,7 +278,7 @@ module rupa_power (
             step = STEP_PASS;
         end else if (!walk_loaded) begin
             step = STEP_LOAD;
-        end else if (!head_ready) begin
+        end else if (!head_ready || (head_valid && !places_valid)) begin
             step = STEP_NONE;
         end else if (skip) begin
             step = STEP_SKIP;
@@ -244,6 +292,7 @@ module rupa_power (
     assign entry_restart = (step == STEP_LOAD);
     assign entry_stop    = symbol_end;
     assign entry_pop     = (step == STEP_SKIP) | ((step == STEP_EMIT) & pop_at_stop);
+    assign refresh       = current_valid & current.accepted & walk_loaded & head_valid & ~places_valid;
 
     always_ff @(posedge power_clk) begin
         if (reset) begin
@@ -259,6 +308,31 @@ module rupa_power (
             if (step == STEP_EMIT) begin
                 lane <= stop_offset[1:0];
             end
+        end
+    end
+
+    // A head entry that leaves or arrives, and every restart, needs a new
+    // comparison. Readout groups of a symbol come in order, so the group
+    // after a consumed one is always the next word.
+    always_ff @(posedge power_clk) begin
+        if (reset || entry_restart || entry_stop || entry_pop || !head_valid) begin
+            places_valid <= 1'b0;
+        end else if (refresh) begin
+            places_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (refresh) begin
+            start_place <= start_fresh;
+            end_place   <= end_fresh;
+        end else if (consume) begin
+            start_place.below <= start_place.below | start_place.same;
+            start_place.same  <= start_place.next;
+            start_place.next  <= start_later;
+            end_place.below   <= end_place.below | end_place.same;
+            end_place.same    <= end_place.next;
+            end_place.next    <= end_later;
         end
     end
 
@@ -551,8 +625,8 @@ module rupa_power (
     // ------------------------------------------------------------------------
 
     assign busy = readout_valid
-                | current_valid
-                | spare_valid
+                | queue_valid[0]
+                | queue_valid[1]
                 | walk_token.valid
                 | square_token.valid
                 | compress_token.valid

@@ -41,6 +41,7 @@ module rupa_power_entries (
     logic        active;
     logic [8:0]  entry_count;
     logic [8:0]  fetch_index;
+    logic        fetch_done;
     logic        read_request;
     logic [7:0]  read_address;
     logic        read_pending;
@@ -115,17 +116,22 @@ module rupa_power_entries (
         end
     end
 
+    // fetch_done tells that every entry has been requested, registered
+    // because the walk's head ready depends on it
     always_ff @(posedge clk) begin
         if (reset || stop) begin
             active      <= 1'b0;
             entry_count <= '0;
             fetch_index <= '0;
+            fetch_done  <= 1'b0;
         end else if (restart) begin
             active      <= 1'b1;
             entry_count <= table_count;
             fetch_index <= '0;
+            fetch_done  <= table_count == 9'd0;
         end else if (issue) begin
             fetch_index <= fetch_index + 9'd1;
+            fetch_done  <= fetch_index + 9'd1 == entry_count;
         end
     end
 
@@ -196,7 +202,7 @@ module rupa_power_entries (
 
     logic exhausted;
 
-    assign exhausted  = active & (fetch_index == entry_count) & (in_flight == 3'd0);
+    assign exhausted  = fetch_done & (in_flight == 3'd0);
     assign head_valid = slot_valid[0];
     assign head_ready = slot_valid[0] | exhausted;
     assign head_start = slot_start[0];

@@ -35,6 +35,54 @@ module rupa_sig (
     localparam logic [1:0] TRELLIS_SIGA  = 2'd2;
 
     // ------------------------------------------------------------------------
+    // Readout skid register
+    // ------------------------------------------------------------------------
+    // The demap holds a beat for the estimate ring and the Viterbi halves. A
+    // beat that arrives while it holds waits here, so readout_ready comes
+    // straight from a flip-flop and the engine's handshake stays short.
+    logic         held_valid;
+    logic [127:0] held_tones;
+    logic [9:0]   held_index;
+    logic [2:0]   held_kind;
+    logic         held_first;
+    logic         held_last;
+    logic         beat_valid;
+    logic [127:0] beat_tones;
+    logic [9:0]   beat_index;
+    logic [2:0]   beat_kind;
+    logic         beat_first;
+    logic         beat_last;
+    logic         beat_ready;
+
+    assign readout_ready = !held_valid;
+    assign beat_valid    = held_valid || readout_valid;
+    assign beat_tones    = held_valid ? held_tones : readout_tones;
+    assign beat_index    = held_valid ? held_index : readout_index;
+    assign beat_kind     = held_valid ? held_kind : readout_tag[2:0];
+    assign beat_first    = held_valid ? held_first : readout_first;
+    assign beat_last     = held_valid ? held_last : readout_last;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+        end else if (held_valid) begin
+            held_valid <= !beat_ready;
+        end else begin
+            held_valid <= readout_valid && !beat_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!held_valid) begin
+            held_tones <= readout_tones;
+            held_index <= readout_index;
+            held_kind  <= readout_tag[2:0];
+            held_first <= readout_first;
+            held_last  <= readout_last;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Units
     // ------------------------------------------------------------------------
     logic [4:0]  decode_kinds;
@@ -76,13 +124,13 @@ module rupa_sig (
     rupa_sig_demap u_demap (
         .clk             (clk),
         .reset           (reset),
-        .readout_valid   (readout_valid),
-        .readout_tones   (readout_tones),
-        .readout_index   (readout_index),
-        .readout_kind    (readout_tag[2:0]),
-        .readout_first   (readout_first),
-        .readout_last    (readout_last),
-        .readout_ready   (readout_ready),
+        .readout_valid   (beat_valid),
+        .readout_tones   (beat_tones),
+        .readout_index   (beat_index),
+        .readout_kind    (beat_kind),
+        .readout_first   (beat_first),
+        .readout_last    (beat_last),
+        .readout_ready   (beat_ready),
         .primary         (primary),
         .decode_kinds    (decode_kinds),
         .lower_half_free (lower_half_free),

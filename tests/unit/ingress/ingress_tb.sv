@@ -491,11 +491,12 @@ module ingress_tb;
 
   always @(posedge clk) begin
     if (!reset && u_ingress.head_sample) begin
-      if (u_ingress.admit) begin
+      if (u_ingress.admit_input) begin
         admitted++;
       end else if (!u_ingress.input_open) begin
         waiting_closed++;
-      end else if (u_ingress.structure_wait) begin
+      end else if (u_ingress.offset_admitted || (u_ingress.nco_restart && !u_ingress.theta_valid)
+                   || (u_ingress.window_open && u_ingress.fill_credit >= 5'd15)) begin
         waiting_structure++;
       end else begin
         waiting_window++;
