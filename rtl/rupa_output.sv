@@ -371,13 +371,12 @@ module rupa_output (
     // Grid in use
     // ------------------------------------------------------------------------
 
-    // A full queue also reads as busy, so that no burst has its data admitted
-    // while its record could not be stored.
+    // Any queued record reads as busy, so a burst's data is admitted only when
+    // its own record will find the queue empty.
     // A grid word in the skid register counts as still being sent.
-    assign grid_busy = (slot_valid[0] & head.flags[ACCEPTED_FLAG])
-                     | (slot_valid[1] & second.flags[ACCEPTED_FLAG])
+    assign grid_busy = slot_valid[0]
+                     | slot_valid[1]
                      | sending_accepted
-                     | slots_full
                      | (done_credit != '0)
                      | (skid_valid & skid_user[1]);
 
