@@ -1,0 +1,67 @@
+# ============================================================================
+# Makefile    Model, bench, flow stages, sign-off and hand-off views
+# ============================================================================
+
+SHELL := /bin/bash
+
+include flow/flow.mk
+
+SIGNOFF = signoff run signoff/rupa.toml
+STAMP   = python3 scripts/stamp.py
+
+.PHONY: test ci model vectors bench zero-start check early floorplan-check signoff views FORCE
+
+test: ci
+
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+model:
+	python3 -m model.selftest
+
+vectors:
+	python3 -m model.cases
+
+# ----------------------------------------------------------------------------
+# Bench outside sign-off (quick runs)
+# ----------------------------------------------------------------------------
+bench:
+	RUPA_BENCH_DIR=$(RUPA_BUILD)/bench scripts/run_bench.sh
+
+zero-start:
+	scripts/zero_start.sh
+
+# ----------------------------------------------------------------------------
+# Stage inputs, stamped by content
+# ----------------------------------------------------------------------------
+RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk constraints/flow.sdc
+RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc
+
+$(RUPA_BUILD)/synth.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_SYNTH_INPUTS)
+$(RUPA_BUILD)/floorplan.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_FLOORPLAN_INPUTS)
+$(RUPA_BUILD)/place.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_PLACE_INPUTS)
+
+$(RUPA_BUILD)/synth.v:       $(RUPA_BUILD)/synth.inputs
+$(RUPA_BUILD)/floorplan.odb: $(RUPA_BUILD)/floorplan.inputs
+$(RUPA_BUILD)/placed.odb:    $(RUPA_BUILD)/place.inputs
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/check
+
+early: $(RUPA_BUILD)/placed.odb
+	scripts/check_early.sh $(RUPA_BUILD)/placed.odb
+
+floorplan-check: $(RUPA_BUILD)/placed.odb
+	openroad -python -exit scripts/check_floorplan.py $(RUPA_BUILD)/placed.odb flow/config.mk

@@ -1,0 +1,14 @@
+# ==============================================================================
+# density_release.tcl    Lift the hub density limit before legalization
+# ==============================================================================
+
+# The detailed placer takes a partial blockage for a full one and cannot move
+# the cells that global placement spread under it. Global placement has already
+# thinned the hub network, so the limit is removed here and legalization keeps it.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0.0 && $density < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}

@@ -1,0 +1,77 @@
+# ==============================================================================
+# flow.mk    Implementation stages through global route
+# ==============================================================================
+
+RUPA_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RUPA_BUILD ?= $(RUPA_ROOT)/build/rupa
+FLOW_HOME  ?= /opt/orfs/flow
+
+# Thread count is fixed, so that run times and results compare between runs
+override NUM_CORES := 6
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
+# DFFHQx4 has no scan twin, so flip-flops are mapped to DFFHQN and swapped to SDFH.
+RUPA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT only. SLVT enters where repair swaps it onto a
+# failing path, which keeps its share under the cap of 32% of cells.
+RUPA_SYNTH_DONT_USE = $(RUPA_DONT_USE) *_ASAP7_75t_SL
+
+RUPA_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(RUPA_ROOT)/flow/config.mk \
+            RUPA_ROOT=$(RUPA_ROOT) \
+            WORK_HOME=$(RUPA_BUILD)/orfs \
+            NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS='$(RUPA_DONT_USE)'
+
+RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
+
+# Each stage after synthesis starts from the database saved by the one before it.
+# The do- targets skip ORFS's own dependency checks, which would synthesise again
+# whenever a source is touched.
+RUPA_STAGE   = /usr/bin/time -f '%e s  %M kB' -a -o $(RUPA_BUILD)/times.txt
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-clean
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(RUPA_BUILD)/synth.v:
+	@mkdir -p $(RUPA_BUILD)
+	@echo synth >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) DONT_USE_CELLS='$(RUPA_SYNTH_DONT_USE)' synth
+	cp $(RUPA_RESULTS)/1_2_yosys.v $@
+	cp $(RUPA_RESULTS)/1_synth.odb $(RUPA_BUILD)/synth.odb
+
+$(RUPA_BUILD)/floorplan.odb: $(RUPA_BUILD)/synth.v
+	@echo floorplan >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-floorplan
+	cp $(RUPA_RESULTS)/2_floorplan.odb $@
+	cp $(RUPA_RESULTS)/2_floorplan.sdc $(RUPA_BUILD)/floorplan.sdc
+
+$(RUPA_BUILD)/placed.odb: $(RUPA_BUILD)/floorplan.odb
+	@echo place >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-place
+	cp $(RUPA_RESULTS)/3_place.odb $@
+	cp $(RUPA_RESULTS)/3_place.sdc $(RUPA_BUILD)/placed.sdc
+
+$(RUPA_BUILD)/cts.odb: $(RUPA_BUILD)/placed.odb
+	@echo cts >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-cts
+	cp $(RUPA_RESULTS)/4_cts.odb $@
+	cp $(RUPA_RESULTS)/4_cts.sdc $(RUPA_BUILD)/cts.sdc
+
+$(RUPA_BUILD)/grt.odb: $(RUPA_BUILD)/cts.odb
+	@echo grt >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-5_1_grt
+	cp $(RUPA_RESULTS)/5_1_grt.odb $@
+	cp $(RUPA_RESULTS)/5_1_grt.sdc $(RUPA_BUILD)/grt.sdc
+
+flow-synth:     $(RUPA_BUILD)/synth.v
+flow-floorplan: $(RUPA_BUILD)/floorplan.odb
+flow-place:     $(RUPA_BUILD)/placed.odb
+flow-cts:       $(RUPA_BUILD)/cts.odb
+flow-grt:       $(RUPA_BUILD)/grt.odb
+
+flow-clean:
+	rm -rf $(RUPA_BUILD)
