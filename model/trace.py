@@ -1,7 +1,7 @@
 # ============================================================================
 # trace.py    Intermediate values of a case for RTL debugging
 # ============================================================================
-"""Trace of a written case: python3 -m model.trace <case> [outdir] (default /var/cache/rupa/trace/<case>)."""
+"""Trace of a written case: python3 -m model.trace <case> [outdir] (default build/trace/<case>)."""
 
 import sys
 import time
@@ -11,7 +11,7 @@ from . import block
 from .cases import read_case, word_line
 from .common import to_unsigned
 
-TRACE_ROOT = Path("/var/cache/rupa/trace")
+TRACE_ROOT = Path(__file__).resolve().parent.parent / "build" / "trace"
 
 
 def write_lines(path, comment, lines):
