@@ -59,6 +59,9 @@ Open:
 * u_sig still holds logic for skipped windows, which the specification no longer has; mutant 97 survives on it. It serves no function and is to be removed.
 * Five mutants survive; each was shown to change no port value in any run (runs/r04_mutant_survivors.rst).
 * RTL freeze has not been declared, so the outline is not yet fixed.
+* The landing checks take about 47 minutes on a clean checkout, 38 of them in the placement stage (19 in global placement); the aim is 20.
+* Global route on the L outline warns that the pins on the polygon's edges lie outside the die (GRT-0036), although they sit on its boundary; the routes to them were not inspected yet.
+* The Makefile has no target yet for the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) or for a complete `make signoff`.
 
 
 ## Building and testing
