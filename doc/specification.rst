@@ -658,7 +658,7 @@ Every access keeps to its own offsets in the frame, listed below.
 +=============================+=========================+=========================+
 | engine read, two word pairs | offsets 0 and 2         | offsets 0 and 2         |
 +-----------------------------+-------------------------+-------------------------+
-| engine write, two word      | offsets 11 and 12       | offsets 3 and 4         |
+| engine write, two word      | offsets 12 and 13       | offsets 4 and 5         |
 | pairs                       |                         |                         |
 +-----------------------------+-------------------------+-------------------------+
 | readout read                | odd cycles              | odd cycles              |
@@ -710,7 +710,9 @@ read register at edge 2, and the permutation writes it into the read group
 register at edge 3. An assertion in the RTL checks this latency in every bench
 run. A write leaves the write group register and reaches the macro pins
 through the pair select and the fill select in one cycle, with no flip-flop
-at the macro side. The network has no multicycle or false-path exception.
+at the macro side. Each of the four buffer macros has its own copy of the two
+selects, one register for every two lanes, so that no select spans the hub.
+The network has no multicycle or false-path exception.
 
 6.5 Engine parts
 ----------------
@@ -734,7 +736,10 @@ The parts of the engine and the network are built as listed below.
 |                      | from the macro ports.                                       |
 +----------------------+-------------------------------------------------------------+
 | twiddle table        | first octant of the 4096-point circle, 513 entries, three   |
-|                      | lookups per cycle                                           |
+|                      | lookups per cycle. The fold into the octant, the lookup and |
+|                      | the Booth digits take one stage each, so the butterfly      |
+|                      | has seven stages from its input register to its output      |
+|                      | register.                                                   |
 +----------------------+-------------------------------------------------------------+
 | multipliers          | radix-4 Booth, two pipeline stages                          |
 +----------------------+-------------------------------------------------------------+
@@ -906,6 +911,8 @@ A segment is a maximal run of consecutive tones with the same entry and the
 same covered state. Each segment gives one grid update of (row, bin,
 saturating sum of its tone powers). At most one segment closes per cycle, and
 the readout is stalled while more than one closes in one group of four tones.
+Each square is reduced to two carry-save rows and registered, and the four
+rows of a tone are reduced to two in the next stage.
 The stage sums the unscaled powers ``I^2 + Q^2`` of a segment exactly, then
 shifts the sum left by 2e and saturates it once when the segment closes.
 Because no term is negative, this gives the same result as saturating

@@ -674,8 +674,6 @@ module rupa_fft #(
     logic       macro_enable [2][2];
     logic       macro_write [2][2];
     logic [7:0] macro_address [2][2];
-    logic       write_engine;
-    logic       write_second;
 
     always_ff @(posedge clk) begin
         for (int buffer_index = 0; buffer_index < 2; buffer_index++) begin
@@ -704,17 +702,11 @@ module rupa_fft #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        write_engine <= engine_writing;
-        write_second <= engine_write_second;
-    end
-
     // ------------------------------------------------------------------------
     // Buffer macros and network
     // ------------------------------------------------------------------------
 
-    logic [255:0] write_data_m0;
-    logic [255:0] write_data_m1;
+    logic [255:0] write_data [2][2];
     logic [255:0] buffer0_m0_read_data;
     logic [255:0] buffer0_m1_read_data;
     logic [255:0] buffer1_m0_read_data;
@@ -725,7 +717,7 @@ module rupa_fft #(
         .enable     (macro_enable[0][0]),
         .write      (macro_write[0][0]),
         .address    (macro_address[0][0]),
-        .write_data (write_data_m0),
+        .write_data (write_data[0][0]),
         .read_data  (buffer0_m0_read_data)
     );
 
@@ -734,7 +726,7 @@ module rupa_fft #(
         .enable     (macro_enable[0][1]),
         .write      (macro_write[0][1]),
         .address    (macro_address[0][1]),
-        .write_data (write_data_m1),
+        .write_data (write_data[0][1]),
         .read_data  (buffer0_m1_read_data)
     );
 
@@ -743,7 +735,7 @@ module rupa_fft #(
         .enable     (macro_enable[1][0]),
         .write      (macro_write[1][0]),
         .address    (macro_address[1][0]),
-        .write_data (write_data_m0),
+        .write_data (write_data[1][0]),
         .read_data  (buffer1_m0_read_data)
     );
 
@@ -752,7 +744,7 @@ module rupa_fft #(
         .enable     (macro_enable[1][1]),
         .write      (macro_write[1][1]),
         .address    (macro_address[1][1]),
-        .write_data (write_data_m1),
+        .write_data (write_data[1][1]),
         .read_data  (buffer1_m1_read_data)
     );
 
@@ -783,10 +775,9 @@ module rupa_fft #(
         .result_parity        (butterfly_output_parity),
         .permutation          (permutation),
         .result_samples       (butterfly_output_samples),
-        .write_engine         (write_engine),
-        .write_second         (write_second),
-        .write_data_m0        (write_data_m0),
-        .write_data_m1        (write_data_m1),
+        .engine_writing       (engine_writing),
+        .engine_write_second  (engine_write_second),
+        .write_data           (write_data),
         .fill_word            (fill_word),
         .readout_push         (readout_token[2]),
         .readout_push_macro   (readout_macro_token[2]),

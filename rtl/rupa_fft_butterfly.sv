@@ -25,26 +25,26 @@ module rupa_fft_butterfly #(
     // Pipeline tokens
     // ------------------------------------------------------------------------
 
-    // Stage 0 input, 1 sums, 2 butterfly outputs and twiddles, 3 and 4
-    // multipliers, 5 rounded output.
-    logic [4:0] token_valid;
-    logic [4:0] token_phase;
-    logic [2:0] token_lane [5];
-    logic [4:0] token_parity;
+    // Stage 0 input, 1 sums and twiddle fold, 2 butterfly outputs and twiddle
+    // table, 3 twiddle digits, 4 and 5 multipliers, 6 rounded output.
+    logic [5:0] token_valid;
+    logic [5:0] token_phase;
+    logic [2:0] token_lane [6];
+    logic [5:0] token_parity;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             token_valid <= '0;
         end else begin
-            token_valid <= {token_valid[3:0], input_valid};
+            token_valid <= {token_valid[4:0], input_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        token_phase <= {token_phase[3:0], input_phase};
-        token_parity <= {token_parity[3:0], input_parity};
+        token_phase <= {token_phase[4:0], input_phase};
+        token_parity <= {token_parity[4:0], input_parity};
         token_lane[0] <= input_lane;
-        for (int stage = 1; stage < 5; stage++) begin
+        for (int stage = 1; stage < 6; stage++) begin
             token_lane[stage] <= token_lane[stage-1];
         end
     end
@@ -132,7 +132,7 @@ module rupa_fft_butterfly #(
     end
 
     // ------------------------------------------------------------------------
-    // Twiddle digits at stage 2, products at stages 3 and 4
+    // Twiddle table at stage 2, digits at stage 3, products at stages 4 and 5
     // ------------------------------------------------------------------------
 
     // re = zr C - zi S and im = zr S + zi C, with C and S as magnitude and sign.
@@ -156,17 +156,36 @@ module rupa_fft_butterfly #(
     logic               product_real_sticky [1:3];
     logic [19:0]        product_imag_high [1:3];
     logic               product_imag_sticky [1:3];
-    logic signed [17:0] z0_real_delayed [2];
-    logic signed [17:0] z0_imag_delayed [2];
+    logic signed [17:0] z0_real_delayed [3];
+    logic signed [17:0] z0_imag_delayed [3];
+    logic signed [17:0] z_real_aligned [1:3];
+    logic signed [17:0] z_imag_aligned [1:3];
+    logic [1:0]         table_quadrant [1:3];
+    logic               table_swap [1:3];
 
     always_ff @(posedge clk) begin
         z0_real_delayed[0] <= z_real[0];
         z0_imag_delayed[0] <= z_imag[0];
-        z0_real_delayed[1] <= z0_real_delayed[0];
-        z0_imag_delayed[1] <= z0_imag_delayed[0];
+        for (int stage = 1; stage < 3; stage++) begin
+            z0_real_delayed[stage] <= z0_real_delayed[stage-1];
+            z0_imag_delayed[stage] <= z0_imag_delayed[stage-1];
+        end
+    end
+
+    // The table output is registered, so z1 to z3 wait one stage for their
+    // digits
+    always_ff @(posedge clk) begin
+        for (int port = 1; port <= 3; port++) begin
+            z_real_aligned[port] <= z_real[port];
+            z_imag_aligned[port] <= z_imag[port];
+            table_quadrant[port] <= fold_quadrant[port];
+            table_swap[port] <= fold_swap[port];
+        end
     end
 
     for (genvar port = 1; port <= 3; port++) begin : g_port
+        logic [14:0] table_cosine_next;
+        logic [13:0] table_sine_next;
         logic [14:0] table_cosine;
         logic [13:0] table_sine;
         logic [23:0] cosine_encoded;
@@ -174,12 +193,17 @@ module rupa_fft_butterfly #(
 
         rupa_fft_twiddle u_table (
             .address (fold_address[port]),
-            .cosine  (table_cosine),
-            .sine    (table_sine)
+            .cosine  (table_cosine_next),
+            .sine    (table_sine_next)
         );
 
-        assign cosine_encoded = booth_digits(fold_swap[port] ? {1'b0, table_sine} : table_cosine);
-        assign sine_encoded = booth_digits(fold_swap[port] ? table_cosine : {1'b0, table_sine});
+        always_ff @(posedge clk) begin
+            table_cosine <= table_cosine_next;
+            table_sine <= table_sine_next;
+        end
+
+        assign cosine_encoded = booth_digits(table_swap[port] ? {1'b0, table_sine} : table_cosine);
+        assign sine_encoded = booth_digits(table_swap[port] ? table_cosine : {1'b0, table_sine});
 
         if (LANES == 4) begin : g_full
             // The signs are folded into the digit signs here, to keep the wide
@@ -195,18 +219,18 @@ module rupa_fft_butterfly #(
             always_ff @(posedge clk) begin
                 {cosine_two, cosine_one} <= cosine_encoded[15:0];
                 {sine_two, sine_one} <= sine_encoded[15:0];
-                cosine_negative <= cosine_encoded[23:16] ^ {8{fold_quadrant[port] != 2'd0}};
-                sine_negative <= sine_encoded[23:16] ^ {8{fold_quadrant[port] != 2'd2}};
-                sine_negated <= sine_encoded[23:16] ^ {8{fold_quadrant[port] == 2'd2}};
+                cosine_negative <= cosine_encoded[23:16] ^ {8{table_quadrant[port] != 2'd0}};
+                sine_negative <= sine_encoded[23:16] ^ {8{table_quadrant[port] != 2'd2}};
+                sine_negated <= sine_encoded[23:16] ^ {8{table_quadrant[port] == 2'd2}};
             end
 
             rupa_fft_multiplier u_real (
                 .clk             (clk),
-                .first_value     (z_real[port]),
+                .first_value     (z_real_aligned[port]),
                 .first_one       (cosine_one),
                 .first_two       (cosine_two),
                 .first_negative  (cosine_negative),
-                .second_value    (z_imag[port]),
+                .second_value    (z_imag_aligned[port]),
                 .second_one      (sine_one),
                 .second_two      (sine_two),
                 .second_negative (sine_negated),
@@ -216,11 +240,11 @@ module rupa_fft_butterfly #(
 
             rupa_fft_multiplier u_imag (
                 .clk             (clk),
-                .first_value     (z_real[port]),
+                .first_value     (z_real_aligned[port]),
                 .first_one       (sine_one),
                 .first_two       (sine_two),
                 .first_negative  (sine_negative),
-                .second_value    (z_imag[port]),
+                .second_value    (z_imag_aligned[port]),
                 .second_one      (cosine_one),
                 .second_two      (cosine_two),
                 .second_negative (cosine_negative),
@@ -239,26 +263,26 @@ module rupa_fft_butterfly #(
             logic [7:0] second_negative;
 
             always_ff @(posedge clk) begin
-                if (token_phase[1]) begin
+                if (token_phase[2]) begin
                     {first_two, first_one} <= sine_encoded[15:0];
                     {second_two, second_one} <= cosine_encoded[15:0];
-                    first_negative <= sine_encoded[23:16] ^ {8{fold_quadrant[port] != 2'd2}};
-                    second_negative <= cosine_encoded[23:16] ^ {8{fold_quadrant[port] != 2'd0}};
+                    first_negative <= sine_encoded[23:16] ^ {8{table_quadrant[port] != 2'd2}};
+                    second_negative <= cosine_encoded[23:16] ^ {8{table_quadrant[port] != 2'd0}};
                 end else begin
                     {first_two, first_one} <= cosine_encoded[15:0];
                     {second_two, second_one} <= sine_encoded[15:0];
-                    first_negative <= cosine_encoded[23:16] ^ {8{fold_quadrant[port] != 2'd0}};
-                    second_negative <= sine_encoded[23:16] ^ {8{fold_quadrant[port] == 2'd2}};
+                    first_negative <= cosine_encoded[23:16] ^ {8{table_quadrant[port] != 2'd0}};
+                    second_negative <= sine_encoded[23:16] ^ {8{table_quadrant[port] == 2'd2}};
                 end
             end
 
             rupa_fft_multiplier u_shared (
                 .clk             (clk),
-                .first_value     (z_real[port]),
+                .first_value     (z_real_aligned[port]),
                 .first_one       (first_one),
                 .first_two       (first_two),
                 .first_negative  (first_negative),
-                .second_value    (z_imag[port]),
+                .second_value    (z_imag_aligned[port]),
                 .second_one      (second_one),
                 .second_two      (second_two),
                 .second_negative (second_negative),
@@ -272,7 +296,7 @@ module rupa_fft_butterfly #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: round half to even and output register
+    // Stage 6: round half to even and output register
     // ------------------------------------------------------------------------
 
     function automatic logic [15:0] round_product(input logic [19:0] high, input logic sticky_low, input logic [1:0] amount);
@@ -341,8 +365,8 @@ module rupa_fft_butterfly #(
     logic [15:0] rounded_imag [4];
 
     always_comb begin
-        rounded_real[0] = round_sum(z0_real_delayed[1], shift);
-        rounded_imag[0] = round_sum(z0_imag_delayed[1], shift);
+        rounded_real[0] = round_sum(z0_real_delayed[2], shift);
+        rounded_imag[0] = round_sum(z0_imag_delayed[2], shift);
         for (int port = 1; port <= 3; port++) begin
             rounded_real[port] = round_product(product_real_high[port], product_real_sticky[port], shift);
             rounded_imag[port] = round_product(product_imag_high[port], product_imag_sticky[port], shift);
@@ -360,16 +384,16 @@ module rupa_fft_butterfly #(
             if (reset) begin
                 output_valid <= 1'b0;
             end else begin
-                output_valid <= token_valid[4];
+                output_valid <= token_valid[5];
             end
         end
 
-        assign output_last_next = token_valid[4] && token_lane[4] == 3'd7;
+        assign output_last_next = token_valid[5] && token_lane[5] == 3'd7;
     end else begin : g_output_shared
         logic [15:0] held_real [1:3];
 
         always_ff @(posedge clk) begin
-            if (!token_phase[4]) begin
+            if (!token_phase[5]) begin
                 for (int port = 1; port <= 3; port++) begin
                     held_real[port] <= rounded_real[port];
                 end
@@ -377,7 +401,7 @@ module rupa_fft_butterfly #(
         end
 
         always_ff @(posedge clk) begin
-            if (token_phase[4]) begin
+            if (token_phase[5]) begin
                 output_samples[31:0] <= {rounded_imag[0], rounded_real[0]};
                 for (int port = 1; port <= 3; port++) begin
                     output_samples[32*port +: 32] <= {rounded_imag[port], held_real[port]};
@@ -389,16 +413,16 @@ module rupa_fft_butterfly #(
             if (reset) begin
                 output_valid <= 1'b0;
             end else begin
-                output_valid <= token_valid[4] & token_phase[4];
+                output_valid <= token_valid[5] & token_phase[5];
             end
         end
 
-        assign output_last_next = token_valid[4] && token_phase[4] && token_lane[4] == 3'd7;
+        assign output_last_next = token_valid[5] && token_phase[5] && token_lane[5] == 3'd7;
     end
 
     always_ff @(posedge clk) begin
-        output_lane <= token_lane[4];
-        output_parity <= token_parity[4];
+        output_lane <= token_lane[5];
+        output_parity <= token_parity[5];
     end
 
 endmodule

@@ -124,7 +124,8 @@ module rupa_ingress (
   logic          head_config;
   logic [31:0]   head_data;
   logic          pop;
-  logic          config_wait;
+  logic          config_offer;
+  logic          config_offer_next;
   logic          config_take;
 
   // history clear
@@ -217,9 +218,11 @@ module rupa_ingress (
 
   // detection
   detect_state_t detect_state;
+  detect_state_t detect_state_next;
   logic [7:0]    run_length;
   logic [11:0]   plateau_count;
   logic [3:0]    in_flight;
+  logic [3:0]    in_flight_next;
   logic          detecting;
   logic          falling;
   logic          abandoning;
@@ -271,6 +274,7 @@ module rupa_ingress (
   logic [15:0]   symbols;
   logic          symbols_known;
   logic [1:0]    walks_pending;
+  logic [1:0]    walks_pending_next;
 
   // symbol count division
   divide_state_t divide_state;
@@ -362,18 +366,38 @@ module rupa_ingress (
   // ---------------------------------------------------------------------------
   // In replay a configuration word waits until every accepted sample has
   // passed detection, so that register writes and table decisions fall
-  // between the same samples as in the stream.
-  //
-  // A table header that must wait for the last walk of a replay burst is held
-  // here by the configuration unit's own rule, so every word offered is taken
-  // and the buffer pops without a round trip through that unit.
-  assign config_wait  = entry_first[33] && head_data[31:28] == PACKET_TABLE &&
-                        table_lock && burst_input_complete && !copy_live;
-  assign config_valid = head_config && input_open && (copy_live || in_flight == 4'd0) && !config_wait;
+  // between the same samples as in the stream. A table header that must
+  // wait for the last walk of a replay burst is held here, by the same rule
+  // as in the configuration unit, so every word offered is taken. The offer
+  // is decided a cycle ahead from the next state, so the buffer pops on a
+  // flip-flop and the configuration unit's inputs start at flip-flops.
+  always_comb begin
+    logic live_next;
+    logic lock_next;
+    logic complete_next;
+    logic header_wait;
+    live_next     = copy_follow ? register_control[0] : copy_live;
+    lock_next     = detect_state_next == PLATEAU || framing_next || walks_pending_next != 2'd0;
+    complete_next = walks_pending_next != 2'd0 && detect_state_next != PLATEAU && !framing_next;
+    header_wait   = entry_first_next[33] && entry_first_next[31:28] == PACKET_TABLE &&
+                    lock_next && complete_next && !live_next;
+    config_offer_next = entry_count_next != 2'd0 && entry_first_next[32] && input_open_next &&
+                        (live_next || in_flight_next == 4'd0) && !header_wait;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_offer <= 1'b0;
+    end else begin
+      config_offer <= config_offer_next;
+    end
+  end
+
+  assign config_valid = config_offer;
   assign config_data  = head_data;
   assign config_first = entry_first[33];
   assign config_last  = entry_first[34];
-  assign config_take  = config_valid;
+  assign config_take  = config_offer;
 
   assert property (@(posedge clk) disable iff (reset) !config_valid || config_ready);
 
@@ -446,8 +470,10 @@ module rupa_ingress (
   // it, the decision being checked first.
   //
   // The admission fans out to several hundred flip-flops, so it is decided a
-  // cycle ahead from the next state and registered. Only the buffer's ready
-  // joins it in the cycle itself. grid_busy is therefore seen a cycle late.
+  // cycle ahead from the next state and registered. grid_busy and the
+  // buffer's ready are therefore seen a cycle late. A free buffer stays free
+  // until the ingress claims it, so a window that starts on the ready of the
+  // cycle before still finds its buffer.
   always_comb begin
     logic head_next;
     logic blocked_next;
@@ -463,7 +489,7 @@ module rupa_ingress (
     admit_pass_next     = head_next && !blocked_next &&
                           (!window_next || (copy_live && (window_late_next || window_dropped_next)));
     admit_frame_next    = head_next && !blocked_next && window_next && !window_late_next && !window_dropped_next &&
-                          fill_credit_next == 5'd0 && !fill_begin_next;
+                          fill_credit_next == 5'd0 && !fill_begin_next && fill_begin_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -520,12 +546,12 @@ module rupa_ingress (
     end
   end
 
-  assign window_framed          = admit_frame_framing && fill_begin_ready;
-  assign window_framed_derotate = admit_frame_derotate && fill_begin_ready;
-  assign admit_input            = admit_pass_input || (admit_frame_input && fill_begin_ready);
-  assign admit_history          = admit_pass_history || (admit_frame_history && fill_begin_ready);
-  assign admit_framing          = admit_pass_framing || window_framed;
-  assign admit_derotate         = admit_pass_derotate || window_framed_derotate;
+  assign window_framed          = admit_frame_framing;
+  assign window_framed_derotate = admit_frame_derotate;
+  assign admit_input            = admit_pass_input || admit_frame_input;
+  assign admit_history          = admit_pass_history || admit_frame_history;
+  assign admit_framing          = admit_pass_framing || admit_frame_framing;
+  assign admit_derotate         = admit_pass_derotate || admit_frame_derotate;
 
   assign offset_sample = framing_active && position >= OFFSET_FIRST && position <= OFFSET_LAST;
   assign nco_restart   = framing_active && nco_due;
@@ -707,48 +733,61 @@ module rupa_ingress (
     end
   end
 
+  always_comb begin
+    detect_state_next = detect_state;
+    if (condition_valid && condition_marker) begin
+      detect_state_next = SEARCH;
+    end else if (detecting) begin
+      detect_state_next = PLATEAU;
+    end else if (falling) begin
+      detect_state_next = TRACK;
+    end else if (abandoning) begin
+      detect_state_next = SEARCH;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       detect_state  <= SEARCH;
       run_length    <= '0;
       plateau_count <= '0;
       burst_number  <= '0;
-    end else if (condition_valid) begin
-      if (condition_marker) begin
-        detect_state <= SEARCH;
-        run_length   <= copy_enable && condition ? 8'd1 : 8'd0;
-      end else begin
-        case (detect_state)
-          SEARCH: begin
-            run_length <= copy_enable && condition ? run_length + 8'd1 : 8'd0;
-            if (detecting) begin
-              detect_state  <= PLATEAU;
-              plateau_count <= '0;
-              burst_number  <= burst_number + 16'd1;
+    end else begin
+      detect_state <= detect_state_next;
+      if (condition_valid) begin
+        if (condition_marker) begin
+          run_length <= copy_enable && condition ? 8'd1 : 8'd0;
+        end else begin
+          case (detect_state)
+            SEARCH: begin
+              run_length <= copy_enable && condition ? run_length + 8'd1 : 8'd0;
+              if (detecting) begin
+                plateau_count <= '0;
+                burst_number  <= burst_number + 16'd1;
+              end
             end
-          end
-          PLATEAU: begin
-            plateau_count <= plateau_count + 12'd1;
-            if (falling) begin
-              detect_state <= TRACK;
-            end else if (abandoning) begin
-              detect_state <= SEARCH;
-              run_length   <= '0;
+            PLATEAU: begin
+              plateau_count <= plateau_count + 12'd1;
+              if (!falling && abandoning) begin
+                run_length <= '0;
+              end
             end
-          end
-          default: begin
-          end
-        endcase
+            default: begin
+            end
+          endcase
+        end
       end
     end
   end
 
   // Samples between admission and their detection step
+  assign in_flight_next = in_flight + 4'(admit_history) - 4'(condition_valid);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 4'(admit_history) - 4'(condition_valid);
+      in_flight <= in_flight_next;
     end
   end
 
@@ -1098,12 +1137,14 @@ module rupa_ingress (
   // ---------------------------------------------------------------------------
   // Table lock
   // ---------------------------------------------------------------------------
+  assign walks_pending_next = walks_pending + 2'(admit_framing && window_framed && window_kind == KIND_DATA &&
+                                                 data_index == symbols - 16'd1) - 2'(burst_done);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       walks_pending <= '0;
     end else begin
-      walks_pending <= walks_pending + 2'(admit_framing && window_framed && window_kind == KIND_DATA &&
-                                                  data_index == symbols - 16'd1) - 2'(burst_done);
+      walks_pending <= walks_pending_next;
     end
   end
 

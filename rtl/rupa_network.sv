@@ -26,10 +26,9 @@ module rupa_network #(
     input  logic         result_parity,
     input  logic [1:0]   permutation,
     input  logic [127:0] result_samples,
-    input  logic         write_engine,
-    input  logic         write_second,
-    output logic [255:0] write_data_m0,
-    output logic [255:0] write_data_m1,
+    input  logic         engine_writing,
+    input  logic         engine_write_second,
+    output logic [255:0] write_data [2][2],
 
     input  logic [255:0] fill_word,
 
@@ -210,10 +209,31 @@ module rupa_network #(
         fill_data <= fill_word;
     end
 
+    // Each buffer macro has its own write select, one copy for every two lanes,
+    // so the selects stay local to the macro pins they drive.
+    logic write_engine [2][2][4];
+    logic write_second [2][2][4];
+
+    (* keep *) always_ff @(posedge clk) begin
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            for (int macro = 0; macro < 2; macro++) begin
+                for (int quarter = 0; quarter < 4; quarter++) begin
+                    write_engine[buffer][macro][quarter] <= engine_writing;
+                    write_second[buffer][macro][quarter] <= engine_write_second;
+                end
+            end
+        end
+    end
+
     always_comb begin
-        for (int lane = 0; lane < 8; lane++) begin
-            write_data_m0[32*lane +: 32] = write_engine ? write_group[write_second][0][lane] : fill_data[32*lane +: 32];
-            write_data_m1[32*lane +: 32] = write_engine ? write_group[write_second][1][lane] : fill_data[32*lane +: 32];
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            for (int macro = 0; macro < 2; macro++) begin
+                for (int lane = 0; lane < 8; lane++) begin
+                    write_data[buffer][macro][32*lane +: 32] = write_engine[buffer][macro][lane/2]
+                        ? write_group[write_second[buffer][macro][lane/2]][macro][lane]
+                        : fill_data[32*lane +: 32];
+                end
+            end
         end
     end
 

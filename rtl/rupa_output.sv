@@ -372,10 +372,11 @@ module rupa_output (
     // ------------------------------------------------------------------------
 
     // Any queued record reads as busy, so a burst's data is admitted only when
-    // its own record will find the queue empty.
-    // A grid word in the skid register counts as still being sent.
+    // its own record will find the queue empty. A record's last SIG word and a
+    // grid word in the skid register count as not yet sent.
     assign grid_busy = slot_valid[0]
                      | slot_valid[1]
+                     | skid_record_end
                      | sending_accepted
                      | (done_credit != '0)
                      | (skid_valid & skid_user[1]);

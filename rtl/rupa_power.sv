@@ -64,7 +64,8 @@ module rupa_power (
 
     // The groups stay where they were written and a pointer selects the one
     // being walked, so the walk's consume reaches only the pointer and the
-    // valid flags.
+    // valid flags. The pointer is kept twice, one copy for the fields that
+    // the walk decides on and one for the tones, to split its fanout.
 
     typedef struct packed {
         logic [127:0] tones;
@@ -80,7 +81,8 @@ module rupa_power (
     group_t current;
     group_t queue [2];
     logic   queue_valid [2];
-    logic   read_select;
+    logic   read_select_walk;
+    logic   read_select_data;
     logic   write_select;
     logic   current_valid;
     logic   take;
@@ -96,25 +98,47 @@ module rupa_power (
 
     assign readout_ready = ~(queue_valid[0] & queue_valid[1]) & advance;
     assign take          = readout_valid & readout_ready;
-    assign current       = read_select ? queue[1] : queue[0];
-    assign current_valid = read_select ? queue_valid[1] : queue_valid[0];
+
+    assign current_valid      = read_select_walk ? queue_valid[1] : queue_valid[0];
+    assign current.index      = read_select_walk ? queue[1].index : queue[0].index;
+    assign current.accepted   = read_select_walk ? queue[1].accepted : queue[0].accepted;
+    assign current.burst_last = read_select_walk ? queue[1].burst_last : queue[0].burst_last;
+    assign current.last       = read_select_walk ? queue[1].last : queue[0].last;
+    assign current.tones      = read_select_data ? queue[1].tones : queue[0].tones;
+    assign current.exponent   = read_select_data ? queue[1].exponent : queue[0].exponent;
+    assign current.bin        = read_select_data ? queue[1].bin : queue[0].bin;
 
     always_ff @(posedge power_clk) begin
         if (reset) begin
             queue_valid[0] <= 1'b0;
             queue_valid[1] <= 1'b0;
-            read_select    <= 1'b0;
             write_select   <= 1'b0;
         end else begin
             for (int index = 0; index < 2; index++) begin
                 if (take && write_select == 1'(index)) begin
                     queue_valid[index] <= 1'b1;
-                end else if (consume && read_select == 1'(index)) begin
+                end else if (consume && read_select_walk == 1'(index)) begin
                     queue_valid[index] <= 1'b0;
                 end
             end
-            read_select  <= read_select ^ consume;
             write_select <= write_select ^ take;
+        end
+    end
+
+    // The two copies are identical, so each is kept from being merged
+    (* keep *) always_ff @(posedge power_clk) begin
+        if (reset) begin
+            read_select_walk <= 1'b0;
+        end else begin
+            read_select_walk <= read_select_walk ^ consume;
+        end
+    end
+
+    (* keep *) always_ff @(posedge power_clk) begin
+        if (reset) begin
+            read_select_data <= 1'b0;
+        end else begin
+            read_select_data <= read_select_data ^ consume;
         end
     end
 
@@ -376,6 +400,7 @@ module rupa_power (
 
     token_t       walk_token;
     logic [127:0] walk_tones;
+    logic [3:0]   walk_mask;
     logic [127:0] folded_tones;
 
     // Sign and inverted low bits for the squares
@@ -397,27 +422,70 @@ module rupa_power (
         end
     end
 
+    // The tones are taken whole and the lanes outside the segment are masked
+    // after the squares, so the step decision reaches four mask bits instead
+    // of every tone bit.
     always_ff @(posedge power_clk) begin
         walk_token.row      <= close_row;
         walk_token.bin      <= current.bin;
         walk_token.first    <= close_first;
         walk_token.exponent <= current.exponent;
-        for (int part = 0; part < 8; part++) begin
-            walk_tones[16*part +: 16] <= (step == STEP_EMIT && mask[part/2]) ? folded_tones[16*part +: 16] : 16'd0;
-        end
+        walk_tones          <= folded_tones;
+        walk_mask           <= (step == STEP_EMIT) ? mask : 4'b0000;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 1: tone squares in carry-save form
+    // Stage 1: I and Q squares in carry-save form
+    // ------------------------------------------------------------------------
+
+    token_t      partial_token;
+    logic [31:0] partial_rows [4][4];
+    logic [31:0] partial_next [4][4];
+    logic [3:0]  partial_mask;
+
+    for (genvar tone = 0; tone < 4; tone++) begin : g_square
+        rupa_power_square u_square (
+            .folded       (walk_tones[32*tone +: 32]),
+            .partial_rows (partial_next[tone])
+        );
+    end
+
+    always_ff @(posedge power_clk) begin
+        if (reset) begin
+            partial_token.valid <= 1'b0;
+            partial_token.close <= 1'b0;
+            partial_token.done  <= 1'b0;
+        end else begin
+            partial_token.valid <= walk_token.valid;
+            partial_token.close <= walk_token.close;
+            partial_token.done  <= walk_token.done;
+        end
+    end
+
+    always_ff @(posedge power_clk) begin
+        partial_token.row      <= walk_token.row;
+        partial_token.bin      <= walk_token.bin;
+        partial_token.first    <= walk_token.first;
+        partial_token.exponent <= walk_token.exponent;
+        partial_mask           <= walk_mask;
+        partial_rows           <= partial_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: tone powers in carry-save form
     // ------------------------------------------------------------------------
 
     token_t      square_token;
     logic [31:0] square_rows [8];
     logic [31:0] square_next [8];
+    logic [3:0]  square_mask;
 
-    for (genvar tone = 0; tone < 4; tone++) begin : g_square
-        rupa_power_square u_square (
-            .folded    (walk_tones[32*tone +: 32]),
+    for (genvar tone = 0; tone < 4; tone++) begin : g_tone
+        rupa_power_compress #(
+            .WIDTH (32),
+            .ROWS  (4)
+        ) u_compress (
+            .rows      (partial_rows[tone]),
             .sum_row   (square_next[2*tone]),
             .carry_row (square_next[2*tone+1])
         );
@@ -429,24 +497,25 @@ module rupa_power (
             square_token.close <= 1'b0;
             square_token.done  <= 1'b0;
         end else begin
-            square_token.valid <= walk_token.valid;
-            square_token.close <= walk_token.close;
-            square_token.done  <= walk_token.done;
+            square_token.valid <= partial_token.valid;
+            square_token.close <= partial_token.close;
+            square_token.done  <= partial_token.done;
         end
     end
 
     always_ff @(posedge power_clk) begin
-        square_token.row      <= walk_token.row;
-        square_token.bin      <= walk_token.bin;
-        square_token.first    <= walk_token.first;
-        square_token.exponent <= walk_token.exponent;
+        square_token.row      <= partial_token.row;
+        square_token.bin      <= partial_token.bin;
+        square_token.first    <= partial_token.first;
+        square_token.exponent <= partial_token.exponent;
+        square_mask           <= partial_mask;
         for (int row = 0; row < 8; row++) begin
             square_rows[row] <= square_next[row];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: group rows
+    // Stage 3: group rows
     // ------------------------------------------------------------------------
 
     token_t      compress_token;
@@ -457,7 +526,7 @@ module rupa_power (
     logic [33:0] compress_carry;
 
     for (genvar row = 0; row < 8; row++) begin : g_group_rows
-        assign group_rows[row] = 34'(square_rows[row]);
+        assign group_rows[row] = 34'(square_rows[row]) & {34{square_mask[row/2]}};
     end
 
     rupa_power_compress #(
@@ -491,7 +560,7 @@ module rupa_power (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: group total
+    // Stage 4: group total
     // ------------------------------------------------------------------------
 
     token_t      group_token;
@@ -528,7 +597,7 @@ module rupa_power (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 4: segment accumulator, unscaled
+    // Stage 5: segment accumulator, unscaled
     // ------------------------------------------------------------------------
 
     // Every tone of a segment shares the symbol exponent, so the raw sum is
@@ -576,7 +645,7 @@ module rupa_power (
     end
 
     // ------------------------------------------------------------------------
-    // Stage 5: scale by 2^(2e), saturate, update register
+    // Stage 6: scale by 2^(2e), saturate, update register
     // ------------------------------------------------------------------------
 
     logic [47:0] scaled [6];
@@ -628,6 +697,7 @@ module rupa_power (
                 | queue_valid[0]
                 | queue_valid[1]
                 | walk_token.valid
+                | partial_token.valid
                 | square_token.valid
                 | compress_token.valid
                 | group_token.valid

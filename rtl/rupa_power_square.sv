@@ -4,13 +4,12 @@
 
 module rupa_power_square (
     input  logic [31:0] folded,
-    output logic [31:0] sum_row,
-    output logic [31:0] carry_row
+    output logic [31:0] partial_rows [4]
 );
 
-    localparam int ROWS = 32;
+    localparam int ROWS = 16;
 
-    logic [31:0] rows [ROWS];
+    logic [31:0] rows [2][ROWS];
 
     // Each half holds a sign and the low 15 bits of x, inverted when x is
     // negative. With y = ~x for a negative x, x*x = y*y + sign*(2y + 1) and
@@ -29,20 +28,22 @@ module rupa_power_square (
             logic [31:0] diagonal;
             assign upper    = (wide >> (bit_index + 1)) << (2 * bit_index + 2);
             assign diagonal = 32'(1) << (2 * bit_index);
-            assign rows[16*part+bit_index] = {32{magnitude[bit_index]}} & (upper | diagonal);
+            assign rows[part][bit_index] = {32{magnitude[bit_index]}} & (upper | diagonal);
         end
 
         // Sign correction
-        assign rows[16*part+15] = {32{sign}} & {16'b0, magnitude, 1'b1};
-    end
+        assign rows[part][15] = {32{sign}} & {16'b0, magnitude, 1'b1};
 
-    rupa_power_compress #(
-        .WIDTH (32),
-        .ROWS  (ROWS)
-    ) u_compress (
-        .rows      (rows),
-        .sum_row   (sum_row),
-        .carry_row (carry_row)
-    );
+        // Each square is reduced on its own, so the tree is two levels shorter
+        // than one over both, and the four rows are registered before the rest
+        rupa_power_compress #(
+            .WIDTH (32),
+            .ROWS  (ROWS)
+        ) u_compress (
+            .rows      (rows[part]),
+            .sum_row   (partial_rows[2*part]),
+            .carry_row (partial_rows[2*part+1])
+        );
+    end
 
 endmodule
