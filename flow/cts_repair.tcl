@@ -23,20 +23,16 @@ proc clock_children {net} {
   return $children
 }
 
-# The leaf nets of the tree under ROOT, each with the net one buffer above it
-proc leaves_and_parents {root} {
-  set found {}
-  set frontier [list [list $root $root]]
+# Every net of the tree under ROOT, ROOT included
+proc tree_nets {root} {
+  set found [list $root]
+  set frontier [list $root]
   while {[llength $frontier]} {
     set following {}
-    foreach pair $frontier {
-      lassign $pair net parent
-      set children [clock_children $net]
-      if {![llength $children]} {
-        lappend found [list $net $parent]
-      }
-      foreach child $children {
-        lappend following [list $child $net]
+    foreach net $frontier {
+      foreach child [clock_children $net] {
+        lappend found $child
+        lappend following $child
       }
     }
     set frontier $following
@@ -44,41 +40,174 @@ proc leaves_and_parents {root} {
   return $found
 }
 
-proc driver_distance {net x y} {
+# Driver pin of a net as a timing pin, with its location in um
+proc net_driver {net} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      lassign [[$iterm getInst] getLocation] x y
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      return [list $pin [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
   }
-  return inf
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [get_ports [$bterm getName]] [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+  }
+  return {}
+}
+
+proc rise_arrival {pin} {
+  if {[catch {get_property $pin arrival_max_rise} value]} {
+    return ""
+  }
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    return ""
+  }
+  return $value
+}
+
+# Mean clock arrival at the registers that drive or capture a macro's pins
+proc register_arrival {name} {
+  set inputs [get_pins -quiet "$name/addr_in* $name/wd_in* $name/ce_in $name/we_in"]
+  set outputs [get_pins -quiet "$name/rd_out*"]
+  set cells [concat \
+    [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+    [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+  set total 0.0
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    foreach pin $clock_pins {
+      set arrival [rise_arrival $pin]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
 }
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each SRAM joins its own clock's tree one buffer above the leaf that clocks the
-# registers nearest to it, so it leads them by one buffer delay.
-foreach entry $rupa_macro_clocks {
-  lassign $entry inst root_name
-  set root [$block findNet $root_name]
-  set pin  [$inst findITerm clk]
-  set box  [$pin getBBox]
-  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+# Each SRAM joins its own clock's tree at the tap whose arrival, with an
+# allowance for the wire to the macro, lies nearest to 60 ps ahead of the mean
+# arrival at the registers that talk to it (architecture, clocking).
+set rupa_macro_lead    60.0
+set rupa_wire_per_um   0.12
+set rupa_tap_reach_um  90.0
 
-  set best $root
-  set best_distance inf
-  foreach pair [leaves_and_parents $root] {
-    lassign $pair leaf parent
-    set distance [driver_distance $leaf $x $y]
-    if {$distance < $best_distance} {
-      set best $parent
-      set best_distance $distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tap of ROOT's tree for a macro pin at (X, Y) whose arrival should be TARGET
+proc choose_tap {root x y target} {
+  global rupa_wire_per_um rupa_tap_reach_um
+  set best ""
+  set best_cost inf
+  set nearest ""
+  set nearest_distance inf
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      continue
+    }
+    lassign $driver driver_pin driver_x driver_y
+    set arrival [rise_arrival $driver_pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $rupa_tap_reach_um} {
+      continue
+    }
+    set cost [expr {abs($arrival + $rupa_wire_per_um * $distance - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
     }
   }
-  $pin connect $best
-  utl::info FLW 942 "[$inst getName] clocked from [$best getName]"
+  if {$best eq ""} {
+    return $nearest
+  }
+  return $best
+}
+
+# Targets from the registers' arrivals, before any macro is hung on the tree
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set rupa_macros {}
+foreach entry $rupa_macro_clocks {
+  lassign $entry inst root_name
+  set name [$inst getName]
+  set pin  [$inst findITerm clk]
+  set box  [$pin getBBox]
+  set x    [expr {double([$box xMin] + [$box xMax]) / 2 / $units}]
+  set y    [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+  set registers [register_arrival $name]
+  if {$registers eq ""} {
+    utl::error FLW 943 "$name: no clocked register found on its pins"
+  }
+  lappend rupa_macros [list $inst [$block findNet $root_name] $x $y $registers]
+}
+
+# The macro's own pin and wire delay is not known ahead, so each round
+# corrects the target by the error of the round before, and the best tap wins.
+array set correction {}
+array set best_net {}
+array set best_error {}
+for {set round 1} {$round <= 3} {incr round} {
+  foreach macro $rupa_macros {
+    lassign $macro inst root x y registers
+    set name [$inst getName]
+    if {![info exists correction($name)]} {
+      set correction($name) 0.0
+    }
+    set target [expr {$registers - $rupa_macro_lead - $correction($name)}]
+    [$inst findITerm clk] connect [choose_tap $root $x $y $target]
+  }
+  estimate_parasitics -placement
+  set settled 1
+  foreach macro $rupa_macros {
+    lassign $macro inst root x y registers
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set error [expr {[rise_arrival [get_pins $name/clk]] - ($registers - $rupa_macro_lead)}]
+    if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
+      set best_error($name) $error
+      set best_net($name) [$pin getNet]
+    }
+    set correction($name) [expr {$correction($name) + $error}]
+    if {abs($error) > 15.0} {
+      set settled 0
+    }
+    $pin disconnect
+  }
+  if {$settled} {
+    break
+  }
+}
+
+foreach macro $rupa_macros {
+  lassign $macro inst root x y registers
+  set name [$inst getName]
+  [$inst findITerm clk] connect $best_net($name)
+}
+estimate_parasitics -placement
+foreach macro $rupa_macros {
+  lassign $macro inst root x y registers
+  set name [$inst getName]
+  set arrival [rise_arrival [get_pins $name/clk]]
+  utl::info FLW 944 "$name clocked from [$best_net($name) getName] at [format %.1f $arrival] ps,\
+    [format %.1f [expr {$registers - $arrival}]] ps ahead of its registers"
 }
 
 # ------------------------------------------------------------------------------

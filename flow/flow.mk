@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    Implementation stages through global route
+# flow.mk    Implementation stages from synthesis to GDS
 # ==============================================================================
 
 RUPA_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -7,7 +7,7 @@ RUPA_BUILD ?= $(RUPA_ROOT)/build/rupa
 FLOW_HOME  ?= /opt/orfs/flow
 
 # Thread count is fixed, so that run times and results compare between runs
-override NUM_CORES := 6
+override NUM_CORES := 8
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
 # DFFHQx4 has no scan twin, so flip-flops are mapped to DFFHQN and swapped to SDFH.
@@ -17,12 +17,21 @@ RUPA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # failing path, which keeps its share under the cap of 32% of cells.
 RUPA_SYNTH_DONT_USE = $(RUPA_DONT_USE) *_ASAP7_75t_SL
 
+# The landing checks place without timing-driven iterations, which take most of
+# the placement time. Their database serves the structural checks only, and its
+# timing is never quoted.
+RUPA_CI ?= 0
+ifeq ($(RUPA_CI),1)
+RUPA_CI_SETTINGS = GPL_TIMING_DRIVEN=0
+endif
+
 RUPA_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(RUPA_ROOT)/flow/config.mk \
             RUPA_ROOT=$(RUPA_ROOT) \
             WORK_HOME=$(RUPA_BUILD)/orfs \
             NUM_CORES=$(NUM_CORES) \
-            DONT_USE_CELLS='$(RUPA_DONT_USE)'
+            DONT_USE_CELLS='$(RUPA_DONT_USE)' \
+            $(RUPA_CI_SETTINGS)
 
 RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
 
@@ -31,7 +40,7 @@ RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
 # whenever a source is touched.
 RUPA_STAGE   = /usr/bin/time -f '%e s  %M kB' -a -o $(RUPA_BUILD)/times.txt
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -67,11 +76,36 @@ $(RUPA_BUILD)/grt.odb: $(RUPA_BUILD)/cts.odb
 	cp $(RUPA_RESULTS)/5_1_grt.odb $@
 	cp $(RUPA_RESULTS)/5_1_grt.sdc $(RUPA_BUILD)/grt.sdc
 
+# Detailed route with antenna repair, then filler cells
+$(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
+	@echo route >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RUPA_RESULTS)/5_route.odb $@
+	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
+
+# The kit has no metal fill rules, so the fill stage copies the routed database.
+# The final report extracts parasitics and writes the netlist and DEF.
+$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
+	@echo final >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RUPA_RESULTS)/6_final.odb $@
+	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
+	cp $(RUPA_RESULTS)/6_final.v $(RUPA_BUILD)/final.v
+
+# GDS streamed from the final DEF after the last database edit
+$(RUPA_BUILD)/final.gds: $(RUPA_BUILD)/final.odb
+	@echo gds >> $(RUPA_BUILD)/times.txt
+	$(RUPA_STAGE) $(RUPA_ORFS) do-gds
+	cp $(RUPA_RESULTS)/6_final.gds $@
+
 flow-synth:     $(RUPA_BUILD)/synth.v
 flow-floorplan: $(RUPA_BUILD)/floorplan.odb
 flow-place:     $(RUPA_BUILD)/placed.odb
 flow-cts:       $(RUPA_BUILD)/cts.odb
 flow-grt:       $(RUPA_BUILD)/grt.odb
+flow-route:     $(RUPA_BUILD)/route.odb
+flow-final:     $(RUPA_BUILD)/final.odb
+flow-gds:       $(RUPA_BUILD)/final.gds
 
 flow-clean:
 	rm -rf $(RUPA_BUILD)

@@ -19,16 +19,20 @@ proc ports {pattern} {
 }
 
 # Spreads NAMES evenly from FROM to TO along one edge. A vertical edge takes
-# M4 pins at x = AT, a horizontal one M5 pins at y = AT.
-proc spread {names side at from to} {
+# M4 pins at x = AT, a horizontal one M5 pins at y = AT. INWARD (1 or -1) gives
+# the side of the edge on which the die lies, since a pin's location is its
+# centre and the whole pin must lie inside the die.
+proc spread {names side at inward from to} {
+  set length 0.3
+  set at [expr {$at + $inward * $length / 2}]
   set count [llength $names]
   set step  [expr {($to - $from) / double($count)}]
   set position [expr {$from + $step / 2}]
   foreach name $names {
     if {$side eq "vertical"} {
-      place_pin -pin_name $name -layer M4 -location [list $at $position] -pin_size {0.3 0.024}
+      place_pin -pin_name $name -layer M4 -location [list $at $position] -pin_size [list $length 0.024]
     } else {
-      place_pin -pin_name $name -layer M5 -location [list $position $at] -pin_size {0.024 0.3}
+      place_pin -pin_name $name -layer M5 -location [list $position $at] -pin_size [list 0.024 $length]
     }
     set position [expr {$position + $step}]
   }
@@ -54,14 +58,14 @@ for {set i 0} {$i < [$points size]} {incr i} {
 # ------------------------------------------------------------------------------
 set s_axis [concat [ports s_axis_tdata*] [ports s_axis_tuser*] \
   [ports s_axis_tlast] [ports s_axis_tvalid] [ports s_axis_tready]]
-spread $s_axis vertical 0 [expr {0.25 * $notch_y}] [expr {0.75 * $notch_y}]
+spread $s_axis vertical 0 1 [expr {0.25 * $notch_y}] [expr {0.75 * $notch_y}]
 
 # ------------------------------------------------------------------------------
 # Output stream, notch edge of the south arm above the readout cluster
 # ------------------------------------------------------------------------------
 set m_axis [concat [ports m_axis_tdata*] [ports m_axis_tuser*] \
   [ports m_axis_tlast] [ports m_axis_tvalid] [ports m_axis_tready]]
-spread $m_axis horizontal $notch_y [expr {$die_x1 - 0.45 * ($die_x1 - $notch_x)}] [expr {$die_x1 - 2.0}]
+spread $m_axis horizontal $notch_y -1 [expr {$die_x1 - 0.45 * ($die_x1 - $notch_x)}] [expr {$die_x1 - 2.0}]
 
 # ------------------------------------------------------------------------------
 # Clock, reset and scan, south edge of the hub
@@ -75,6 +79,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
   if {$chain < 8} { lappend west_scan {*}$pair } else { lappend east_scan {*}$pair }
 }
-spread [concat $west_scan rst_n] horizontal 0 [expr {$middle - 40.0}] [expr {$middle - 1.0}]
-spread clk horizontal 0 [expr {$middle - 1.0}] [expr {$middle + 1.0}]
-spread [concat scan_en $east_scan] horizontal 0 [expr {$middle + 1.0}] [expr {$middle + 40.0}]
+spread [concat $west_scan rst_n] horizontal 0 1 [expr {$middle - 40.0}] [expr {$middle - 1.0}]
+spread clk horizontal 0 1 [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+spread [concat scan_en $east_scan] horizontal 0 1 [expr {$middle + 1.0}] [expr {$middle + 40.0}]

@@ -56,7 +56,27 @@ proc port_net {name} {
   return $net
 }
 
-set ties {}
+# A net left with its driver alone is removed with the driver, and so on back
+# through the buffer to the tie cell that held scan_out low in the RTL
+proc remove_dead {net} {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] || [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+    return
+  }
+  set driver [[lindex $iterms 0] getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead $input
+  }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net "scan_in\[$chain\]"]
   foreach flop [lindex $orders $chain] {
@@ -69,35 +89,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [$output getNet]
   }
 
-  # scan_out is tied low in the RTL until now
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     $output disconnect
-    foreach iterm [$tied getITerms] { lappend ties [$iterm getInst] }
+    remove_dead $tied
   }
   $output connect $previous
-}
-
-# Tie cells left without a load
-foreach inst [lsort -unique $ties] {
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal]} {
-      set loads [expr {$loads + [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-    }
-  }
-  if {$loads == 0} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      $iterm disconnect
-      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
 }
 
 set lengths {}

@@ -218,7 +218,7 @@ def is_buffer(inst):
     return len(signals) == 2 and re.match(r"(BUF|INV|HB)", master.getName()) is not None
 
 
-def reach(net, depth=12):
+def reach(net, depth=64):
     """Scan inputs and block pins that NET reaches directly or through buffers"""
     inputs, ports, frontier = [], [], [net]
     for _ in range(depth):
