@@ -62,6 +62,7 @@ class Case:
         self.parts = [self.stream]
         self.expect = [[]]
         self.hold = None
+        self.hold_at_grid_end = False
         self.reset = None
         self.reset_at = None
         self.reset_cycles = 1
@@ -244,11 +245,16 @@ def case_live_backpressure():
     stream.idle(600)
     case.add(bursts[2], "accepted")
     stream.idle(300)
+
+    # the record queue is empty by then, so only the unsent last grid word keeps the grid busy
     case.hold = (first["data"][0], second["data"][0] + 300)
-    case.notes.append("m_axis_tready is held low from the first burst's data symbol 0 until after the second "
-                      "burst's, so the second burst finds the grid clear unfinished and is dropped. Three "
-                      "configuration words without a first-word mark are dropped, and a table packet of "
-                      "two entries is ended by the next header. The third burst's record counts both.")
+    case.hold_at_grid_end = True
+    case.notes.append("m_axis_tready falls while the second-last word of the first burst's grid record is "
+                      "offered and stays low until after the second burst's data symbol 0. The last grid "
+                      "word has not been offered then, so the second burst finds the grid clear unfinished "
+                      "and is dropped. Three configuration words without a first-word mark are dropped, and "
+                      "a table packet of two entries is ended by the next header. The third burst's record "
+                      "counts both.")
     return case
 
 
@@ -513,7 +519,10 @@ def describe(case, beats, result, meta):
     lines.append("\nInput: %s, %d beats. Output: %s.\n" % (
         "live (3.75 cycles per sample)" if case.live else "replay", len(beats),
         "random backpressure" if case.backpressure else "ready"))
-    if case.hold:
+    if case.hold and case.hold_at_grid_end:
+        lines.append("m_axis_tready held low from the second-last word of the first grid record after beat %d "
+                     "to beat %d.\n" % (meta[3], meta[4]))
+    elif case.hold:
         lines.append("m_axis_tready held low from beat %d to beat %d.\n" % (meta[3], meta[4]))
     if case.reset:
         lines.append("One-cycle reset after %d beats; the bench resumes at beat %d.\n" % (meta[5], meta[7]))
@@ -559,8 +568,8 @@ def write(case):
     if case.markers:
         for burst in result.blocks[0].bursts:
             markers += [positions[start] for start in burst.data_starts]
-    meta = [len(beats), len(result.words), int(case.live) | (int(case.backpressure) << 1),
-            hold_start, hold_end]
+    flags = int(case.live) | (int(case.backpressure) << 1) | (int(case.hold_at_grid_end) << 2)
+    meta = [len(beats), len(result.words), flags, hold_start, hold_end]
     if reset:
         case.reset = reset
         meta += [reset[0], case.reset_cycles, reset[1]]

@@ -13,6 +13,7 @@ r04  tests for mutant survivors  mutants       n/a       n/a       n/a        n/
 r05  LANES 2, outline at 46%     global route  -72       -0.72     -11.1      0         n/a  31,506
 r06  registered handshakes       placement     -136      -10.6     -12.6      n/a       n/a  30,912
 r07  clock tree trial on r05    global route  -72       -0.086    +9.1       0         n/a  n/a
+r09  test for mutant 98         mutants       n/a       n/a       n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints

@@ -107,6 +107,7 @@ module rupa_tb;
   int     flags        = 0;
   bit     live         = 1'b0;
   bit     random_ready = 1'b0;
+  bit     hold_at_end  = 1'b0;
   int     hold_start   = 0;
   int     hold_end     = 0;
   int     reset_beat   = 0;
@@ -226,6 +227,7 @@ module rupa_tb;
     flags        = meta[2];
     live         = flags[0];
     random_ready = flags[1];
+    hold_at_end  = flags[2];
     hold_start   = meta[3];
     hold_end     = meta[4];
     reset_beat   = meta[5];
@@ -277,8 +279,9 @@ module rupa_tb;
       end
 
     cycle_limit = 4 * longint'(beats) + longint'(200000) + longint'(DRAIN_CYCLES);
-    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d, reset at %0d for %0d cycles resuming at %0d, %0d markers, period %0d ps",
-             case_name, beats, words, live, random_ready, hold_start, hold_end, reset_beat, reset_length, resume_beat, markers, clock_period_ps());
+    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d%s, reset at %0d for %0d cycles resuming at %0d, %0d markers, period %0d ps",
+             case_name, beats, words, live, random_ready, hold_start, hold_end, hold_at_end ? " from a grid record's end" : "",
+             reset_beat, reset_length, resume_beat, markers, clock_period_ps());
   endtask
 
   // ==========================================================================
@@ -422,6 +425,8 @@ module rupa_tb;
   bit    m_transfer;
   bit gated;
   bit hold;
+  bit hold_window;
+  bit hold_begun = 1'b0;
   bit running = 1'b0;
   int steady_intervals;
   int burst_intervals;
@@ -546,7 +551,18 @@ module rupa_tb;
 
       // Output backpressure
       lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-      hold = hold_start != 0 && next_beat >= hold_start && next_beat < hold_end && next_beat < beats;
+      hold_window = hold_start != 0 && next_beat >= hold_start && next_beat < hold_end && next_beat < beats;
+      hold = hold_window && (!hold_at_end || hold_begun);
+
+      // A hold at a grid record's end starts once its third-last word has gone, so the
+      // second-last word waits on the port and the last one is not yet offered.
+      if (hold_at_end && hold_window && m_transfer && in_record && record_kind && record_index == record_length - 3) begin
+        hold_begun = 1'b1;
+        hold       = 1'b1;
+        $display("hold from cycle %0d, after word %0d of a %0d-word grid record", cycle + 1, record_index, record_length);
+      end
+      if (hold_at_end && !hold_begun && hold_start != 0 && next_beat >= hold_end)
+        fail($sformatf("no grid record reached its end between beats %0d and %0d, so the hold never began", hold_start, hold_end));
       if (reset_pending || gated)
         m_axis_tready <= 1'b1;
       else if (hold)
