@@ -73,3 +73,26 @@ early: $(RUPA_BUILD)/placed.odb
 
 floorplan-check: $(RUPA_BUILD)/placed.odb
 	openroad -python -exit scripts/check_floorplan.py $(RUPA_BUILD)/placed.odb flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off: every stage to GDS, the sign-off command and the own checks
+# ----------------------------------------------------------------------------
+signoff: $(RUPA_BUILD)/final.gds
+	-$(SIGNOFF) --out build/signoff/rupa | tee build/signoff.log
+	scripts/own_checks.sh $(RUPA_BUILD)
+	tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"
+
+# ----------------------------------------------------------------------------
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC
+# ----------------------------------------------------------------------------
+RUPA_VIEWS = build/views
+
+views: $(RUPA_BUILD)/final.gds
+	mkdir -p $(RUPA_VIEWS)
+	RUPA_CORNER=SS RUPA_BUILD=$(RUPA_BUILD) RUPA_VIEWS=$(RUPA_VIEWS) RUPA_ROOT=$(CURDIR) openroad -exit flow/views.tcl
+	RUPA_CORNER=FF RUPA_BUILD=$(RUPA_BUILD) RUPA_VIEWS=$(RUPA_VIEWS) RUPA_ROOT=$(CURDIR) openroad -exit flow/views.tcl
+	cp $(RUPA_BUILD)/final.gds  $(RUPA_VIEWS)/rupa.gds
+	cp $(RUPA_BUILD)/final.v    $(RUPA_VIEWS)/rupa.v
+	cp $(RUPA_BUILD)/final.spef $(RUPA_VIEWS)/rupa.spef
+	cp constraints/func.sdc     $(RUPA_VIEWS)/rupa_func.sdc
+	cp constraints/shift.sdc    $(RUPA_VIEWS)/rupa_shift.sdc

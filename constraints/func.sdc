@@ -25,7 +25,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # ------------------------------------------------------------------------------
 # Port environment
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the driver (flow/views.tcl).
+if {![info exists ::rupa_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

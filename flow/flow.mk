@@ -91,6 +91,7 @@ $(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
 	cp $(RUPA_RESULTS)/6_final.v $(RUPA_BUILD)/final.v
+	cp $(RUPA_RESULTS)/6_final.spef $(RUPA_BUILD)/final.spef
 
 # GDS streamed from the final DEF after the last database edit
 $(RUPA_BUILD)/final.gds: $(RUPA_BUILD)/final.odb
