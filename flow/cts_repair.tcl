@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Hooks are sourced inside a procedure, and the procedures below share these
-global block rupa_macro_clocks
+global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_tap_reach_um
 set block [ord::get_db_block]
 
 # Clock nets one buffer below NET
