@@ -17,12 +17,12 @@ RUPA_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # failing path, which keeps its share under the cap of 32% of cells.
 RUPA_SYNTH_DONT_USE = $(RUPA_DONT_USE) *_ASAP7_75t_SL
 
-# The landing checks place without timing-driven iterations, which take most of
-# the placement time. Their database serves the structural checks only, and its
-# timing is never quoted.
+# The landing checks place without the timing- and routability-driven
+# iterations, which take most of the placement time. Their database serves the
+# structural checks only, and its timing is never quoted.
 RUPA_CI ?= 0
 ifeq ($(RUPA_CI),1)
-RUPA_CI_SETTINGS = GPL_TIMING_DRIVEN=0
+RUPA_CI_SETTINGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
 endif
 
 RUPA_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

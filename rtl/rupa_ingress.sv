@@ -119,6 +119,8 @@ module rupa_ingress (
   logic          input_ready;
   logic          input_open;
   logic          input_open_next;
+  logic          ready_after_beat;
+  logic          ready_without_beat;
   logic          head_valid;
   logic          head_sample;
   logic          head_config;
@@ -212,6 +214,9 @@ module rupa_ingress (
   logic          condition_valid;
   logic          condition;
   logic          condition_marker;
+  logic          detect_valid;
+  logic          detect_condition;
+  logic          detect_marker;
   logic          offset_done;
   logic [24:0]   offset_real;
   logic [24:0]   offset_imag;
@@ -315,6 +320,11 @@ module rupa_ingress (
   assign entry_count_next = entry_count + 2'(port_valid) - 2'(pop);
   assign input_open_next  = !clearing && grid_clear_done;
 
+  // The beat offered now only selects between two prepared answers, so the
+  // port's valid reaches the ready register through one multiplexer.
+  assign ready_after_beat   = input_open_next && entry_count_next <= 2'd1;
+  assign ready_without_beat = input_open_next && entry_count_next != 2'd3;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_valid  <= 1'b0;
@@ -325,7 +335,7 @@ module rupa_ingress (
       port_valid  <= s_axis_tvalid && input_ready;
       entry_count <= entry_count_next;
       input_open  <= input_open_next;
-      input_ready <= input_open_next && (3'(entry_count_next) + 3'(s_axis_tvalid && input_ready) <= 3'd2);
+      input_ready <= s_axis_tvalid && input_ready ? ready_after_beat : ready_without_beat;
     end
   end
 
@@ -716,16 +726,31 @@ module rupa_ingress (
   // ---------------------------------------------------------------------------
   // Detection, on the condition of every sample in order
   // ---------------------------------------------------------------------------
+  // The correlator lies away from the detection control, so its result is
+  // registered again on arrival. in_flight counts this stage too.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      detect_valid <= 1'b0;
+    end else begin
+      detect_valid <= condition_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detect_condition <= condition;
+    detect_marker    <= condition_marker;
+  end
+
   always_comb begin
     detecting  = 1'b0;
     falling    = 1'b0;
     abandoning = 1'b0;
-    if (condition_valid && !condition_marker) begin
+    if (detect_valid && !detect_marker) begin
       case (detect_state)
-        SEARCH:  detecting  = copy_enable && condition && run_length == DETECT_RUN - 8'd1;
+        SEARCH:  detecting  = copy_enable && detect_condition && run_length == DETECT_RUN - 8'd1;
         PLATEAU: begin
-          falling    = !condition;
-          abandoning = condition && plateau_count == PLATEAU_LIMIT - 12'd1;
+          falling    = !detect_condition;
+          abandoning = detect_condition && plateau_count == PLATEAU_LIMIT - 12'd1;
         end
         default: begin
         end
@@ -735,7 +760,7 @@ module rupa_ingress (
 
   always_comb begin
     detect_state_next = detect_state;
-    if (condition_valid && condition_marker) begin
+    if (detect_valid && detect_marker) begin
       detect_state_next = SEARCH;
     end else if (detecting) begin
       detect_state_next = PLATEAU;
@@ -754,13 +779,13 @@ module rupa_ingress (
       burst_number  <= '0;
     end else begin
       detect_state <= detect_state_next;
-      if (condition_valid) begin
-        if (condition_marker) begin
-          run_length <= copy_enable && condition ? 8'd1 : 8'd0;
+      if (detect_valid) begin
+        if (detect_marker) begin
+          run_length <= copy_enable && detect_condition ? 8'd1 : 8'd0;
         end else begin
           case (detect_state)
             SEARCH: begin
-              run_length <= copy_enable && condition ? run_length + 8'd1 : 8'd0;
+              run_length <= copy_enable && detect_condition ? run_length + 8'd1 : 8'd0;
               if (detecting) begin
                 plateau_count <= '0;
                 burst_number  <= burst_number + 16'd1;
@@ -781,7 +806,7 @@ module rupa_ingress (
   end
 
   // Samples between admission and their detection step
-  assign in_flight_next = in_flight + 4'(admit_history) - 4'(condition_valid);
+  assign in_flight_next = in_flight + 4'(admit_history) - 4'(detect_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin

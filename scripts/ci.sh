@@ -27,6 +27,30 @@ step() {
     fi
 }
 
+# A step that runs beside the others; its result is counted at finish
+start_background() {
+    local name=$1
+    shift
+    echo "=== $name (started beside the next steps)"
+    background_start=$SECONDS
+    "$@" > "$log_folder/$name.log" 2>&1 &
+    background_pid=$!
+    background_name=$name
+}
+
+finish_background() {
+    echo "=== $background_name"
+    if wait "$background_pid"; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - background_start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$background_name")
+        echo "    FAILED in $((SECONDS - background_start)) s, last lines of $log_folder/$background_name.log:"
+        tail -n 25 "$log_folder/$background_name.log" | sed 's/^/    | /'
+    fi
+}
+
 # Vectors must be what their generator writes today
 vectors_current() {
     python3 -m model.cases && git diff --exit-code --stat -- tests/cases
@@ -38,19 +62,28 @@ signoff_partial() {
 }
 
 # ----------------------------------------------------------------------------
+# Flow through placement, beside the model and bench checks
+# ----------------------------------------------------------------------------
+# Placement here is not timing-driven, which saves most of its time. Its own
+# build folder keeps it apart from the implementation runs.
+placed=$PWD/build/ci_flow/placed.odb
+start_background place make flow-place RUPA_CI=1 RUPA_BUILD=$PWD/build/ci_flow
+
+# ----------------------------------------------------------------------------
 # Model, vectors and bench
 # ----------------------------------------------------------------------------
 step model       python3 -m model.selftest
 step vectors     vectors_current
 step signoff     signoff_partial signoff run signoff/rupa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step zero_start  scripts/zero_start.sh
+step four_state  scripts/four_state_reset.sh
 
 # ----------------------------------------------------------------------------
-# Flow through global placement
+# Placed database
 # ----------------------------------------------------------------------------
-step place       make flow-place
-step early       signoff_partial scripts/check_early.sh build/rupa/placed.odb
-step floorplan   openroad -python -exit scripts/check_floorplan.py build/rupa/placed.odb flow/config.mk
+finish_background
+step early       signoff_partial scripts/check_early.sh "$placed"
+step floorplan   openroad -python -exit scripts/check_floorplan.py "$placed" flow/config.mk
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -14,7 +14,8 @@ out=$(mkdir -p "${1:-$root/build/unit}" && cd "${1:-$root/build/unit}" && pwd)
 shift $(( $# > 0 ? 1 : 0 ))
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=($(ls "$root/tests/cases"))
+  # bench cases only; other folders hold inputs of the own checks
+  cases=($(cd "$root/tests/cases" && for folder in */; do [ -f "$folder/meta.hex" ] && echo "${folder%/}"; done))
 fi
 jobs=${RUPA_JOBS:-2}
 unit=$root/tests/unit
