@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Hooks are sourced inside a procedure, and the procedures below share these
-global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_tap_reach_um
+global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_distance_cost
 set block [ord::get_db_block]
 
 # Clock nets one buffer below NET
@@ -95,23 +95,23 @@ proc register_arrival {name} {
 # ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
-# Each SRAM joins its own clock's tree at the tap whose arrival, with an
-# allowance for the wire to the macro, lies nearest to 60 ps ahead of the mean
-# arrival at the registers that talk to it (architecture, clocking).
+# Each SRAM joins its own clock's tree through a buffer, at the tap whose
+# arrival, with an allowance for the wire, lies nearest to 60 ps ahead of the
+# mean arrival at the registers that talk to it (architecture, clocking).
 set rupa_macro_lead    60.0
 set rupa_wire_per_um   0.12
-set rupa_tap_reach_um  90.0
+set rupa_distance_cost 0.05
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tap of ROOT's tree for a macro pin at (X, Y) whose arrival should be TARGET
+# Tap of ROOT's tree for a macro pin at (X, Y) whose arrival should be TARGET.
+# Distance costs a little on its own, so that of two taps with the same
+# arrival the nearer one wins.
 proc choose_tap {root x y target} {
-  global rupa_wire_per_um rupa_tap_reach_um
+  global rupa_wire_per_um rupa_distance_cost
   set best ""
   set best_cost inf
-  set nearest ""
-  set nearest_distance inf
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
     if {![llength $driver]} {
@@ -123,21 +123,11 @@ proc choose_tap {root x y target} {
       continue
     }
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-    if {$distance > $rupa_tap_reach_um} {
-      continue
-    }
-    set cost [expr {abs($arrival + $rupa_wire_per_um * $distance - $target)}]
+    set cost [expr {abs($arrival + $rupa_wire_per_um * $distance - $target) + $rupa_distance_cost * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
-  }
-  if {$best eq ""} {
-    return $nearest
   }
   return $best
 }
@@ -159,37 +149,54 @@ foreach entry $rupa_macro_clocks {
   lappend rupa_macros [list $inst [$block findNet $root_name] $x $y $registers]
 }
 
-# The macro's own pin and wire delay is not known ahead, so each round
-# corrects the target by the error of the round before, and the best tap wins.
+# Each macro gets a clock buffer of its own beside its clock pin, so that the
+# tap sees one buffer input and the macro pin's load stays local. The buffer
+# and wire delay is not known ahead, so each round corrects the target by the
+# error of the round before, and the best tap wins.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 array set correction {}
 array set best_net {}
 array set best_error {}
+array set macro_buffer {}
+set index 0
+foreach macro $rupa_macros {
+  lassign $macro inst root x y registers
+  set name   [$inst getName]
+  set buffer [odb::dbInst_create $block $buffer_master rupa_sram_clock_$index]
+  set net    [odb::dbNet_create $block rupa_sram_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round(($x - 3.0) * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  set macro_buffer($name) $buffer
+  set correction($name) 25.0
+  incr index
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   foreach macro $rupa_macros {
     lassign $macro inst root x y registers
     set name [$inst getName]
-    if {![info exists correction($name)]} {
-      set correction($name) 0.0
-    }
     set target [expr {$registers - $rupa_macro_lead - $correction($name)}]
-    [$inst findITerm clk] connect [choose_tap $root $x $y $target]
+    [$macro_buffer($name) findITerm A] connect [choose_tap $root $x $y $target]
   }
   estimate_parasitics -placement
   set settled 1
   foreach macro $rupa_macros {
     lassign $macro inst root x y registers
-    set name [$inst getName]
-    set pin [$inst findITerm clk]
+    set name  [$inst getName]
+    set input [$macro_buffer($name) findITerm A]
     set error [expr {[rise_arrival [get_pins $name/clk]] - ($registers - $rupa_macro_lead)}]
     if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
       set best_error($name) $error
-      set best_net($name) [$pin getNet]
+      set best_net($name) [$input getNet]
     }
     set correction($name) [expr {$correction($name) + $error}]
     if {abs($error) > 15.0} {
       set settled 0
     }
-    $pin disconnect
+    $input disconnect
   }
   if {$settled} {
     break
@@ -199,7 +206,7 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach macro $rupa_macros {
   lassign $macro inst root x y registers
   set name [$inst getName]
-  [$inst findITerm clk] connect $best_net($name)
+  [$macro_buffer($name) findITerm A] connect $best_net($name)
 }
 estimate_parasitics -placement
 foreach macro $rupa_macros {

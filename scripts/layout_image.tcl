@@ -1,0 +1,38 @@
+# ==============================================================================
+# layout_image.tcl    Layout picture of a rupa database
+# ==============================================================================
+
+# Run as: ODB=DB PNG=FILE MODE=place|route [HILITE="u_fft u_power ..."]
+#         openroad -gui -no_init scripts/layout_image.tcl   (under xvfb-run)
+read_db $::env(ODB)
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Nets/*" visible false
+
+# Routed view: signal wires and the supply straps
+if {$::env(MODE) eq "route"} {
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Shape Types/Special Routing/*" visible true
+}
+
+# Units in their own colours
+if {[info exists ::env(HILITE)]} {
+  set group 0
+  foreach unit $::env(HILITE) {
+    catch {select -type Inst -name "${unit}/*" -highlight $group}
+    incr group
+  }
+  gui::clear_selections
+}
+
+set box  [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+save_image -width 1400 -area $area $::env(PNG)
+exit
