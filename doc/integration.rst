@@ -18,10 +18,9 @@ The block is a flat ASAP7 hard macro with one clock, one synchronous reset
 and 16 scan chains, and it has no other domain.
 
 The outline is an L whose northeast quarter is notched for the capture
-controller's record-memory macros. The outline is sized from the first
-synthesis, fixed at RTL freeze and never grows. The bounding box at the
-planned size is about 293 x 267 um. The final figures are those of the abstract
-LEF.
+controller's record-memory macros. It is fixed and never grows: a bounding
+box of 316.008 x 287.28 um with a notch of 158.004 x 143.64 um, so the L
+covers 68,087 um2. The abstract LEF gives the same polygon.
 
 2. Hand-off views
 =================

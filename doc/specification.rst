@@ -1136,17 +1136,34 @@ planned cell counts.
 | notch                                    | 141 x 128 um | 146.5 x 133.5 um |
 +------------------------------------------+--------------+------------------+
 
-The outline is sized by the same method from the measured cell area of the
-LANES = 2 netlist, and it will be fixed at RTL freeze. The first synthesis
-(run record "r01 Trial synthesis") measured 14,036 um2 of standard cells in
-the flow mapping at LANES = 4, and the unit syntheses give about 74,000 cells
-at LANES = 2, above both planned counts. Until the freeze the placement runs
-use a trial outline of the same shape. Utilization is lowered below 46% where
-the wire-bound center needs it. Once fixed, the outline never grows.
-Utilization is measured over the L by the project's own script, because the
-sign-off figure counts the bounding box. The die is drawn as the L polygon. If
-a flow step cannot handle it, the notch becomes a full placement and routing
-blockage, and the abstract LEF still gives the L.
+The outline was sized by the same method from the measured cell area of the
+LANES = 2 netlist. The first synthesis (run record "r01 Trial synthesis")
+measured 14,036 um2 of standard cells in the flow mapping at LANES = 4, and
+the unit syntheses give about 74,000 cells at LANES = 2, above both planned
+counts. The outline is fixed at RTL freeze with the corners below, in um,
+counter-clockwise from the origin. It never grows.
+
++--------+----------+----------+
+| Corner | x        | y        |
++========+==========+==========+
+| 1      | 0        | 0        |
++--------+----------+----------+
+| 2      | 316.008  | 0        |
++--------+----------+----------+
+| 3      | 316.008  | 143.640  |
++--------+----------+----------+
+| 4      | 158.004  | 143.640  |
++--------+----------+----------+
+| 5      | 158.004  | 287.280  |
++--------+----------+----------+
+| 6      | 0        | 287.280  |
++--------+----------+----------+
+
+The bounding box is 316.008 x 287.28 um (90,783 um2, 1.10 to 1), the notch
+158.004 x 143.64 um (22,696 um2) and the L 68,087 um2. The core lies 1.08 um
+inside every edge. Utilization is measured over the L by the project's own
+script, because the sign-off figure counts the bounding box. The die is drawn
+as the L polygon, and the abstract LEF gives the L.
 
 12.2 Regions
 ------------

@@ -132,6 +132,7 @@ module rupa_ingress (
 
   // history clear
   logic          clearing;
+  logic          grid_clear_seen;
   logic [7:0]    clear_address;
 
   // acquisition copy
@@ -202,7 +203,6 @@ module rupa_ingress (
   // correlator load stage
   logic          load_valid;
   logic [1:0]    load_slot;
-  logic [1:0]    active_slot;
   logic [15:0]   load_sample;
   logic          load_offset;
   logic          load_offset_first;
@@ -318,7 +318,16 @@ module rupa_ingress (
 
   assign pop              = config_take || admit_input;
   assign entry_count_next = entry_count + 2'(port_valid) - 2'(pop);
-  assign input_open_next  = !clearing && grid_clear_done;
+  assign input_open_next  = !clearing && grid_clear_seen;
+
+  // The grid lies across the block, so its clear-done level is registered here
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grid_clear_seen <= 1'b0;
+    end else begin
+      grid_clear_seen <= grid_clear_done;
+    end
+  end
 
   // The beat offered now only selects between two prepared answers, so the
   // port's valid reaches the ready register through one multiplexer.
@@ -696,10 +705,28 @@ module rupa_ingress (
     end
   end
 
-  assign active_slot = load_slot - 2'd1;
-  assign lag_256  = load_slot == 2'd0 ? capture_256[15:0] : active_256[16*active_slot +: 16];
-  assign lag_512  = load_slot == 2'd0 ? capture_512[15:0] : active_512[16*active_slot +: 16];
-  assign lag_1024 = load_slot == 2'd0 ? capture_1024[15:0] : active_1024[16*active_slot +: 16];
+  // Each lag has its own one-hot copy of the slot, so that no select fans out
+  // to all three lags ahead of the correlator's adders
+  logic [3:0] lag_pick [3];
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int lag = 0; lag < 3; lag++) begin
+      lag_pick[lag] <= 4'b0001 << sample_count[1:0];
+    end
+  end
+
+  assign lag_256  = ({16{lag_pick[0][0]}} & capture_256[15:0])
+                  | ({16{lag_pick[0][1]}} & active_256[15:0])
+                  | ({16{lag_pick[0][2]}} & active_256[31:16])
+                  | ({16{lag_pick[0][3]}} & active_256[47:32]);
+  assign lag_512  = ({16{lag_pick[1][0]}} & capture_512[15:0])
+                  | ({16{lag_pick[1][1]}} & active_512[15:0])
+                  | ({16{lag_pick[1][2]}} & active_512[31:16])
+                  | ({16{lag_pick[1][3]}} & active_512[47:32]);
+  assign lag_1024 = ({16{lag_pick[2][0]}} & capture_1024[15:0])
+                  | ({16{lag_pick[2][1]}} & active_1024[15:0])
+                  | ({16{lag_pick[2][2]}} & active_1024[31:16])
+                  | ({16{lag_pick[2][3]}} & active_1024[47:32]);
 
   rupa_ingress_correlator u_correlator (
     .clk              (clk),
