@@ -158,7 +158,7 @@ block.
 From the first edge after ``rst_n`` is sampled low, neither stream transfers.
 A record that was being sent is cut without TLAST, so the capture controller
 must find the next record by ``m_axis_tuser[0]`` and not by a count of words.
-After the release ``s_axis_tready`` stays low for about 258 cycles while the
+After the release ``s_axis_tready`` stays low for about 259 cycles while the
 block clears its history and grid. The source must then open every
 configuration packet with the first-word mark (``s_axis_tuser[1]``), because
 the block drops configuration words until it sees one.

@@ -664,7 +664,7 @@ cases are listed below.
 |                                          | and the grid in 256 cycles                               |
 +------------------------------------------+----------------------------------------------------------+
 | ``s_axis_tready`` after the clear        | rises no earlier than 255 and no later than 264 cycles   |
-|                                          | after edge j+1 (258 in this design)                      |
+|                                          | after edge j+1 (259 in this design)                      |
 +------------------------------------------+----------------------------------------------------------+
 | first beat after the clear               | taken in the first cycle in which ``s_axis_tready`` is   |
 |                                          | high, and it is sample 0 or a configuration word         |

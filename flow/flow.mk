@@ -31,6 +31,7 @@ RUPA_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             WORK_HOME=$(RUPA_BUILD)/orfs \
             NUM_CORES=$(NUM_CORES) \
             DONT_USE_CELLS='$(RUPA_DONT_USE)' \
+            RUPA_CI=$(RUPA_CI) \
             $(RUPA_CI_SETTINGS)
 
 RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
