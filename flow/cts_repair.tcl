@@ -185,9 +185,16 @@ for {set round 1} {$round <= 3} {incr round} {
   set settled 1
   foreach macro $rupa_macros {
     lassign $macro inst root x y registers
-    set name  [$inst getName]
-    set input [$macro_buffer($name) findITerm A]
-    set error [expr {[rise_arrival [get_pins $name/clk]] - ($registers - $rupa_macro_lead)}]
+    set name    [$inst getName]
+    set input   [$macro_buffer($name) findITerm A]
+    set arrival [rise_arrival [get_pins $name/clk]]
+    if {$arrival eq ""} {
+      utl::warn FLW 945 "$name: no clock arrival through [[$input getNet] getName] in round $round"
+      set settled 0
+      $input disconnect
+      continue
+    }
+    set error [expr {$arrival - ($registers - $rupa_macro_lead)}]
     if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
       set best_error($name) $error
       set best_net($name) [$input getNet]
@@ -206,6 +213,10 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach macro $rupa_macros {
   lassign $macro inst root x y registers
   set name [$inst getName]
+  if {![info exists best_net($name)]} {
+    utl::warn FLW 946 "$name: no round gave an arrival, so it hangs on its tree's root"
+    set best_net($name) $root
+  }
   [$macro_buffer($name) findITerm A] connect $best_net($name)
 }
 estimate_parasitics -placement
@@ -213,6 +224,10 @@ foreach macro $rupa_macros {
   lassign $macro inst root x y registers
   set name [$inst getName]
   set arrival [rise_arrival [get_pins $name/clk]]
+  if {$arrival eq ""} {
+    utl::warn FLW 947 "$name clocked from [$best_net($name) getName], with no arrival"
+    continue
+  }
   utl::info FLW 944 "$name clocked from [$best_net($name) getName] at [format %.1f $arrival] ps,\
     [format %.1f [expr {$registers - $arrival}]] ps ahead of its registers"
 }
