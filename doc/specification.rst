@@ -1009,9 +1009,10 @@ gated clock as toggling. The three gates and their domains are listed below.
 |                          |                                | write group register       | register, readout buffer,    |
 |                          |                                |                            | buffer macros, control       |
 +--------------------------+--------------------------------+----------------------------+------------------------------+
-| ``u_power.u_clock_gate`` | a table write, or work in the  | the whole stage with       | none                         |
-|                          | stage that the grid does not   | ``u_alloc``                |                              |
-|                          | stall                          |                            |                              |
+| ``u_power.u_clock_gate`` | a table write, or work in the  | the whole stage with       | the register that holds      |
+|                          | stage that the grid does not   | ``u_alloc``                | whether work was in the      |
+|                          | stall, held one cycle longer   |                            | stage                        |
+|                          | by a free-running register     |                            |                              |
 +--------------------------+--------------------------------+----------------------------+------------------------------+
 | ``u_grid.u_clock_gate``  | the post-reset clear, an       | the whole grid with its    | none                         |
 |                          | update offered or in the       | four banks                 |                              |

@@ -44,12 +44,28 @@ module rupa_power (
     logic power_clk;
     logic advance;
     logic busy;
+    logic work_held;
     logic gate_enable;
 
     // The whole unit holds while an update waits for the grid, so the gate
     // enable doubles as the pipeline stall.
+    //
+    // The gate's clock pin sits at the top of the unit's clock subtree, about
+    // 400 ps ahead of the registers, so the work inside the unit reaches the
+    // enable through one free-running register. It holds whether work was
+    // inside or entered in the cycle before, which covers every cycle with
+    // work inside. The one cycle enabled after the work has left changes no
+    // state, since every valid is low then.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            work_held <= 1'b0;
+        end else begin
+            work_held <= busy | table_write;
+        end
+    end
+
     assign advance     = ~(update_valid & ~update_ready);
-    assign gate_enable = reset | table_write | (advance & busy);
+    assign gate_enable = reset | table_write | (advance & (readout_valid | work_held));
 
     rupa_clock_gate u_clock_gate (
         .clk         (clk),
