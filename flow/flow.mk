@@ -85,10 +85,13 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
 
 # The kit has no metal fill rules, so the fill stage copies the routed database.
-# The final report extracts parasitics and writes the netlist and DEF.
+# The project's final script writes the database, DEF, netlist and parasitics
+# (flow/final.tcl says why the flow's own report is not used).
 $(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
 	@echo final >> $(RUPA_BUILD)/times.txt
-	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	  $(RUPA_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(RUPA_ROOT)/flow/final.tcl
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
 	cp $(RUPA_RESULTS)/6_final.v $(RUPA_BUILD)/final.v
