@@ -21,7 +21,7 @@ is summed per station and time bin, and the grid of sums is sent on an
 AXI4-Stream output after a record of the burst's SIG fields.
 
 The block is one flat ASAP7 hard macro named ``rupa`` after its top module. At
-LANES = 2 the flow's synthesis maps it to about 105,500 cells, the ten
+LANES = 2 the flow's synthesis maps it to about 105,200 cells, the ten
 single-port SRAM macros included (section 2). The RTL is frozen: later changes
 need a reason from a report, a review or a failing test. One clock of 1.2 GHz (833.3 ps) runs the whole block, which gives
 15 cycles for every four samples of a live capture. There is no other clock
@@ -138,8 +138,8 @@ decoder exceed the plan by two to three times, because their arithmetic alone
 (correlator and derotation multipliers, four squarers, the ACS array and its
 survivor store) is larger than planned. Every count lies within the
 specification's size limit of 100,000 cells, which a synthesized netlist may
-exceed by half. At RTL freeze the flow mapping at LANES = 2 gives 105,517
-cells with the macros (run record "r10").
+exceed by half. At RTL freeze the flow mapping at LANES = 2 gives 105,204
+cells with the macros (run record "r13").
 
 
 3. Memories

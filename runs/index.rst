@@ -13,8 +13,19 @@ r04  tests for mutant survivors  mutants       n/a       n/a       n/a        n/
 r05  LANES 2, outline at 46%     global route  -72       -0.72     -11.1      0         n/a  31,506
 r06  registered handshakes       placement     -136      -10.6     -12.6      n/a       n/a  30,912
 r07  clock tree trial on r05    global route  -72       -0.086    +9.1       0         n/a  n/a
+r08  first full pass           GDS           -1.07     -0.001    +6.2       0         0    32,080
 r09  test for mutant 98         mutants       n/a       n/a       n/a        n/a       n/a  n/a
+r10  SRAM clock buffers        global route  -3.96     -0.004    +9.2       0         n/a  32,188
+r11  last RTL fixes            global route  -23.5     -0.032    +6.9       0         n/a  32,108
+r12  setup repair at placement placement     -226.8    -0.25     +17.4      n/a       n/a  n/a
+r13  gate enable register      clock tree    -57       -0.56     n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
-(12,656, TNS -1,020 ns) are explained in its record.
+(12,656, TNS -1,020 ns) are explained in its record. From r08 on, WNS, TNS and
+hold are the flow's after repair at global route, with its global-route
+parasitics; the DRC column of r08 is the router's count, and the area counts
+logic cells and macros without fillers, decaps and taps. The
+placement figure of r12 is the project's own timing of the placed database,
+slow corner alone; the flow's repair reported +0.44 ps there (its record has
+both).
