@@ -150,8 +150,13 @@ electrical         FAIL     14 pins over the 320 ps slew limit at SS, worst
                             401 ps
 gatesim            FAIL     synthesized netlist from a random start, 12 of 12
                             runs; the final netlist passes 12 of 12
-routing            n/a      not finished at landing
-rtl                n/a      not finished at landing
+routing            PASS     0 opens of 120,821 nets, 0 shorts, 0 rule
+                            violations; 879,789 um of wire
+rtl                FAIL     547 of 15,502 registers' next states differ
+                            (u_power.compress_carry and others); all 69
+                            outputs prove equal
+goals              error    needs the bench figures, which this group did
+                            not compute
 =================  =======  ===================================================
 
 The tool's lines for the three timing misses::
@@ -178,8 +183,11 @@ write from a select copy in the hub to the pins of u_buf0_m0 misses by
 69.5 ps after extraction, where global route estimated -1.07 ps for the
 block. The clock reaches the registers at 436 ps at SS on average, with a skew
 of 157 ps. gatesim on the synthesized netlist fails in the first cycle after
-reset, while the final netlist, built from it, passes every run; this was not
-explained in this run and stands in signoff/pending.
+reset, while the final netlist, built from it, passes every run. The rtl check
+proves every output, clock, reset and macro input equal to the RTL, but finds
+547 registers, among them the power stage's carry-save rows, whose next
+states differ. Neither was explained in this run, and both stand in
+signoff/pending.
 
 The picture runs/images/r08_routed.png was written from the final database by
 scripts/layout_image.tcl.

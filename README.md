@@ -16,7 +16,7 @@ power-grid scripts. Run r08 (RTL of commit f54732b, before the last RTL
 fixes) is routed with no router violation, streamed to GDS and passes LVS.
 Its `signoff` checks were run in groups beside each other
 (runs/r08_first_full_pass.rst): setup at SS misses by 69.5 ps on the network
-write path, hold at FF by 9.2 ps, and clocks, electrical and gatesim fail too.
+write path, hold at FF by 9.2 ps, and clocks, electrical, gatesim and rtl fail too.
 Every miss stands in signoff/pending.
 
 ## Targets and results
@@ -45,7 +45,7 @@ table of runs and a record of each. A run's commit is given in its record.
 | SLVT share | at most 32% of cells | 64 of 109,470 cells after the placement repair | r12 |
 | Static IR drop | 3% per rail, fed at the M9 pins | VDD 1.05%, VSS 1.11% (7.8 mV) at 90.3 mW on the workload at TT | r08 signoff |
 | DRC | the kit's deck finds nothing | 0 violations over 258 rules; LVS clean (0 opens, 0 shorts) | r08 signoff |
-| Sign-off | SIGNOFF PASS | on r08, in groups: size, structure, placement, crossings, grid, macros, equiv, drc, lvs, power, ir, corners, parasitics, sdc, constrained and exceptions pass; slack, clocks, electrical and gatesim fail (signoff/pending); routing and rtl had not finished at landing | r08 signoff |
+| Sign-off | SIGNOFF PASS | on r08, in groups: size, structure, placement, crossings, grid, macros, routing, equiv, drc, lvs, power, ir, corners, parasitics, sdc, constrained and exceptions pass; slack, clocks, electrical, gatesim and rtl fail (signoff/pending) | r08 signoff |
 
 ## What is closed and what is open
 
@@ -74,14 +74,14 @@ Closed:
 Open:
 
 * A complete `signoff run` in one piece and its record in runs/signoff.csv.
-  On r08 the checks ran in six groups beside each other; at landing time the
-  checks routing (the router's rules on the whole layout) and rtl (the final
-  netlist against the RTL) had not finished, so their verdicts are not known
-  (runs/r08_first_full_pass.rst lists what passed). r08's netlist is of commit f54732b, before the last RTL fixes.
+  On r08 the checks ran in six groups beside each other, without --record
+  (runs/r08_first_full_pass.rst lists every verdict). r08's netlist is of commit f54732b, before the last RTL fixes.
 * gatesim fails on r08: on the synthesized netlist from a random start,
   s_axis_tready rises one cycle after reset, before the 256-cycle clear, in
-  all 12 runs; the final netlist passes all 12. The cause is not found yet
-  (pending row).
+  all 12 runs; the final netlist passes all 12. The rtl check finds 547
+  registers (the power stage's carry-save rows among them) whose next states
+  differ from the RTL, although all outputs prove equal. Neither cause is found
+  yet (pending rows).
 * The placed-timing target of the trial netlist is met by the flow's own
   repair at placement (r12: +0.44 ps), but the project's timing of the same
   database finds one path at -226.8 ps that the repair did not see; the cause
