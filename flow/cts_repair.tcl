@@ -105,14 +105,14 @@ set rupa_distance_cost 0.05
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tap of ROOT's tree for a macro pin at (X, Y) whose arrival should be TARGET.
-# Distance costs a little on its own, so that of two taps with the same
-# arrival the nearer one wins.
-proc choose_tap {root x y target} {
+# Tap of the trees under ROOTS for a macro pin at (X, Y) whose arrival should
+# be TARGET. Distance costs a little on its own, so that of two taps with the
+# same arrival the nearer one wins.
+proc choose_tap {roots x y target} {
   global rupa_wire_per_um rupa_distance_cost
   set best ""
   set best_cost inf
-  foreach net [tree_nets $root] {
+  foreach net [concat {*}[lmap root $roots {tree_nets $root}]] {
     set driver [net_driver $net]
     if {![llength $driver]} {
       continue
@@ -136,7 +136,7 @@ proc choose_tap {root x y target} {
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set rupa_macros {}
 foreach entry $rupa_macro_clocks {
-  lassign $entry inst root_name
+  lassign $entry inst root_names
   set name [$inst getName]
   set pin  [$inst findITerm clk]
   set box  [$pin getBBox]
@@ -146,7 +146,8 @@ foreach entry $rupa_macro_clocks {
   if {$registers eq ""} {
     utl::error FLW 943 "$name: no clocked register found on its pins"
   }
-  lappend rupa_macros [list $inst [$block findNet $root_name] $x $y $registers]
+  set roots [lmap root_name $root_names {$block findNet $root_name}]
+  lappend rupa_macros [list $inst $roots $x $y $registers]
 }
 
 # Each macro gets a clock buffer of its own beside its clock pin, so that the
@@ -160,7 +161,7 @@ array set best_error {}
 array set macro_buffer {}
 set index 0
 foreach macro $rupa_macros {
-  lassign $macro inst root x y registers
+  lassign $macro inst roots x y registers
   set name   [$inst getName]
   set buffer [odb::dbInst_create $block $buffer_master rupa_sram_clock_$index]
   set net    [odb::dbNet_create $block rupa_sram_clock_$index]
@@ -176,15 +177,15 @@ foreach macro $rupa_macros {
 
 for {set round 1} {$round <= 3} {incr round} {
   foreach macro $rupa_macros {
-    lassign $macro inst root x y registers
+    lassign $macro inst roots x y registers
     set name [$inst getName]
     set target [expr {$registers - $rupa_macro_lead - $correction($name)}]
-    [$macro_buffer($name) findITerm A] connect [choose_tap $root $x $y $target]
+    [$macro_buffer($name) findITerm A] connect [choose_tap $roots $x $y $target]
   }
   estimate_parasitics -placement
   set settled 1
   foreach macro $rupa_macros {
-    lassign $macro inst root x y registers
+    lassign $macro inst roots x y registers
     set name    [$inst getName]
     set input   [$macro_buffer($name) findITerm A]
     set arrival [rise_arrival [get_pins $name/clk]]
@@ -211,17 +212,17 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 foreach macro $rupa_macros {
-  lassign $macro inst root x y registers
+  lassign $macro inst roots x y registers
   set name [$inst getName]
   if {![info exists best_net($name)]} {
     utl::warn FLW 946 "$name: no round gave an arrival, so it hangs on its tree's root"
-    set best_net($name) $root
+    set best_net($name) [lindex $roots 0]
   }
   [$macro_buffer($name) findITerm A] connect $best_net($name)
 }
 estimate_parasitics -placement
 foreach macro $rupa_macros {
-  lassign $macro inst root x y registers
+  lassign $macro inst roots x y registers
   set name [$inst getName]
   set arrival [rise_arrival [get_pins $name/clk]]
   if {$arrival eq ""} {
@@ -230,6 +231,14 @@ foreach macro $rupa_macros {
   }
   utl::info FLW 944 "$name clocked from [$best_net($name) getName] at [format %.1f $arrival] ps,\
     [format %.1f [expr {$registers - $arrival}]] ps ahead of its registers"
+}
+
+# Clock gates' clock pins, for the enable paths
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set arrival [rise_arrival [get_pins [$inst getName]/CLK]]
+    utl::info FLW 951 "[$inst getName] clock pin at [expr {$arrival eq {} ? {no arrival} : [format {%.1f ps} $arrival]}]"
+  }
 }
 
 # ------------------------------------------------------------------------------

@@ -143,7 +143,9 @@ module rupa_tb;
   int          received_before = 0;
   int          drain_left      = 0;
   bit          draining        = 1'b0;
-  logic [2:0]  rst_history     = 3'b111;
+  // rst_n is held low from time zero, so the power-up state seen at the
+  // first edge counts as reset and not as the start of the clear
+  logic [2:0]  rst_history     = 3'b000;
   logic [15:0] lfsr            = 16'hace1;
 
   // Output record tracking
