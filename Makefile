@@ -37,11 +37,12 @@ zero-start:
 # ----------------------------------------------------------------------------
 # Stage inputs, stamped by content
 # ----------------------------------------------------------------------------
-RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk constraints/flow.sdc
+RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk flow/synth_names.tcl constraints/flow.sdc
 RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl
 RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
 RUPA_GRT_INPUTS       = flow/grt_report.tcl
+RUPA_ECO_INPUTS       = flow/eco.tcl
 
 $(RUPA_BUILD)/synth.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_SYNTH_INPUTS)
@@ -53,12 +54,15 @@ $(RUPA_BUILD)/cts.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_CTS_INPUTS)
 $(RUPA_BUILD)/grt.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_GRT_INPUTS)
+$(RUPA_BUILD)/eco.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_ECO_INPUTS)
 
 $(RUPA_BUILD)/synth.v:       $(RUPA_BUILD)/synth.inputs
 $(RUPA_BUILD)/floorplan.odb: $(RUPA_BUILD)/floorplan.inputs
 $(RUPA_BUILD)/placed.odb:    $(RUPA_BUILD)/place.inputs
 $(RUPA_BUILD)/cts.odb:       $(RUPA_BUILD)/cts.inputs
 $(RUPA_BUILD)/grt.odb:       $(RUPA_BUILD)/grt.inputs
+$(RUPA_BUILD)/eco.odb:       $(RUPA_BUILD)/eco.inputs
 
 FORCE:
 

@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS = $(foreach macro,$(RUPA_MACROS),$(PLATFORM_DIR)/lib/NLDM
 # Synthesis
 # ------------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_CANONICALIZE_TCL  = $(RUPA_FLOW)/synth_names.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc

@@ -50,6 +50,13 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by placement after synthesis"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis merges
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_fft.u_butterfly.fold_swap[1]", "u_fft.u_butterfly.table_swap[1]"]
+reason    = "each holds the same bit as the low quadrant bit of butterfly port 2, so synthesis keeps one flip-flop for both"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
