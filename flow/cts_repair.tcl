@@ -154,12 +154,18 @@ foreach entry $rupa_macro_clocks {
 # tap sees one buffer input and the macro pin's load stays local. The buffer
 # and wire delay is not known ahead, so each round corrects the target by the
 # error of the round before, and the best tap wins.
+#
+# A macro behind a clock gate gets a copy of the gate of its own ahead of the
+# buffer, taken from the ungated tree. On the gate's own tree no tap came
+# early enough: the grid banks led their registers by 5 to 16 ps only.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_root    [$block findNet clk]
 array set correction {}
 array set best_net {}
 array set best_error {}
-array set macro_buffer {}
+array set macro_input {}
 set index 0
+set gated {}
 foreach macro $rupa_macros {
   lassign $macro inst roots x y registers
   set name   [$inst getName]
@@ -170,9 +176,34 @@ foreach macro $rupa_macros {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  set macro_buffer($name) $buffer
-  set correction($name) 25.0
+  set macro_input($name) [$buffer findITerm A]
+
+  set gate ""
+  foreach iterm [[lindex $roots 0] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    set copy     [odb::dbInst_create $block [$gate getMaster] rupa_sram_gate_$index]
+    set gate_net [odb::dbNet_create $block rupa_sram_gated_$index]
+    $gate_net setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    $copy setLocation [expr {round(($x - 6.0) * $units)}] [expr {round($y * $units)}]
+    $copy setPlacementStatus PLACED
+    set macro_input($name) [$copy findITerm CLK]
+    lset rupa_macros $index 1 [list $clock_root]
+    lappend gated $name
+  }
+  set correction($name) [expr {$gate ne "" ? 55.0 : 25.0}]
   incr index
+}
+if {[llength $gated]} {
+  utl::info FLW 954 "own gate copies for [join $gated {, }]"
 }
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -180,14 +211,14 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $macro inst roots x y registers
     set name [$inst getName]
     set target [expr {$registers - $rupa_macro_lead - $correction($name)}]
-    [$macro_buffer($name) findITerm A] connect [choose_tap $roots $x $y $target]
+    $macro_input($name) connect [choose_tap $roots $x $y $target]
   }
   estimate_parasitics -placement
   set settled 1
   foreach macro $rupa_macros {
     lassign $macro inst roots x y registers
     set name    [$inst getName]
-    set input   [$macro_buffer($name) findITerm A]
+    set input   $macro_input($name)
     set arrival [rise_arrival [get_pins $name/clk]]
     if {$arrival eq ""} {
       utl::warn FLW 945 "$name: no clock arrival through [[$input getNet] getName] in round $round"
@@ -218,7 +249,7 @@ foreach macro $rupa_macros {
     utl::warn FLW 946 "$name: no round gave an arrival, so it hangs on its tree's root"
     set best_net($name) [lindex $roots 0]
   }
-  [$macro_buffer($name) findITerm A] connect $best_net($name)
+  $macro_input($name) connect $best_net($name)
 }
 estimate_parasitics -placement
 foreach macro $rupa_macros {
