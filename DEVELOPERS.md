@@ -1,0 +1,56 @@
+# Developing rupa
+
+## Build folder
+
+Every stage writes under `build/`, which a clean checkout does not have. On a
+development machine `build` is a link, made by hand and never committed, to a
+folder in a cache that survives the checkout:
+
+    mkdir -p /var/cache/rupa/r17
+    ln -s /var/cache/rupa/r17 build
+
+A release run and CI start from an empty `build/` of their own. Give each run
+its own folder and its own worktree (`git worktree add`), so that runs can
+proceed side by side.
+
+## Stages
+
+`make flow-gds` runs the stages below. Each saves its database in `build/rupa/`
+and is redone only when the content of its inputs changes, as stamped in
+`build/rupa/STAGE.inputs` (the Makefile lists each stage's inputs).
+
+| Stage | Target | Saves | Time on 8 threads | Peak memory |
+|---|---|---|---|---|
+| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min | 1 GB |
+| floorplan | `flow-floorplan` | floorplan.odb | 4 to 6 min | 1.3 GB |
+| placement | `flow-place` | placed.odb | 32 to 47 min | 2.4 GB |
+| clock tree | `flow-cts` | cts.odb | 18 to 30 min | 2.7 GB |
+| global route | `flow-grt` | grt.odb | 28 to 34 min | 4.1 GB |
+| detailed route | `flow-route` | route.odb | about 2.6 h | 37.5 GB |
+| ECO repair | `flow-eco` | eco.odb | see runs/ | see runs/ |
+| final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
+| GDS | `flow-gds` | final.gds | 0.5 min | |
+
+The thread count is fixed at 8 in flow/flow.mk, so that a run repeats exactly.
+Detailed routing needs most of the machine's memory, so only one run can route
+at a time. Judge a change at placement or global route, and route only with
+no overflow and timing nearly met.
+
+## Checks
+
+| Command | Use |
+|---|---|
+| `make test` | what CI runs, about 25 minutes |
+| `make signoff` | every stage, `signoff run signoff/rupa.toml` and the project's own checks |
+| `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
+| `signoff run signoff/rupa.toml --record` | a whole run that renews runs/signoff.csv, to be committed |
+
+A failing `signoff` item that is not yet fixed stands in signoff/pending with
+its figure. The project's own checks (scripts/own_checks.sh) use keys without
+a colon there.
+
+## Run records
+
+Each run gets a row in runs/index.rst. A run that decided something also gets
+a record in runs/ with the tool's own lines, the cause, the fix and the
+figures before and after. Figures in the README name their run.
