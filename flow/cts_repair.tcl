@@ -170,7 +170,7 @@ foreach macro $rupa_macros {
   lassign $macro inst roots x y registers
   set name   [$inst getName]
   set buffer [odb::dbInst_create $block $buffer_master rupa_sram_clock_$index]
-  set net    [odb::dbNet_create $block rupa_sram_clock_$index]
+  set net    [odb::dbNet_create $block rupa_sram_clock_net_$index]
   $net setSigType CLOCK
   $buffer setLocation [expr {round(($x - 3.0) * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED

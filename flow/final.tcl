@@ -31,8 +31,20 @@ proc physical_only_masters {} {
   return $names
 }
 
-read_db $results/6_1_fill.odb
+read_db $::env(RUPA_FINAL_INPUT)
 global_connect
+
+# Verilog allows no net with the name of an instance. The SRAM clock buffers
+# of runs r10 to r17 had the names of their output nets.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 955 "$renamed nets renamed apart from instances of the same name"
 write_db $results/6_final.odb
 
 # Obstructions that the flow placed, not those of the outline

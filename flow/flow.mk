@@ -41,7 +41,7 @@ RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
 # whenever a source is touched.
 RUPA_STAGE   = /usr/bin/time -f '%e s  %M kB' -a -o $(RUPA_BUILD)/times.txt
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -84,13 +84,22 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 	cp $(RUPA_RESULTS)/5_route.odb $@
 	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
 
+# Slew, hold and setup repair on the routed database, with extracted parasitics.
+# The stage is on trial: its detailed route has not finished on this block yet
+# (runs/r16_eco_trial.rst), so the final stage still reads the routed database.
+$(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
+	@echo eco >> $(RUPA_BUILD)/times.txt
+	rm -f $(RUPA_RESULTS)/5_route_eco.odb
+	$(RUPA_STAGE) $(RUPA_ORFS) run RUN_SCRIPT=$(RUPA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RUPA_RESULTS)/5_route_eco.odb $@
+
 # The kit has no metal fill rules, so the fill stage copies the routed database.
 # The project's final script writes the database, DEF, netlist and parasitics
 # (flow/final.tcl says why the flow's own report is not used).
 $(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
 	@echo final >> $(RUPA_BUILD)/times.txt
 	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) FLOW_HOME=$(FLOW_HOME) \
+	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/route.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(RUPA_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(RUPA_ROOT)/flow/final.tcl
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
@@ -109,6 +118,7 @@ flow-place:     $(RUPA_BUILD)/placed.odb
 flow-cts:       $(RUPA_BUILD)/cts.odb
 flow-grt:       $(RUPA_BUILD)/grt.odb
 flow-route:     $(RUPA_BUILD)/route.odb
+flow-eco:       $(RUPA_BUILD)/eco.odb
 flow-final:     $(RUPA_BUILD)/final.odb
 flow-gds:       $(RUPA_BUILD)/final.gds
 
