@@ -97,7 +97,7 @@ proc register_arrival {name} {
 # ------------------------------------------------------------------------------
 # Each SRAM joins its own clock's tree through a buffer, at the tap whose
 # arrival, with an allowance for the wire, lies nearest to 60 ps ahead of the
-# mean arrival at the registers that talk to it (architecture, clocking).
+# mean arrival at the registers that talk to it (specification, section 9.1).
 set rupa_macro_lead    60.0
 set rupa_wire_per_um   0.12
 set rupa_distance_cost 0.05

@@ -19,6 +19,10 @@ r10  SRAM clock buffers        global route  -3.96     -0.004    +9.2       0   
 r11  last RTL fixes            global route  -23.5     -0.032    +6.9       0         n/a  32,108
 r12  setup repair at placement placement     -226.8    -0.25     +17.4      n/a       n/a  n/a
 r13  gate enable register      clock tree    -57       -0.56     n/a        n/a       n/a  n/a
+r14  frozen RTL routed, signoff GDS           -89.5     -2.41     -7.8       0         1    32,104
+r15  power gate in four copies global route  -2.0      n/a       +9.7       0         n/a  n/a
+r16  ECO stage on r14, trial   ECO           n/a       n/a       n/a        n/a       n/a  n/a
+r17  SRAM gate copies          global route  -1.6      n/a       +9.7       0         n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -29,3 +33,7 @@ logic cells and macros without fillers, decaps and taps. The
 placement figure of r12 is the project's own timing of the placed database,
 slow corner alone; the flow's repair reported +0.44 ps there (its record has
 both).
+r14's WNS, TNS and hold are the whole sign-off run's (setup at SS, hold at FF
+after extraction), its DRC column the router's one marker, and its area the
+sign-off's cell and macro area.
+r15 and r17 report no TNS at global route.
