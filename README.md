@@ -74,7 +74,7 @@ Closed:
   final views written by the project's script.
 * One complete sign-off run, recorded (r14).
 * The project's own checks: four-state reset simulation (in CI), scan shift
-  simulation of the final netlist (16 chains of 966 to 967 flip-flops pass on
+  simulation of the final netlist (16 chains of 967 to 968 flip-flops pass on
   r14), SLVT share, utilization over the L, clock arrival at ports and macros,
   floorplan and scan check, routed length of the network's nets. Each is seen
   to fail on a bad input. On r14 all pass but clock_skew.
@@ -104,9 +104,12 @@ Open:
   repair at placement (r12: +0.44 ps), but the project's timing of the same
   database finds one path at -226.8 ps that the repair did not see; the cause
   is not found (runs/r11_r12_placement_repair.rst).
-* `make signoff` and `make views` have not run end to end from a clean
-  checkout; r14's stages ran one by one in a worktree, and no hand-off view
-  has been written.
+* `make signoff` has not run end to end from a clean checkout; r14's stages
+  ran one by one in a worktree. The commands of `make views` ran on r14's
+  final views, one session a corner: the m_axis_tvalid clock-to-output is
+  672 ps in the SS model and 383 ps in the FF model, and the abstract LEF was
+  written. The target itself was not run, since its make rules would have
+  rebuilt r14's stages.
 * Detailed routing took 2.25 hours on 8 threads and 37.9 GB in r14, so two
   runs cannot route at once on this machine, and the ECO stage's router was
   stopped by the memory limit when it ran beside the sign-off run.
