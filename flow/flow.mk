@@ -85,7 +85,7 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
 
 # Slew, hold and setup repair on the routed database, with extracted parasitics.
-# The stage is on trial: its detailed route has not finished on this block yet
+# The stage is on trial: its detailed route failed on this block
 # (runs/r16_eco_trial.rst), so the final stage still reads the routed database.
 $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 	@echo eco >> $(RUPA_BUILD)/times.txt

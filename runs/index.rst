@@ -21,7 +21,7 @@ r12  setup repair at placement placement     -226.8    -0.25     +17.4      n/a 
 r13  gate enable register      clock tree    -57       -0.56     n/a        n/a       n/a  n/a
 r14  frozen RTL routed, signoff GDS           -89.5     -2.41     -7.8       0         1    32,104
 r15  power gate in four copies global route  -2.0      n/a       +9.7       0         n/a  n/a
-r16  ECO stage on r14, trial   ECO           n/a       n/a       n/a        n/a       n/a  n/a
+r16  ECO stage on r14, trial   ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
 r17  SRAM gate copies          global route  -1.6      n/a       +9.7       0         n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 

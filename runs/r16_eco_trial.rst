@@ -41,10 +41,29 @@ sign-off run held about 10 GB.
 Third attempt
 -------------
 
-The stage was run again alone after the sign-off run. Its result is given in
-the section below.
+The stage ran again alone after the sign-off run, with the same repair
+(38 slew buffers, 632 hold buffers to a 10 ps margin, 78 resized cells, setup
++0.48 ps in the repair's view, 741 changed cells, wires of 793 nets removed).
+The router's first iteration behaved as a full route, not as a repair of 793
+nets::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        Completing 20% with 1221372 violations.
+        Completing 30% with 1394844 violations.
+
+Its memory reached 43 GB, where a memory watcher on the machine, outside the
+project, paused it for 30 minutes, since the watcher resumes a process only
+once 12 GB are free. After it
+resumed, the count of violations kept growing, and the run was stopped. The
+count suggests that the router did not take the kept wires of the other
+118,000 nets as routed. The cause is not found.
 
 Result
 ------
 
-Not finished at the time of this record.
+No repaired database was written, so the final stage keeps reading the routed
+database and r14's sign-off figures stand. The stage's extraction and repair
+are usable as they are. The next step is its routing: for example routing the
+changed nets with the kept wires fixed, or with fewer threads to stay within
+memory.

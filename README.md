@@ -89,8 +89,9 @@ Open:
   trial. On r14's routed database its extraction gave exactly sign-off's
   figures (-91.4 ps setup by its own timer, -7.8 ps hold), and its repair
   reached +0.5 ps setup and 10 ps of hold margin in the tool's view, but its
-  detailed route has not finished (runs/r16_eco_trial.rst), so the final stage
-  does not use it yet.
+  detailed route behaved as a full route and counted 1.4 million violations
+  at 30% of its first iteration, so it was stopped (runs/r16_eco_trial.rst).
+  The final stage does not use it yet.
 * rtl fails on r14 (661 of 15,272 registers): synthesis widened register arrays and renamed
   word selects. Commit 97d4859 maps the arrays before synthesis; on a trial
   floorplan database the failing registers fell from 661 to 0 with two merged
