@@ -33,10 +33,10 @@ r14's sign-off ran from commit 413283d on the layout of r13's flow (commit
 | Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r14 signoff |
 | Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | r14 signoff |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | r14 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 105,204 cells mapped with the 10 macros | r13 |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 105,194 cells mapped, 15,525 registers | r14 signoff |
 | Placed timing | func at SS, 5% OCV, 25 ps: WNS no worse than -42 ps | flow's repair: +0.44 ps; project's own timing: -226.8 ps on one endpoint, the other four within 12 ps (see r12) | r12 |
 | Clock tree | macros about 60 ps ahead of their registers | every SRAM 31.6 to 92.7 ps ahead after the gate copies (r17); r14, before them: buffer macros 28 to 72, grid banks 17 to 29 | r17, r14 |
-| Timing after the tree | setup at SS, hold at FF | global route: -12.7 ps (r14, gate enable), -2.0 ps (r15), -3.5 ps (r17); hold +9.7 to +10.0 ps | r14, r15, r17 |
+| Timing after the tree | setup at SS, hold at FF | global route: -12.7 ps (r14, gate enable), -2.0 ps (r15), -1.6 ps (r17); hold at FF +9.7 to +9.8 ps | r14, r15, r17 |
 | Congestion | no global-route overflow | 0 overflow, M2 27.8%, M3 33.4% | r14 |
 | Detailed route and GDS | no DRC marker, LVS clean | router: 1 M2 spacing marker left at the L notch's edge; `signoff` drc passes (258 rules, 0 markers judged, on 186 of 928 windows), lvs passes (0 opens, 0 shorts) | r14 signoff |
 | Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst slack -89.5 ps at SS (write into u_buf0_m1, `signoff`); longest routed network net 198.5 um (u_fft/write_data[399], scripts/network_route.py) | r14 |
@@ -48,7 +48,7 @@ r14's sign-off ran from commit 413283d on the layout of r13's flow (commit
 | Utilization | 46% over the L | 47.2% routed | r14 |
 | SLVT share | at most 32% of cells | 1.1% of 119,431 cells | r14 |
 | Static IR drop | 3% per rail, fed at the M9 pins | VDD 1.03%, VSS 1.01% (7.2 mV) at 90.4 mW on the workload at TT | r14 signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing fails (one router marker); rtl, slack, clocks and electrical fail and stand in signoff/pending | r14 signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (one router marker), rtl, slack, clocks and electrical fail. Each miss stands in signoff/pending; the routing row was added after the run, which therefore ended FAIL and not OPEN | r14 signoff |
 
 ## What is closed and what is open
 
@@ -84,16 +84,16 @@ Open:
 * Timing: setup at SS (-89.5 ps, network writes into the buffer macros), hold
   (-7.8 ps, 32 endpoints at FF), slew (34 pins) and port skew (82.5 ps at
   reset_ingress) on r14. r14 predates the gate copies of r15 and r17, which
-  took global-route setup from -12.7 to -2.0 and -3.5 ps.
+  took global-route setup from -12.7 to -2.0 and -1.6 ps.
 * The ECO stage (repair on the routed database with extracted parasitics) is on
-  trial. On r14's routed database its extraction gave exactly sign-off's
-  figures (-91.4 ps setup by its own timer, -7.8 ps hold), and its repair
+  trial. On r14's routed database its extraction came within 2 ps of
+  sign-off's figures (-91.4 ps setup by its own timer, -7.8 ps hold), and its repair
   reached +0.5 ps setup and 10 ps of hold margin in the tool's view, but its
   detailed route behaved as a full route and counted 1.4 million violations
   at 30% of its first iteration, so it was stopped (runs/r16_eco_trial.rst).
   The final stage does not use it yet.
-* rtl fails on r14 (661 of 15,272 registers): synthesis widened register arrays and renamed
-  word selects. Commit 97d4859 maps the arrays before synthesis; on a trial
+* rtl fails on r14 (661 of 15,272 registers): synthesis widened register
+  arrays and renamed word selects. Commit 97d4859 maps the arrays before synthesis; on a trial
   floorplan database the failing registers fell from 661 to 0 with two merged
   butterfly registers listed under [[retimed]]. No routed netlist has it yet.
 * The router left one M2 spacing marker between a net and the L notch's
