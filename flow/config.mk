@@ -73,6 +73,11 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export HOLD_SLACK_MARGIN             = 10
 export SETUP_SLACK_MARGIN            = 0
 
+# r14 left 34 pins over the slew limit at SS after routing, most of them repair
+# buffers in front of the buffer macros' write pins
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -92,4 +97,5 @@ export TNS_END_PERCENT        = 30
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(RUPA_FLOW)/grt_margins.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RUPA_FLOW)/grt_report.tcl

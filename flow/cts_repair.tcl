@@ -4,6 +4,7 @@
 
 # Hooks are sourced inside a procedure, and the procedures below share these
 global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_distance_cost
+global rupa_macros macro_input correction best_net best_error lead
 set block [ord::get_db_block]
 
 # Clock nets one buffer below NET
@@ -206,62 +207,130 @@ if {[llength $gated]} {
   utl::info FLW 954 "own gate copies for [join $gated {, }]"
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# Hangs every macro at the tap that brings its clock pin nearest to its lead
+# ahead of its registers, in up to three rounds
+proc hang_macros {} {
+  global rupa_macros macro_input correction best_net best_error lead
+  array unset best_net
+  array unset best_error
+  foreach macro $rupa_macros {
+    $macro_input([[lindex $macro 0] getName]) disconnect
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    foreach macro $rupa_macros {
+      lassign $macro inst roots x y registers
+      set name [$inst getName]
+      set target [expr {$registers - $lead($name) - $correction($name)}]
+      $macro_input($name) connect [choose_tap $roots $x $y $target]
+    }
+    estimate_parasitics -placement
+    set settled 1
+    foreach macro $rupa_macros {
+      lassign $macro inst roots x y registers
+      set name    [$inst getName]
+      set input   $macro_input($name)
+      set arrival [rise_arrival [get_pins $name/clk]]
+      if {$arrival eq ""} {
+        utl::warn FLW 945 "$name: no clock arrival through [[$input getNet] getName] in round $round"
+        set settled 0
+        $input disconnect
+        continue
+      }
+      set error [expr {$arrival - ($registers - $lead($name))}]
+      if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
+        set best_error($name) $error
+        set best_net($name) [$input getNet]
+      }
+      set correction($name) [expr {$correction($name) + $error}]
+      if {abs($error) > 15.0} {
+        set settled 0
+      }
+      $input disconnect
+    }
+    if {$settled} {
+      break
+    }
+  }
+
   foreach macro $rupa_macros {
     lassign $macro inst roots x y registers
     set name [$inst getName]
-    set target [expr {$registers - $rupa_macro_lead - $correction($name)}]
-    $macro_input($name) connect [choose_tap $roots $x $y $target]
+    if {![info exists best_net($name)]} {
+      utl::warn FLW 946 "$name: no round gave an arrival, so it hangs on its tree's root"
+      set best_net($name) [lindex $roots 0]
+    }
+    $macro_input($name) connect $best_net($name)
   }
   estimate_parasitics -placement
-  set settled 1
   foreach macro $rupa_macros {
     lassign $macro inst roots x y registers
-    set name    [$inst getName]
-    set input   $macro_input($name)
+    set name [$inst getName]
     set arrival [rise_arrival [get_pins $name/clk]]
     if {$arrival eq ""} {
-      utl::warn FLW 945 "$name: no clock arrival through [[$input getNet] getName] in round $round"
-      set settled 0
-      $input disconnect
+      utl::warn FLW 947 "$name clocked from [$best_net($name) getName], with no arrival"
       continue
     }
-    set error [expr {$arrival - ($registers - $rupa_macro_lead)}]
-    if {![info exists best_error($name)] || abs($error) < abs($best_error($name))} {
-      set best_error($name) $error
-      set best_net($name) [$input getNet]
-    }
-    set correction($name) [expr {$correction($name) + $error}]
-    if {abs($error) > 15.0} {
-      set settled 0
-    }
-    $input disconnect
-  }
-  if {$settled} {
-    break
+    utl::info FLW 944 "$name clocked from [$best_net($name) getName] at [format %.1f $arrival] ps,\
+      [format %.1f [expr {$registers - $arrival}]] ps ahead of its registers (target $lead($name))"
   }
 }
 
-foreach macro $rupa_macros {
-  lassign $macro inst roots x y registers
-  set name [$inst getName]
-  if {![info exists best_net($name)]} {
-    utl::warn FLW 946 "$name: no round gave an arrival, so it hangs on its tree's root"
-    set best_net($name) [lindex $roots 0]
+# Worst setup slack in ps of the paths that leave a macro (read) and that end
+# at its inputs (write)
+proc macro_slacks {name} {
+  set slacks {}
+  foreach paths [list \
+      [sta::find_timing_paths -path_delay max -through [get_pins -quiet $name/rd_out*] -group_path_count 1] \
+      [sta::find_timing_paths -path_delay max -to [get_pins -quiet "$name/wd_in* $name/addr_in* $name/we_in $name/ce_in"] -group_path_count 1]] {
+    if {![llength $paths]} {
+      lappend slacks ""
+    } else {
+      lappend slacks [expr {[get_property [lindex $paths 0] slack]}]
+    }
   }
-  $macro_input($name) connect $best_net($name)
+  return $slacks
 }
-estimate_parasitics -placement
+
+# First at the planned lead
 foreach macro $rupa_macros {
-  lassign $macro inst roots x y registers
-  set name [$inst getName]
-  set arrival [rise_arrival [get_pins $name/clk]]
-  if {$arrival eq ""} {
-    utl::warn FLW 947 "$name clocked from [$best_net($name) getName], with no arrival"
+  set lead([[lindex $macro 0] getName]) $rupa_macro_lead
+}
+hang_macros
+
+# ------------------------------------------------------------------------------
+# Lead from each macro's own slacks
+# ------------------------------------------------------------------------------
+# Every picosecond of lead comes off the macro's write paths and goes to its
+# read paths. Each macro's lead moves by half the difference between its worst
+# write and read slacks at the slow corner, so that the two come out equal. It
+# stays within 30 ps, below which the lead no longer covers the macros' 50 ps
+# input hold, and 120 ps.
+set rupa_lead_range {30.0 120.0}
+set moved 0
+foreach macro $rupa_macros {
+  set name [[lindex $macro 0] getName]
+  lassign [macro_slacks $name] read write
+  if {$read eq "" || $write eq ""} {
+    utl::info FLW 956 "$name: read slack '$read', write slack '$write', lead stays at $lead($name) ps"
     continue
   }
-  utl::info FLW 944 "$name clocked from [$best_net($name) getName] at [format %.1f $arrival] ps,\
-    [format %.1f [expr {$registers - $arrival}]] ps ahead of its registers"
+  set wanted [expr {$lead($name) + ($write - $read) / 2.0}]
+  set wanted [expr {min(max($wanted, [lindex $rupa_lead_range 0]), [lindex $rupa_lead_range 1])}]
+  set wanted [expr {round($wanted)}]
+  utl::info FLW 956 "$name: read slack [format %.1f $read] ps, write slack [format %.1f $write] ps,\
+    lead $lead($name) -> $wanted ps"
+  if {abs($wanted - $lead($name)) > 5} {
+    incr moved
+  }
+  set lead($name) $wanted
+}
+if {$moved} {
+  hang_macros
+}
+foreach macro $rupa_macros {
+  set name [[lindex $macro 0] getName]
+  lassign [macro_slacks $name] read write
+  utl::info FLW 957 "$name: lead $lead($name) ps, read slack [format %.1f $read] ps, write slack [format %.1f $write] ps"
 }
 
 # Clock gates' clock pins, for the enable paths
@@ -271,6 +340,112 @@ foreach inst [$block getInsts] {
     utl::info FLW 951 "[$inst getName] clock pin at [expr {$arrival eq {} ? {no arrival} : [format {%.1f ps} $arrival]}]"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# Port delays count from the mean register arrival, so a port register clocked
+# away from it hands its offset across the port (r14's reset register was 83 ps
+# late). A port register more than 20 ps off the mean moves to the leaf of the
+# free-running tree whose arrival brings it nearest to the mean.
+set clock_pins [all_registers -clock_pins]
+set total 0.0
+set count 0
+foreach pin $clock_pins {
+  set arrival [rise_arrival $pin]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set mean [expr {$total / $count}]
+
+set leaves {}
+foreach net [tree_nets $clock_root] {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks} {
+    set driver [net_driver $net]
+    if {[llength $driver] && [rise_arrival [lindex $driver 0]] ne ""} {
+      lappend leaves [list $net {*}$driver [rise_arrival [lindex $driver 0]]]
+    }
+  }
+}
+set leaf_names [lmap leaf $leaves {[lindex $leaf 0] getName}]
+
+set port_registers {}
+foreach port [get_ports -quiet *] {
+  set name [get_full_name $port]
+  if {$name in {clk scan_en}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      lappend port_registers [get_full_name $cell]
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+set moved 0
+foreach name $port_registers {
+  set inst [$block findInst $name]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [rise_arrival [get_pins $name/CLK]]
+  if {$arrival eq "" || abs($arrival - $mean) <= 20.0} {
+    continue
+  }
+  set current [$clock_iterm getNet]
+  set index [lsearch -exact $leaf_names [$current getName]]
+  if {$index < 0} {
+    utl::info FLW 958 "$name: clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean, not on a leaf of the free-running tree"
+    continue
+  }
+  set below [expr {$arrival - [lindex $leaves $index 4]}]
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $units}]
+  set y [expr {double($y) / $units}]
+  set best ""
+  set best_cost inf
+  foreach leaf $leaves {
+    lassign $leaf net driver_pin driver_x driver_y driver_arrival
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set cost [expr {abs($driver_arrival + $rupa_wire_per_um * $distance + $below - $mean) + $rupa_distance_cost * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  incr moved
+  utl::info FLW 959 "$name: clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean, moved from [$current getName] to [$best getName]"
+}
+estimate_parasitics -placement
+foreach name $port_registers {
+  if {[[$block findInst $name] findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set arrival [rise_arrival [get_pins $name/CLK]]
+  if {$arrival ne "" && abs($arrival - $mean) > 20.0} {
+    utl::warn FLW 960 "$name: still clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean"
+  }
+}
+utl::info FLW 961 "[llength $port_registers] port registers, $moved moved to another leaf; mean register arrival [format %.1f $mean] ps"
 
 # ------------------------------------------------------------------------------
 # Port budgets and repair

@@ -103,6 +103,26 @@ set core    [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
+set die_y1  [um [[$block getDieArea] yMax]]
+
+# ------------------------------------------------------------------------------
+# Notch edges
+# ------------------------------------------------------------------------------
+# The band between the core and the notch's two inner edges gets a routing
+# obstruction on every signal layer. In r14 one write-data wire ran along the
+# notch edge 13 nm from the outline, and the router spent its last 40 passes on
+# that one spacing marker. The output stream's pins stand on the south edge of
+# the notch from 245 um east, so the band ends 5 um short of them.
+set notch_band_x1 240.0
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer \
+    [expr {round($core_notch_x * $dbu)}] [expr {round($core_notch_y * $dbu)}] \
+    [expr {round($notch_x * $dbu)}] [expr {round($die_y1 * $dbu)}]
+  odb::dbObstruction_create $block $layer \
+    [expr {round($notch_x * $dbu)}] [expr {round($core_notch_y * $dbu)}] \
+    [expr {round($notch_band_x1 * $dbu)}] [expr {round($notch_y * $dbu)}]
+}
 
 # ------------------------------------------------------------------------------
 # Channels

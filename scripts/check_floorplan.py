@@ -24,6 +24,9 @@ GRID_LAYERS = ("M1", "M2", "M5", "M6", "M7", "M8", "M9")
 SUPPLY_PIN_LAYER = "M9"
 TURNED = ("R90", "R270", "MXR90", "MYR90")
 
+# The band along the notch's south edge ends short of the output stream's pins (um)
+NOTCH_BAND_END = 240.0
+
 # Fillers and decaps (LEF class CORE SPACER), well taps and antenna diodes carry
 # no logic. They count neither in the utilization nor in the SLVT share.
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
@@ -187,6 +190,37 @@ def main():
           f"outline: bounding box aspect {aspect:.2f} outside {ASPECT_RANGE}")
     check(abs(notch[0] - width / 2) < 0.05 * width and abs(notch[1] - height / 2) < 0.05 * height,
           f"outline: notch corner at {notch[0]:.1f}, {notch[1]:.1f} is not the middle of the box")
+
+    # --------------------------------------------------------------------------
+    # Notch edges
+    # --------------------------------------------------------------------------
+    # Every signal layer carries an obstruction over the band between the core
+    # and the notch's two inner edges, up to the output stream's pins.
+    if notch is not None:
+        # The rows' outline has a point per row, so the core's notch corner is
+        # taken from the die's at the core margin.
+        margin = block.getCoreArea().xMin() - die.xMin()
+        notch_x, notch_y = round(notch[0] * dbu), round(notch[1] * dbu)
+        core_x, core_y = notch_x - margin, notch_y - margin
+        bands = [
+            ("west", (core_x, core_y, notch_x, die.yMax())),
+            ("south", (notch_x, core_y, round(NOTCH_BAND_END * dbu), notch_y)),
+        ]
+        covered = {}
+        for obstruction in block.getObstructions():
+            box = obstruction.getBBox()
+            layer = box.getTechLayer()
+            if layer is None:
+                continue
+            covered.setdefault(layer.getName(), []).append(
+                (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for layer_name in SIGNAL_LAYERS:
+            for edge, (x0, y0, x1, y1) in bands:
+                whole = any(
+                    bx0 <= x0 and by0 <= y0 and bx1 >= x1 and by1 >= y1
+                    for bx0, by0, bx1, by1 in covered.get(layer_name, []))
+                check(whole, f"notch edges: no {layer_name} obstruction over the {edge} edge's band "
+                             f"({x0 / dbu:.3f}, {y0 / dbu:.3f}) to ({x1 / dbu:.3f}, {y1 / dbu:.3f})")
 
     # --------------------------------------------------------------------------
     # Utilization over the L
