@@ -136,10 +136,14 @@ own cells. It has 14,658 flip-flops and 29,772 um2 of area, of which
 15,736 um2 are macros. The counts of the ingress, the power stage and the SIG
 decoder exceed the plan by two to three times, because their arithmetic alone
 (correlator and derotation multipliers, four squarers, the ACS array and its
-survivor store) is larger than planned. Every count lies within the
-specification's size limit of 100,000 cells, which a synthesized netlist may
-exceed by half. At RTL freeze the flow mapping at LANES = 2 gives 105,204
-cells with the macros (run record "r13").
+survivor store) is larger than planned.
+
+Corrected for LANES = 2, the planned size is therefore the flow mapping's,
+not the first estimate of 61,000 cells. At RTL freeze the flow mapping at
+LANES = 2 gives 105,204 cells with the macros (run record "r13"). That is 5%
+over the specification's size limit of 100,000 cells, and within the half by
+which a synthesized netlist may exceed it. The ingress, the power stage and
+the SIG decoder hold most of the excess over the first estimate.
 
 
 3. Memories
@@ -936,10 +940,53 @@ symbol with the last-data-symbol mark, which carries the burst's done mark.
 
 The block has one clock, ``clk``, at 1.2 GHz from the digitizer's
 synthesizer. The clock tree is rooted at the clk pin in the middle of the
-hub's south edge. The symbol-buffer and grid macros are clocked about 60 ps
-ahead of the flip-flops that talk to them. This meets their 50 ps input hold
-without rows of hold buffers at their pin edges, and the early clock-to-output
-helps the read network cycle.
+hub's south edge. Every SRAM macro is clocked ahead of the flip-flops that
+talk to it. The lead meets the macros' 50 ps input hold without rows of hold
+buffers at their pin edges, and each picosecond of it is taken from the
+macro's write paths and given to its read paths.
+
+Each macro's lead is therefore set at the clock tree from its own worst read
+and write slacks at SS. The tree first hangs every macro 60 ps ahead of the
+mean arrival at its registers, then moves each lead by half the difference
+between its write and its read slack, so that the two come out equal. The
+lead is held between 30 ps and 120 ps. Below 30 ps it no longer covers most
+of the input hold, and above 120 ps the macro would hang on the tree's trunk,
+where its load and wire move the arrival at thousands of registers. The
+project's clock-skew check holds every macro to that range.
+
+The slacks of the first routed layout (r14, extracted, SS) show why one lead
+does not serve every macro. The buffer macros' write paths missed while their
+reads had hundreds of picoseconds to spare, and the grid banks were the other
+way round.
+
++-------------------------+------------+-------------+--------------------+
+| Macro                   | Read slack | Write slack | Lead from the      |
+|                         | (ps)       | (ps)        | rule (ps)          |
++=========================+============+=============+====================+
+| ``u_fft.u_buf0_m0``     | 403.7      | -73.1       | 30 (lower bound)   |
++-------------------------+------------+-------------+--------------------+
+| ``u_fft.u_buf0_m1``     | 319.9      | -89.5       | 30 (lower bound)   |
++-------------------------+------------+-------------+--------------------+
+| ``u_fft.u_buf1_m0``     | 199.0      | 2.9         | 30 (lower bound)   |
++-------------------------+------------+-------------+--------------------+
+| ``u_fft.u_buf1_m1``     | 215.7      | -68.4       | 30 (lower bound)   |
++-------------------------+------------+-------------+--------------------+
+| ``u_grid.u_bank0``      | 12.7       | 194.7       | 120 (upper bound)  |
++-------------------------+------------+-------------+--------------------+
+| ``u_grid.u_bank1``      | 23.1       | 224.3       | 120 (upper bound)  |
++-------------------------+------------+-------------+--------------------+
+| ``u_grid.u_bank2``      | 54.5       | 196.1       | 120 (upper bound)  |
++-------------------------+------------+-------------+--------------------+
+| ``u_grid.u_bank3``      | 63.9       | 181.7       | 119                |
++-------------------------+------------+-------------+--------------------+
+| ``u_ingress.u_history`` | 465.5      | 511.5       | 83                 |
++-------------------------+------------+-------------+--------------------+
+| ``u_power.u_alloc``     | 562.9      | 346.3       | 30 (lower bound)   |
++-------------------------+------------+-------------+--------------------+
+
+The rule's leads in this table start from 60 ps. The tree applies the rule
+to the slacks of the layout at hand, with placement parasitics, so the
+leads of a run are those in its own clock-tree log.
 
 9.2 Reset
 ---------

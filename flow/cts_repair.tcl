@@ -4,7 +4,7 @@
 
 # Hooks are sourced inside a procedure, and the procedures below share these
 global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_distance_cost
-global rupa_macros macro_input correction best_net best_error lead
+global rupa_macros macro_input correction best_net best_error lead best_tap best_offset leaf_of depth_of
 set block [ord::get_db_block]
 
 # Clock nets one buffer below NET
@@ -107,9 +107,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Tap of the trees under ROOTS for a macro pin at (X, Y) whose arrival should
-# be TARGET. Distance costs a little on its own, so that of two taps with the
-# same arrival the nearer one wins.
-proc choose_tap {roots x y target} {
+# be TARGET, within REACH um. Distance costs a little on its own, so that of
+# two taps with the same arrival the nearer one wins. The own buffers of
+# macros and port registers are no taps.
+proc choose_tap {roots x y target {reach inf}} {
   global rupa_wire_per_um rupa_distance_cost
   set best ""
   set best_cost inf
@@ -124,6 +125,9 @@ proc choose_tap {roots x y target} {
       continue
     }
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $reach || [string match rupa_* [get_full_name $driver_pin]]} {
+      continue
+    }
     set cost [expr {abs($arrival + $rupa_wire_per_um * $distance - $target) + $rupa_distance_cost * $distance}]
     if {$cost < $best_cost} {
       set best $net
@@ -210,7 +214,7 @@ if {[llength $gated]} {
 # Hangs every macro at the tap that brings its clock pin nearest to its lead
 # ahead of its registers, in up to three rounds
 proc hang_macros {} {
-  global rupa_macros macro_input correction best_net best_error lead
+  global rupa_macros macro_input correction best_net best_error lead best_tap best_offset leaf_of depth_of
   array unset best_net
   array unset best_error
   foreach macro $rupa_macros {
@@ -279,14 +283,11 @@ proc hang_macros {} {
 # at its inputs (write)
 proc macro_slacks {name} {
   set slacks {}
-  foreach paths [list \
-      [sta::find_timing_paths -path_delay max -through [get_pins -quiet $name/rd_out*] -group_path_count 1] \
-      [sta::find_timing_paths -path_delay max -to [get_pins -quiet "$name/wd_in* $name/addr_in* $name/we_in $name/ce_in"] -group_path_count 1]] {
-    if {![llength $paths]} {
-      lappend slacks ""
-    } else {
-      lappend slacks [expr {[get_property [lindex $paths 0] slack]}]
-    }
+  foreach pins [list [get_pins -quiet $name/rd_out*] \
+      [get_pins -quiet "$name/wd_in* $name/addr_in* $name/we_in $name/ce_in"]] {
+    set through [expr {[llength $slacks] ? "-to" : "-through"}]
+    set paths [sta::find_timing_paths -path_delay max $through $pins -group_path_count 1]
+    lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
   }
   return $slacks
 }
@@ -378,30 +379,59 @@ foreach net [tree_nets $clock_root] {
 }
 set leaf_names [lmap leaf $leaves {[lindex $leaf 0] getName}]
 
-set port_registers {}
-foreach port [get_ports -quiet *] {
-  set name [get_full_name $port]
-  if {$name in {clk scan_en}} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
-  } else {
-    set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
-  }
-  foreach cell $cells {
-    set inst [$block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      lappend port_registers [get_full_name $cell]
+# Flip-flops that drive NETS (upstream) or that NETS reach, through logic alone
+proc registers_behind {nets upstream} {
+  set found {}
+  array set seen {}
+  set frontier $nets
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    if {$net eq "NULL" || [info exists seen([$net getId])]} {
+      continue
+    }
+    set seen([$net getId]) 1
+    foreach iterm [$net getITerms] {
+      if {!($upstream ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isCore]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          lappend found [$inst getName]
+        }
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {$upstream ? [$term isInputSignal] : [$term isOutputSignal]} {
+          lappend frontier [$term getNet]
+        }
+      }
     }
   }
+  return $found
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk scan_en} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend port_registers {*}[registers_behind [list [$bterm getNet]] [expr {[$bterm getIoType] eq "OUTPUT"}]]
 }
 set port_registers [lsort -unique $port_registers]
 
-set moved 0
+# Leaves within 30 um, nearest estimated arrival first. The estimate misses the
+# leaf's own wire and load, so each round keeps a move only where it brought
+# the register nearer to the mean, and the next round tries the next leaf.
+array set offset {}
+array set original {}
+array set candidates {}
 foreach name $port_registers {
-  set inst [$block findInst $name]
-  set clock_iterm [$inst findITerm CLK]
+  set clock_iterm [[$block findInst $name] findITerm CLK]
   if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
     continue
   }
@@ -410,39 +440,188 @@ foreach name $port_registers {
     continue
   }
   set current [$clock_iterm getNet]
-  set index [lsearch -exact $leaf_names [$current getName]]
-  if {$index < 0} {
+  if {[lsearch -exact $leaf_names [$current getName]] < 0} {
     utl::info FLW 958 "$name: clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean, not on a leaf of the free-running tree"
     continue
   }
-  set below [expr {$arrival - [lindex $leaves $index 4]}]
-  lassign [$inst getLocation] x y
+  lassign [[$block findInst $name] getLocation] x y
   set x [expr {double($x) / $units}]
   set y [expr {double($y) / $units}]
-  set best ""
-  set best_cost inf
+  set ranked {}
   foreach leaf $leaves {
     lassign $leaf net driver_pin driver_x driver_y driver_arrival
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set cost [expr {abs($driver_arrival + $rupa_wire_per_um * $distance + $below - $mean) + $rupa_distance_cost * $distance}]
+    if {$distance <= 30.0 && $net ne $current} {
+      lappend ranked [list $net [expr {abs($driver_arrival + $rupa_wire_per_um * $distance - $mean)}]]
+    }
+  }
+  set offset($name) [expr {$arrival - $mean}]
+  set original($name) $current
+  set candidates($name) [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set trying {}
+  foreach name [array names candidates] {
+    if {[llength $candidates($name)] > $round && abs($offset($name)) > 20.0} {
+      set clock_iterm [[$block findInst $name] findITerm CLK]
+      set from [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect [lindex $candidates($name) $round]
+      lappend trying [list $name $from]
+    }
+  }
+  if {![llength $trying]} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach entry $trying {
+    lassign $entry name from
+    set clock_iterm [[$block findInst $name] findITerm CLK]
+    set now [expr {[rise_arrival [get_pins $name/CLK]] - $mean}]
+    if {abs($now) < abs($offset($name))} {
+      utl::info FLW 959 "$name: [format %+.1f $offset($name)] -> [format %+.1f $now] ps from the mean on [[$clock_iterm getNet] getName]"
+      set offset($name) $now
+    } else {
+      $clock_iterm disconnect
+      $clock_iterm connect $from
+    }
+  }
+}
+estimate_parasitics -placement
+
+# Where every leaf nearby is late, the register gets a clock buffer of its own
+# on the tap within 80 um whose arrival brings it to the mean, found in rounds
+# as for the macros. Taps are taken from the two levels above its leaf only,
+# since a long wire on the trunk would move the arrival at every register
+# below it (a trial on r17 lost 34 ps of setup so).
+set depth_of [dict create]
+set level [list $clock_root]
+set depth 0
+while {[llength $level]} {
+  set following {}
+  foreach net $level {
+    dict set depth_of [$net getName] $depth
+    lappend following {*}[clock_children $net]
+  }
+  set level $following
+  incr depth
+}
+
+proc port_tap {x y target lowest} {
+  global rupa_wire_per_um rupa_distance_cost depth_of block
+  set best ""
+  set best_cost inf
+  dict for {name depth} $depth_of {
+    if {$depth < $lowest || [string match rupa_* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {![llength $driver] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign $driver driver_pin driver_x driver_y
+    set arrival [rise_arrival $driver_pin]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$arrival eq "" || $distance > 80.0} {
+      continue
+    }
+    set cost [expr {abs($arrival + $rupa_wire_per_um * $distance - $target) + $rupa_distance_cost * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $best
-  incr moved
-  utl::info FLW 959 "$name: clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean, moved from [$current getName] to [$best getName]"
+  return $best
 }
-estimate_parasitics -placement
+set own {}
+foreach name [array names offset] {
+  if {abs($offset($name)) > 35.0} {
+    set inst   [$block findInst $name]
+    set index  [llength $own]
+    set buffer [odb::dbInst_create $block $buffer_master rupa_port_clock_$index]
+    set net    [odb::dbNet_create $block rupa_port_clock_net_$index]
+    $net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x - round(2.0 * $units)}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    set clock_iterm [$inst findITerm CLK]
+    set leaf_of($name) [$clock_iterm getNet]
+    set best_tap($name) ""
+    set best_offset($name) $offset($name)
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    lappend own [list $name $buffer [expr {double($x) / $units}] [expr {double($y) / $units}] 25.0]
+  }
+}
+for {set round 1} {$round <= 3 && [llength $own]} {incr round} {
+  foreach entry $own {
+    lassign $entry name buffer x y delay
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [port_tap $x $y [expr {$mean - $delay}] [expr {[dict get $depth_of [$leaf_of($name) getName]] - 2}]]
+  }
+  estimate_parasitics -placement
+  set own [lmap entry $own {
+    lassign $entry name buffer x y delay
+    set now [expr {[rise_arrival [get_pins $name/CLK]] - $mean}]
+    if {abs($now) < abs($best_offset($name))} {
+      set best_offset($name) $now
+      set best_tap($name) [[$buffer findITerm A] getNet]
+    }
+    list $name $buffer $x $y [expr {$delay + $now}]
+  }]
+}
+# A register that no tap brought nearer goes back to its leaf
+foreach entry $own {
+  lassign $entry name buffer
+  set input [$buffer findITerm A]
+  $input disconnect
+  if {$best_tap($name) ne ""} {
+    $input connect $best_tap($name)
+  } else {
+    set clock_iterm [[$block findInst $name] findITerm CLK]
+    set net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf_of($name)
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+set kept {}
+foreach entry $own {
+  if {$best_tap([lindex $entry 0]) ne ""} {
+    lappend kept $entry
+  }
+}
+set own $kept
+if {[llength $own]} {
+  estimate_parasitics -placement
+}
+foreach entry $own {
+  lassign $entry name buffer
+  set now [expr {[rise_arrival [get_pins $name/CLK]] - $mean}]
+  utl::info FLW 962 "$name: [format %+.1f $offset($name)] -> [format %+.1f $now] ps from the mean through its own buffer on\
+    [[[$buffer findITerm A] getNet] getName]"
+  set offset($name) $now
+}
+
+set moved 0
+foreach name [array names original] {
+  set clock_iterm [[$block findInst $name] findITerm CLK]
+  if {[$clock_iterm getNet] ne $original($name)} {
+    incr moved
+  }
+}
 foreach name $port_registers {
   if {[[$block findInst $name] findITerm CLK] eq "NULL"} {
     continue
   }
   set arrival [rise_arrival [get_pins $name/CLK]]
   if {$arrival ne "" && abs($arrival - $mean) > 20.0} {
-    utl::warn FLW 960 "$name: still clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean"
+    utl::info FLW 960 "$name: clocked [format %+.1f [expr {$arrival - $mean}]] ps from the mean"
   }
 }
 utl::info FLW 961 "[llength $port_registers] port registers, $moved moved to another leaf; mean register arrival [format %.1f $mean] ps"

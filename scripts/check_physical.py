@@ -26,11 +26,12 @@ KEYS = ("slvt_share", "utilization_over_l", "clock_skew")
 # ------------------------------------------------------------------------------
 SLVT_CAP = 0.32
 
-# The macros are clocked about 60 ps ahead of their registers. Below 30 ps the
-# lead no longer covers most of their 50 ps input hold. Past 60 ps every
-# picosecond comes off the write network cycle's 143 ps margin, and 90 keeps
-# most of it.
-MACRO_LEAD_PS = (30.0, 90.0)
+# Each macro's lead over its registers is set at the clock tree from its own
+# read and write slacks (specification, section 9.1), within 30 and 120 ps.
+# Below 30 ps the lead no longer covers most of the macros' 50 ps input hold.
+# Above 120 ps a macro would hang on the tree's trunk, where its load and wire
+# move the arrival of thousands of registers.
+MACRO_LEAD_PS = (30.0, 120.0)
 
 # Port delays count from the mean clock arrival at the registers, so a port
 # register clocked d away from that mean hands d of its interface's inside

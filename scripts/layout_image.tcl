@@ -2,7 +2,7 @@
 # layout_image.tcl    Layout picture of a rupa database
 # ==============================================================================
 
-# Run as: ODB=DB PNG=FILE MODE=place|route [HILITE="u_fft u_power ..."]
+# Run as: ODB=DB PNG=FILE MODE=place|route|overview [HILITE="u_fft u_power ..."]
 #         openroad -gui -no_init scripts/layout_image.tcl   (under xvfb-run)
 read_db $::env(ODB)
 
@@ -15,11 +15,17 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Nets/*" visible false
 
-# Routed view: signal wires and the supply straps
+# Routed view: signal wires and the supply straps. The overview shows cells and
+# macros only, since the wires and the supply grid would hide the units.
 if {$::env(MODE) eq "route"} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Shape Types/Special Routing/*" visible true
+} elseif {$::env(MODE) eq "overview"} {
+  gui::set_display_controls "Shape Types/Special Routing/*" visible false
+  foreach layer {M8 M9 V7 V8} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
 }
 
 # Units in their own colours
