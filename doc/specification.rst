@@ -61,7 +61,8 @@ the instance names below. Parts of a unit are modules named
 +------------------------+---------------------+------------------+----------------------------------------------------+
 | Permutation network    | ``u_fft.u_network`` | ``rupa_network`` | 512-bit read and write paths between the four      |
 |                        |                     |                  | buffer macros and the butterfly, fill and readout  |
-|                        |                     |                  | lanes, read and write group registers              |
+|                        |                     |                  | lanes, read and write group registers, write data  |
+|                        |                     |                  | registers                                          |
 +------------------------+---------------------+------------------+----------------------------------------------------+
 | SIG decoder            | ``u_sig``           | ``rupa_sig``     | L-LTF estimate on the primary 20 MHz, demap,       |
 |                        |                     |                  | deinterleave, Viterbi, L-SIG parity, HE-SIG-A or   |
@@ -140,10 +141,15 @@ survivor store) is larger than planned.
 
 Corrected for LANES = 2, the planned size is therefore the flow mapping's,
 not the first estimate of 61,000 cells. At RTL freeze the flow mapping at
-LANES = 2 gives 105,204 cells with the macros (run record "r13"). That is 5%
-over the specification's size limit of 100,000 cells, and within the half by
-which a synthesized netlist may exceed it. The ingress, the power stage and
-the SIG decoder hold most of the excess over the first estimate.
+LANES = 2 gives 105,204 cells with the macros (run record "r13"). The write
+data registers of section 6.5 bring it to 109,239 cells and 16,583
+flip-flops (synthesis of the network change, run record "r19"). Their part is
+1,062 flip-flops (1,024 data bits, 36 write request bits and a second pair of
+write selects) and a second set of write multiplexers, because each buffer
+selects its own words. The block is therefore 9% over the specification's
+size limit of 100,000 cells, and within the half by which a synthesized
+netlist may exceed it. The ingress, the power stage and the SIG decoder hold
+most of the excess over the first estimate.
 
 
 3. Memories
@@ -658,26 +664,44 @@ Each pass reads a group of four words in two cycles, with both macros read
 together (512 bits), and writes the results to the same four words in two
 later cycles. The butterfly does LANES / 4 radix-4 butterflies per cycle, so
 the eight butterflies of a group take 32 / LANES cycles, which is one frame.
-Every access keeps to its own offsets in the frame, listed below.
+Every access keeps to its own offsets in the frame, listed below. An offset
+is the cycle in which an access is requested. A read request goes to the macro
+port registers at the next edge. A write request first waits one cycle in the
+write request registers while its data passes the write data registers
+(section 6.4), so it reaches the macro port registers one edge later than a
+read.
 
 +-----------------------------+-------------------------+-------------------------+
 | Access                      | LANES = 2 (16 cycles)   | LANES = 4 (8 cycles)    |
 +=============================+=========================+=========================+
 | engine read, two word pairs | offsets 0 and 2         | offsets 0 and 2         |
 +-----------------------------+-------------------------+-------------------------+
-| engine write, two word      | offsets 12 and 13       | offsets 4 and 5         |
-| pairs                       |                         |                         |
+| engine write request, two   | offsets 12 and 13       | offsets 4 and 5         |
+| word pairs                  |                         |                         |
++-----------------------------+-------------------------+-------------------------+
+| engine write at the macro   | offsets 13 and 14       | offsets 5 and 6         |
+| port                        |                         |                         |
 +-----------------------------+-------------------------+-------------------------+
 | readout read                | odd cycles              | odd cycles              |
 +-----------------------------+-------------------------+-------------------------+
-| fill word write             | every cycle except the  | every cycle except the  |
-|                             | two engine writes       | two engine writes       |
+| fill word write request     | every cycle except the  | every cycle except the  |
+|                             | two engine write        | two engine write        |
+|                             | requests                | requests                |
 +-----------------------------+-------------------------+-------------------------+
 
 The engine reads on even offsets and the readout on odd cycles, so the two
-never meet in the network read register. Fill words and engine results share
-the macro write buses, and the fill is held off in the two write cycles of
-every group. The readout reads one word every two cycles at full rate.
+never meet in the network read register. The engine's writes take the macro
+port at offsets on which it never reads, and the readout and the fill always
+work on the other buffer. The fill is held off in the two write request cycles
+of every group. The readout reads one word every two cycles at full rate.
+
+Each pass reads the words that the previous pass wrote. The last write request
+of a pass comes at offset 13 (LANES = 2) or 5 (LANES = 4), and the macro takes
+that write at the first edge of the next frame. The next pass requests its
+first read at offset 0 of that frame at the earliest, so the read reaches the
+macro two edges after the write. A newly filled buffer is ordered in the same
+way. The engine's first read request comes at least two cycles after the last
+fill request and reaches the macro one edge after the fill's write.
 
 The cycle counts below are measured in simulation at both values of LANES.
 The block uses LANES = 2, at which the workload run reports 12,384 cycles per
@@ -715,11 +739,25 @@ register, in three cycles. The address register at the hub launches at edge 0,
 the macro captures the address at edge 1, the data is captured in the network
 read register at edge 2, and the permutation writes it into the read group
 register at edge 3. An assertion in the RTL checks this latency in every bench
-run. A write leaves the write group register and reaches the macro pins
-through the pair select and the fill select in one cycle, with no flip-flop
-at the macro side. Each of the four buffer macros has its own copy of the two
-selects, one register for every two lanes, so that no select spans the hub.
-The network has no multicycle or false-path exception.
+run.
+
+A write is requested in the cycle before edge 0, like a read. At edge 0 the
+pair and fill selects of each macro are registered, the fill register takes
+the fill word, and the request and its address enter the macro's write request
+register. In the next cycle the selects choose the macro's word from the write
+group register or the fill register, and the macro's own write data register
+takes it at edge 1, as the macro port registers take the request. The write
+data register drives the macro pins with no logic in between, and the macro
+takes the write at edge 2, one edge later than a read requested in the same
+cycle. The selects are set only for the buffer that the engine writes, and a
+buffer whose selects are clear takes the fill word. The RTL holds a copy of
+the two selects for every macro and every two lanes. Synthesis merges the
+copies of one buffer, which hold the same bit, so each buffer is left with one
+register of each select. Because the selects of the two buffers differ,
+synthesis keeps all four write data registers. An assertion in the RTL checks
+in every bench run that the macro port registers take each write exactly two
+edges after its request and that no read request of a macro meets a waiting
+write. The network has no multicycle or false-path exception.
 
 6.5 Engine parts
 ----------------
@@ -736,6 +774,12 @@ The parts of the engine and the network are built as listed below.
 | write group register | one group (1,024 bits) and a 64-bit side register. The      |
 |                      | permutations of passes 0 and 1 are applied as the results   |
 |                      | enter it.                                                   |
++----------------------+-------------------------------------------------------------+
+| write data registers | one 256-bit register per buffer macro (1,024 bits), which   |
+|                      | takes engine results and fill words and drives the macro's  |
+|                      | write data pins. A write request register per macro (an     |
+|                      | enable and an 8-bit address, 36 bits in all) delays each    |
+|                      | write request by one cycle to match.                        |
 +----------------------+-------------------------------------------------------------+
 | readout buffer       | three words, which cover the three cycles from a read to    |
 |                      | its arrival. A read is issued on credits from the           |
@@ -755,7 +799,9 @@ The parts of the engine and the network are built as listed below.
 +----------------------+-------------------------------------------------------------+
 
 The engine's clock gate drives the butterfly, the read chains and the write
-group register (section 9.4).
+group register (section 9.4). The write data and write request registers run
+on the free-running clock, because they also take fill words while the engine
+is idle.
 
 7. SIG decoder
 ==============
@@ -1056,8 +1102,10 @@ gated clock as toggling. The three gates and their domains are listed below.
 | Gate                     | Functional enable              | Gated clock                | Free-running clk             |
 +==========================+================================+============================+==============================+
 | ``u_fft.u_clock_gate``   | the engine is busy             | butterfly, read chains,    | network read register, fill  |
-|                          |                                | write group register       | register, readout buffer,    |
-|                          |                                |                            | buffer macros, control       |
+|                          |                                | write group register       | register, write data and     |
+|                          |                                |                            | write request registers,     |
+|                          |                                |                            | readout buffer, buffer       |
+|                          |                                |                            | macros, control              |
 +--------------------------+--------------------------------+----------------------------+------------------------------+
 | ``u_power.u_clock_gate`` | a table write, or work in the  | the whole stage with       | the register that holds      |
 |                          | stage that the grid does not   | ``u_alloc``                | whether work was in the      |
@@ -1124,37 +1172,43 @@ streams keep most of their inside budget for wire.
 
 The tightest planned paths at SS are listed below. The read cycle and the grid add
 are counted without the credit of the early macro clock, which adds 60 ps to
-their margins. The write cycle counts that clock against it.
+their margins. The write data cycle counts that clock against it.
 
-+----------------------------------------------+------+-------+----------+
-| Item                                         | Read | Write | Grid add |
-+==============================================+======+=======+==========+
-| launch clock-to-output (macro with derate,   | 240  | 100   | 240      |
-| or register and derates)                     |      |       |          |
-+----------------------------------------------+------+-------+----------+
-| wire, up to 160 um buffered                  | 300  | 300   |          |
-+----------------------------------------------+------+-------+----------+
-| buffer select, permutation, or bypass select | 35   | 150   | 40       |
-+----------------------------------------------+------+-------+----------+
-| 48-bit saturating add                        |      |       | 230      |
-+----------------------------------------------+------+-------+----------+
-| capture setup (register, or macro with       | 20   | 55    | 25       |
-| derate)                                      |      |       |          |
-+----------------------------------------------+------+-------+----------+
-| setup uncertainty                            | 25   | 25    | 25       |
-+----------------------------------------------+------+-------+----------+
-| early macro clock                            |      | 60    |          |
-+----------------------------------------------+------+-------+----------+
-| total (ps)                                   | 620  | 690   | 560      |
-+----------------------------------------------+------+-------+----------+
-| margin of 833 ps                             | 213  | 143   | 273      |
-+----------------------------------------------+------+-------+----------+
++----------------------------------------------+------+--------+-------+----------+
+| Item                                         | Read | Write  | Write | Grid add |
+|                                              |      | select | data  |          |
++==============================================+======+========+=======+==========+
+| launch clock-to-output (macro with derate,   | 240  | 100    | 100   | 240      |
+| or register and derates)                     |      |        |       |          |
++----------------------------------------------+------+--------+-------+----------+
+| wire, up to 160 um buffered                  | 300  | 300    | 300   |          |
++----------------------------------------------+------+--------+-------+----------+
+| buffer select, pair and fill selects, or     | 35   | 150    |       | 40       |
+| bypass select                                |      |        |       |          |
++----------------------------------------------+------+--------+-------+----------+
+| 48-bit saturating add                        |      |        |       | 230      |
++----------------------------------------------+------+--------+-------+----------+
+| capture setup (register, or macro with       | 20   | 20     | 55    | 25       |
+| derate)                                      |      |        |       |          |
++----------------------------------------------+------+--------+-------+----------+
+| setup uncertainty                            | 25   | 25     | 25    | 25       |
++----------------------------------------------+------+--------+-------+----------+
+| early macro clock                            |      |        | 60    |          |
++----------------------------------------------+------+--------+-------+----------+
+| total (ps)                                   | 620  | 595    | 540   | 560      |
++----------------------------------------------+------+--------+-------+----------+
+| margin of 833 ps                             | 213  | 238    | 293   | 273      |
++----------------------------------------------+------+--------+-------+----------+
 
-The read cycle runs from the buffer macro to the network read register, the
-write cycle from the write group register through the pair and fill selects to
-the macro pins, and the grid add from the bank's read data through the bypass
-select and the add to the sum register. If placed timing misses on one of
-them, its RTL is restructured first.
+The read cycle runs from the buffer macro to the network read register. The
+write select cycle runs from the write group register and the fill register
+through the pair and fill selects to the write data register, and the write
+data cycle from that register to the macro pins. Both write cycles are counted
+with the whole wire between the hub and the macro, so they hold wherever
+placement puts the write data register along that route. The grid add runs
+from the bank's read data through the bypass select and the add to the sum
+register. If placed timing misses on one of them, its RTL is restructured
+first.
 
 12. Floorplan
 =============

@@ -299,9 +299,9 @@ module rupa_fft #(
 
     // Both ready signals are registered from the next buffer state, because
     // the ingress decides its sample admission on them. A fill word is taken
-    // only in a cycle in which the engine does not write, because both use
-    // the same macro write buses. In reset the begin ready reads high, which
-    // no unit sees, and is right for the first cycle after reset.
+    // only in a cycle in which the engine does not request a write. In reset
+    // the begin ready reads high, which no unit sees, and is right for the
+    // first cycle after reset.
     always_ff @(posedge clk) begin
         if (reset) begin
             fill_begin_ready <= 1'b1;
@@ -671,11 +671,16 @@ module rupa_fft #(
     // Macro ports
     // ------------------------------------------------------------------------
 
+    logic       write_request [2][2];
+    logic       read_request [2][2];
+    logic [7:0] request_address [2][2];
+    logic       store_request [2][2];
+    logic [7:0] store_address [2][2];
     logic       macro_enable [2][2];
     logic       macro_write [2][2];
     logic [7:0] macro_address [2][2];
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int buffer_index = 0; buffer_index < 2; buffer_index++) begin
             for (int macro_index = 0; macro_index < 2; macro_index++) begin
                 logic engine_here;
@@ -684,19 +689,50 @@ module rupa_fft #(
                 engine_here = engine_access && engine_pointer == 1'(buffer_index);
                 readout_here = readout_read && readout_pointer == 1'(buffer_index) && readout_macro == 1'(macro_index);
                 fill_here = fill_write && fill_pointer == 1'(buffer_index) && (^fill_count) == 1'(macro_index);
+                write_request[buffer_index][macro_index] = (engine_here && engine_writing) || fill_here;
+                read_request[buffer_index][macro_index] = (engine_here && !engine_writing) || readout_here;
+                if (engine_here) begin
+                    request_address[buffer_index][macro_index] = macro_index == 0 ? word_even[8:1] : word_odd[8:1];
+                end else if (readout_here) begin
+                    request_address[buffer_index][macro_index] = readout_word_address[8:1];
+                end else begin
+                    request_address[buffer_index][macro_index] = fill_count[8:1];
+                end
+            end
+        end
+    end
+
+    // Write requests wait one cycle here while their data passes the write
+    // data registers in the network.
+    always_ff @(posedge clk) begin
+        for (int buffer_index = 0; buffer_index < 2; buffer_index++) begin
+            for (int macro_index = 0; macro_index < 2; macro_index++) begin
+                if (reset) begin
+                    store_request[buffer_index][macro_index] <= 1'b0;
+                end else begin
+                    store_request[buffer_index][macro_index] <= write_request[buffer_index][macro_index];
+                end
+                if (write_request[buffer_index][macro_index]) begin
+                    store_address[buffer_index][macro_index] <= request_address[buffer_index][macro_index];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int buffer_index = 0; buffer_index < 2; buffer_index++) begin
+            for (int macro_index = 0; macro_index < 2; macro_index++) begin
                 if (reset) begin
                     macro_enable[buffer_index][macro_index] <= 1'b0;
                     macro_write[buffer_index][macro_index] <= 1'b0;
                 end else begin
-                    macro_enable[buffer_index][macro_index] <= engine_here || readout_here || fill_here;
-                    macro_write[buffer_index][macro_index] <= (engine_here && engine_writing) || fill_here;
+                    macro_enable[buffer_index][macro_index] <= store_request[buffer_index][macro_index] || read_request[buffer_index][macro_index];
+                    macro_write[buffer_index][macro_index] <= store_request[buffer_index][macro_index];
                 end
-                if (engine_here) begin
-                    macro_address[buffer_index][macro_index] <= macro_index == 0 ? word_even[8:1] : word_odd[8:1];
-                end else if (readout_here) begin
-                    macro_address[buffer_index][macro_index] <= readout_word_address[8:1];
-                end else if (fill_here) begin
-                    macro_address[buffer_index][macro_index] <= fill_count[8:1];
+                if (store_request[buffer_index][macro_index]) begin
+                    macro_address[buffer_index][macro_index] <= store_address[buffer_index][macro_index];
+                end else if (read_request[buffer_index][macro_index]) begin
+                    macro_address[buffer_index][macro_index] <= request_address[buffer_index][macro_index];
                 end
             end
         end
@@ -777,6 +813,7 @@ module rupa_fft #(
         .result_samples       (butterfly_output_samples),
         .engine_writing       (engine_writing),
         .engine_write_second  (engine_write_second),
+        .engine_buffer        (engine_pointer),
         .write_data           (write_data),
         .fill_word            (fill_word),
         .readout_push         (readout_token[2]),
@@ -804,6 +841,23 @@ module rupa_fft #(
         $past(reset, 1) || $past(reset, 2) || $past(reset, 3) || group_load_second == $past(engine_read_second, 3));
     assert property (@(posedge clk) disable iff (reset) !group_load_first || $past(engine_macro_read, 2));
     assert property (@(posedge clk) disable iff (reset) !group_load_second || $past(engine_macro_read, 2));
+
+    // Write latency: the port registers take each write exactly two edges
+    // after its request, as the write data register takes its data. A read
+    // of a macro never meets a waiting write.
+    logic [3:0] write_requested;
+    logic [3:0] write_waiting;
+    logic [3:0] write_issued;
+    logic [3:0] read_requested;
+
+    assign write_requested = {write_request[1][1], write_request[1][0], write_request[0][1], write_request[0][0]};
+    assign write_waiting = {store_request[1][1], store_request[1][0], store_request[0][1], store_request[0][0]};
+    assign write_issued = {macro_write[1][1], macro_write[1][0], macro_write[0][1], macro_write[0][0]};
+    assign read_requested = {read_request[1][1], read_request[1][0], read_request[0][1], read_request[0][0]};
+
+    assert property (@(posedge clk) disable iff (reset)
+        $past(reset, 1) || $past(reset, 2) || write_issued == $past(write_requested, 2));
+    assert property (@(posedge clk) disable iff (reset) (write_waiting & read_requested) == 4'd0);
 
     // Engine reads and writes keep to their frame offsets
     assert property (@(posedge clk) disable iff (reset) !((engine_read_first || engine_read_second) && engine_writing));

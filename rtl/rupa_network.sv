@@ -28,6 +28,7 @@ module rupa_network #(
     input  logic [127:0] result_samples,
     input  logic         engine_writing,
     input  logic         engine_write_second,
+    input  logic         engine_buffer,
     output logic [255:0] write_data [2][2],
 
     input  logic [255:0] fill_word,
@@ -200,7 +201,7 @@ module rupa_network #(
     end
 
     // ------------------------------------------------------------------------
-    // Macro write data
+    // Write data registers
     // ------------------------------------------------------------------------
 
     logic [255:0] fill_data;
@@ -209,8 +210,10 @@ module rupa_network #(
         fill_data <= fill_word;
     end
 
-    // Each buffer macro has its own write select, one copy for every two lanes,
-    // so the selects stay local to the macro pins they drive.
+    // Each buffer macro has its own write select, one copy for every two lanes.
+    // The selects are set only for the buffer that the engine writes. This
+    // keeps the two buffers' selects and write data registers apart, which
+    // would otherwise hold the same bits and be merged by synthesis.
     logic write_engine [2][2][4];
     logic write_second [2][2][4];
 
@@ -218,18 +221,21 @@ module rupa_network #(
         for (int buffer = 0; buffer < 2; buffer++) begin
             for (int macro = 0; macro < 2; macro++) begin
                 for (int quarter = 0; quarter < 4; quarter++) begin
-                    write_engine[buffer][macro][quarter] <= engine_writing;
-                    write_second[buffer][macro][quarter] <= engine_write_second;
+                    write_engine[buffer][macro][quarter] <= engine_writing && engine_buffer == 1'(buffer);
+                    write_second[buffer][macro][quarter] <= engine_write_second && engine_buffer == 1'(buffer);
                 end
             end
         end
     end
 
-    always_comb begin
+    // The macro pins are driven straight from these registers, which split
+    // the path from the selects to the macro into two cycles. A write
+    // therefore reaches its macro one cycle after its select.
+    always_ff @(posedge clk) begin
         for (int buffer = 0; buffer < 2; buffer++) begin
             for (int macro = 0; macro < 2; macro++) begin
                 for (int lane = 0; lane < 8; lane++) begin
-                    write_data[buffer][macro][32*lane +: 32] = write_engine[buffer][macro][lane/2]
+                    write_data[buffer][macro][32*lane +: 32] <= write_engine[buffer][macro][lane/2]
                         ? write_group[write_second[buffer][macro][lane/2]][macro][lane]
                         : fill_data[32*lane +: 32];
                 end
