@@ -65,7 +65,7 @@ export PDN_TCL             = $(RUPA_FLOW)/pdn.tcl
 # ------------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RUPA_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(RUPA_FLOW)/pins.tcl
-export POST_RESIZE_TCL               = $(RUPA_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(RUPA_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL          = $(RUPA_FLOW)/density_release.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
