@@ -87,16 +87,30 @@ signoff: $(RUPA_BUILD)/final.gds
 	tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"
 
 # ----------------------------------------------------------------------------
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC
+# Hand-off views: GDS, abstract LEF, Liberty, netlist, SPEF and SDC
 # ----------------------------------------------------------------------------
-RUPA_VIEWS = build/views
+RUPA_VIEWS      = build/views
+RUPA_VIEWS_WORK = build/views_work
+RUPA_SIGNOFF    = build/signoff/rupa
+RUPA_VIEWS_RUN  = RUPA_BUILD=$(RUPA_BUILD) RUPA_VIEWS=$(RUPA_VIEWS) RUPA_VIEWS_WORK=$(RUPA_VIEWS_WORK) \
+                  RUPA_PARASITICS=$(RUPA_SIGNOFF)/parasitics RUPA_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+                  openroad -no_splash -threads 2 -exit flow/views.tcl
 
+# The SPEF files are sign-off's own extraction, so sign-off must have run.
 views: $(RUPA_BUILD)/final.gds
-	mkdir -p $(RUPA_VIEWS)
-	RUPA_CORNER=SS RUPA_BUILD=$(RUPA_BUILD) RUPA_VIEWS=$(RUPA_VIEWS) RUPA_ROOT=$(CURDIR) openroad -exit flow/views.tcl
-	RUPA_CORNER=FF RUPA_BUILD=$(RUPA_BUILD) RUPA_VIEWS=$(RUPA_VIEWS) RUPA_ROOT=$(CURDIR) openroad -exit flow/views.tcl
-	cp $(RUPA_BUILD)/final.gds  $(RUPA_VIEWS)/rupa.gds
-	cp $(RUPA_BUILD)/final.v    $(RUPA_VIEWS)/rupa.v
-	cp $(RUPA_BUILD)/final.spef $(RUPA_VIEWS)/rupa.spef
-	cp constraints/func.sdc     $(RUPA_VIEWS)/rupa_func.sdc
-	cp constraints/shift.sdc    $(RUPA_VIEWS)/rupa_shift.sdc
+	@for corner in SS TT FF; do \
+	  test -s $(RUPA_SIGNOFF)/parasitics/$$corner.spef || \
+	    { echo "views: no $(RUPA_SIGNOFF)/parasitics/$$corner.spef, run the sign-off first"; exit 1; }; \
+	done
+	rm -rf $(RUPA_VIEWS) $(RUPA_VIEWS_WORK)
+	mkdir -p $(RUPA_VIEWS) $(RUPA_VIEWS_WORK)
+	RUPA_CORNER=SS $(RUPA_VIEWS_RUN) > $(RUPA_VIEWS_WORK)/views_ss.log 2>&1
+	RUPA_CORNER=FF $(RUPA_VIEWS_RUN) > $(RUPA_VIEWS_WORK)/views_ff.log 2>&1
+	RUPA_CORNER=TT $(RUPA_VIEWS_RUN) > $(RUPA_VIEWS_WORK)/views_tt.log 2>&1
+	python3 scripts/lef_outline.py $(RUPA_VIEWS_WORK)/rupa.abstract.lef flow/config.mk $(RUPA_VIEWS)/rupa.lef
+	cat $(RUPA_VIEWS_WORK)/sram_blackboxes.v $(RUPA_BUILD)/final.v > $(RUPA_VIEWS)/rupa.v
+	cp $(RUPA_BUILD)/final.gds $(RUPA_VIEWS)/rupa.gds
+	cp $(RUPA_SIGNOFF)/parasitics/SS.spef $(RUPA_VIEWS)/rupa_ss.spef
+	cp $(RUPA_SIGNOFF)/parasitics/FF.spef $(RUPA_VIEWS)/rupa_ff.spef
+	set -o pipefail; python3 scripts/check_views.py --views $(RUPA_VIEWS) --work $(RUPA_VIEWS_WORK) \
+	  --build $(RUPA_BUILD) --signoff $(RUPA_SIGNOFF) --flow-home $(FLOW_HOME) | tee $(RUPA_VIEWS_WORK)/check.log

@@ -146,3 +146,63 @@ later, while the reference model was written. The cases are listed below.
 |       | about R+4100 and gave a second record with a |          |                                              | twice without the hold   |                    |
 |       | new burst number.                            |          |                                              |                          |                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+
+3. Review of the network write change
+=====================================
+
+The write path to the buffer macros was restructured after RTL freeze, because
+r14's sign-off missed setup by 89.5 ps on it (run record "r14 First full
+sign-off"). The changed sections of the specification (2, 6.3 to 6.5, 9.4 and
+11.2) were reviewed against the requirements alone, without the RTL, by
+working the cases of latency, read-after-write spacing, port collisions,
+reset, scan, bus widths and throughput through the text. The findings are
+listed below.
+
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| ID    | Failing case                                 | Severity | Fix, or reason for none                      | Covered by               | Status             |
++=======+==============================================+==========+==============================================+==========================+====================+
+| R3-1  | An engine write at offset 12 loads the four  | moderate | None to the structure. The two buffers lie   | global route of r19      | open until r19's   |
+|       | write data registers with W0, W1 and the     |          | in different arms, so a shared 512-bit bus   | (usage of the channels   | global route is    |
+|       | fill word twice, so 1,024 write bits leave   |          | forked at the hub before the change too, and | where the arms meet the  | read               |
+|       | the hub where the plan has a 512-bit write   |          | each arm still receives the 512 bits of its  | hub)                     |                    |
+|       | path. The second pair of selects serves only |          | own buffer. Separate selects let each arm's  |                          |                    |
+|       | to keep the two buffers' registers apart.    |          | wire end at a register of its own, where     |                          |                    |
+|       |                                              |          | synthesis would merge shared ones. The cost  |                          |                    |
+|       |                                              |          | is routing at the hub, which is judged at    |                          |                    |
+|       |                                              |          | global route.                                |                          |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R3-2  | A reset whose first edge falls between a     | moderate | Reset clears the enable bits of the write    | bench run reset (one-    | fixed in the text; |
+|       | write request and the macro's edge had no    |          | request and port registers, and the outcome  | cycle reset in mid-      | the three edge     |
+|       | stated outcome, and an unreset request       |          | for each edge is stated (specification 6.4). | traffic) and the write-  | cases are not      |
+|       | enable would leave the macro's write enable  |          | The RTL already reset both.                  | latency assertion in     | covered            |
+|       | unknown after a one-cycle reset.             |          |                                              | every run. A case for    |                    |
+|       |                                              |          |                                              | each of the three edge   |                    |
+|       |                                              |          |                                              | positions is not         |                    |
+|       |                                              |          |                                              | written.                 |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R3-3  | Section 11.2 left out the select registers'  | low      | Columns for the select pins (620 ps, margin  | placed and routed timing | fixed in the text  |
+|       | path to 512 multiplexer select pins and the  |          | 213 ps) and for the write data with the      | of r19                   |                    |
+|       | address cycle.                               |          | address (540 ps, margin 293 ps) are added.   |                          |                    |
+|       |                                              |          | The select path is counted with the whole    |                          |                    |
+|       |                                              |          | hub-to-macro wire, so it holds wherever      |                          |                    |
+|       |                                              |          | placement puts the merged register.          |                          |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R3-4  | A fill write requested at offset 6 and a     | low      | No fault in the design: a buffer's fill      | assertion that no read   | fixed in the text  |
+|       | readout read at offset 7 would both load a   |          | starts only when the buffer is free, which   | request meets a waiting  |                    |
+|       | macro's port registers at the end of offset  |          | it becomes after its readout's last word.    | write, in every bench    |                    |
+|       | 7, and the text ordered fill and readout     |          | The rule is stated for both modes            | run, live_backpressure   |                    |
+|       | only in replay.                              |          | (specification 6.3).                         | among them               |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R3-5  | The throughput limit is written as 24,600 /  | low      | None to the limit, which is the              | bench run workload       | fixed in the text  |
+|       | LANES + 1,050 where the requirements give    |          | specification's reading of 'about'. The text |                          |                    |
+|       | about 24,600 / LANES + 1,000.                |          | gives both, and 12,384 cycles meet both      |                          |                    |
+|       |                                              |          | (13,350 and 13,300).                         |                          |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
+| R3-6  | The size paragraph added 1,062 flip-flops to | low      | The paragraph now counts from the flow       | synthesis and placement  | fixed in the text  |
+|       | the first synthesis's 14,658 and claimed     |          | mapping at LANES = 2 (15,521 flip-flops      | of r19                   |                    |
+|       | every count within the 100,000-cell limit    |          | before the change, 16,583 after) and states  |                          |                    |
+|       | beside 105,204 and 109,239 cells.            |          | that the block is 9% over the size limit and |                          |                    |
+|       |                                              |          | within the half that a synthesized netlist   |                          |                    |
+|       |                                              |          | may exceed it by. The placed utilization of  |                          |                    |
+|       |                                              |          | r19 is recorded in its run record.           |                          |                    |
++-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+

@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   integration.rst    Hand-off views and chip integration requirements
+   integration.rst    Datasheet of the hard macro rupa for chip integration
    ===========================================================================
 
 =====================================
-Concretion-RUPA integration notes
+Concretion-RUPA integration datasheet
 =====================================
 
 1. Block
@@ -12,189 +12,158 @@ Concretion-RUPA integration notes
 
 ``rupa`` is the OFDMA resource-unit power analyzer of one receive port. The
 analyzer ASIC carries four instances, one per port of the 4x4 receiver. Each
-instance takes the capture of its port from the digitizer's resampler on the
-west edge and sends its records to the capture controller on the notch edge.
+instance takes the capture of its port from the digitizer's resampler on its
+west edge and sends its records to the capture controller on its notch edge.
 The block is a flat ASAP7 hard macro with one clock, one synchronous reset
-and 16 scan chains, and it has no other domain.
+and 16 scan chains. It has no other clock domain and no asynchronous input.
 
-The outline is an L whose northeast quarter is notched for the capture
-controller's record-memory macros. It is fixed and never grows: a bounding
-box of 316.008 x 287.28 um with a notch of 158.004 x 143.64 um, so the L
-covers 68,087 um2. The abstract LEF gives the same polygon.
+Figures that a run measured are collected in section 12, each with the run
+that measured it. The hand-off views of section 11 come from the same run.
+That run did not pass sign-off, and section 12 gives its misses.
 
-2. Hand-off views
-=================
+2. Outline
+==========
 
-The views below are built from the final routed database of the block. The
-SRAM macros inside the block have typical timing views only, so the block's
-internal timing rests on them with a 10% derate.
+The block is an L whose northeast quarter is notched. The notch is kept free
+for the capture controller's record-memory macros, and the block never uses
+it. The outline is fixed and never grows. Its corners are listed below in um,
+counter-clockwise from the block's origin at the southwest corner.
 
-+--------------+------------------------------------------------------------------------+
-| View         | Content                                                                |
-+==============+========================================================================+
-| GDS          | layout of the block, drawn as the L polygon                            |
-+--------------+------------------------------------------------------------------------+
-| abstract LEF | L outline, signal pins, M9 supply pins, and obstructions on every      |
-|              | layer up to M8 over the L, so no chip signal crosses the block         |
-+--------------+------------------------------------------------------------------------+
-| netlist      | Verilog netlist with the scan chains stitched, supply nets not         |
-|              | included                                                               |
-+--------------+------------------------------------------------------------------------+
-| Liberty SS   | 0.63 V, 100 C, the setup corner                                        |
-+--------------+------------------------------------------------------------------------+
-| Liberty FF   | 0.77 V, 0 C, the fast hold corner                                      |
-+--------------+------------------------------------------------------------------------+
-| SPEF         | parasitics of the routed block, from the kit's single extraction rule  |
-|              | set                                                                    |
-+--------------+------------------------------------------------------------------------+
-| SDC          | the block's constraints in the modes func and shift, as signed off     |
-+--------------+------------------------------------------------------------------------+
++--------+----------+----------+
+| Corner | x        | y        |
++========+==========+==========+
+| 1      | 0        | 0        |
++--------+----------+----------+
+| 2      | 316.008  | 0        |
++--------+----------+----------+
+| 3      | 316.008  | 143.640  |
++--------+----------+----------+
+| 4      | 158.004  | 143.640  |
++--------+----------+----------+
+| 5      | 158.004  | 287.280  |
++--------+----------+----------+
+| 6      | 0        | 287.280  |
++--------+----------+----------+
 
-Each Liberty view is written in a session that loads its own corner alone,
-from the block's constraints without a driving cell on the clock port, so its
-arcs do not count that cell's delay.
+The bounding box is 316.008 x 287.28 um (90,783 um2), the notch 158.004 x
+143.64 um (22,696 um2), and the L covers 68,087 um2. The core lies 1.08 um
+inside every edge of the L. The Liberty views give the L's area.
 
-3. Supply
-=========
+LEF has no outline other than a rectangle, so the abstract's SIZE is the
+bounding box. The L is given by the obstructions instead. Every routing layer
+from M1 to M9 is obstructed over the L and nowhere else, with the pin shapes
+left open, so the notch is free on every layer. A placer that reads the
+abstract treats the bounding box as the block's footprint, and the notch
+macros must be placed with that in mind (for example with the block's
+placement blockage cut back to the L). The abstract's header lists the six
+corners.
+
+3. Pins
+=======
+
+The signal pins lie on the edges below. Every pin is a rectangle of 0.024 x
+0.3 um whose outer end lies on the outline, on M4 on a vertical edge and on
+M5 on a horizontal one. The pins of a group are spread evenly over the span
+given, in bus-bit order.
+
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+| Pins                                | Count | Edge                  | Layer | Span (um)                 |
++=====================================+=======+=======================+=======+===========================+
+| ``s_axis_tdata``, ``s_axis_tuser``, | 37    | west, x = 0           | M4    | y 35.91 to 107.73         |
+| ``s_axis_tlast``, ``s_axis_tvalid``,|       |                       |       |                           |
+| ``s_axis_tready``                   |       |                       |       |                           |
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+| ``m_axis_tdata``, ``m_axis_tuser``, | 69    | notch edge of the     | M5    | x 244.906 to 314.008      |
+| ``m_axis_tlast``, ``m_axis_tvalid``,|       | south arm, y = 143.64 |       |                           |
+| ``m_axis_tready``                   |       |                       |       |                           |
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+| ``scan_in[0:7]``, ``scan_out[0:7]`` | 17    | south, y = 0          | M5    | x 39.002 to 78.002        |
+| in pairs, then ``rst_n``            |       |                       |       |                           |
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+| ``clk``                             | 1     | south, y = 0          | M5    | x 79.002                  |
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+| ``scan_en``, then ``scan_in[8:15]`` | 17    | south, y = 0          | M5    | x 80.002 to 119.002       |
+| and ``scan_out[8:15]`` in pairs     |       |                       |       |                           |
++-------------------------------------+-------+-----------------------+-------+---------------------------+
+
+The function of every port is given in the Concretion-RUPA interface
+document, section 1. The exact pin boxes are those of the abstract LEF.
+
+4. Supply and power grid
+========================
 
 The block has one supply pair, VDD and VSS, at 0.70 V typical. Its pins are
-the vertical M9 straps of the block's mesh, which cover the whole L. The
-block's own grid runs from M9 down through M8, M7, M6 and M5 to the rails on
-M1 and M2, and M8 and M9 carry no signal.
+the vertical M9 straps of the block's own mesh, 1.6 um wide, in pairs on a
+pitch of 21.6 um. The first VSS strap lies at x = 5.28 um and the first VDD
+strap at x = 8.48 um. The 15 pairs run from y = 1.07 um up to y = 286.21 um
+over the west arm and up to y = 142.64 um over the south arm. Below them the
+block's grid has an M8 mesh (horizontal, same pitch), straps on M7, M6 and
+M5, and rails on M2 and M1.
 
-The static IR drop allowed is 3% of the supply on each rail, from the chip's
-supply to any cell. The drops of the chip grid and of the block grid add, so
-the 3% is split between the two levels as below.
+The chip must join every M9 strap of every instance, with its own straps laid
+on the block's pins. The chip may lay nothing else on M9 over the L, and
+nothing on M8 over the L, because the abstract obstructs both there.
 
-+----------------------------------------------+-------+-----------+
-| Part                                         | Share | At 0.70 V |
-+==============================================+=======+===========+
-| block, from its M9 pins to every cell and    | 2%    | 14 mV     |
-| macro pin                                    |       |           |
-+----------------------------------------------+-------+-----------+
-| chip, from its supply to the block's M9 pins | 1%    | 7 mV      |
-+----------------------------------------------+-------+-----------+
-| total                                        | 3%    | 21 mV     |
-+----------------------------------------------+-------+-----------+
+The static IR drop allowed to a cell of the block is 3% of the supply on each
+rail. The block's sign-off uses that 3% inside the block alone, from its M9
+pins, held ideal along their whole length, to every cell and macro pin. The
+drop of the chip's grid down to the M9 pins, including the drop along the
+straps, adds to it. If the chip holds every cell of the block to the same 3%
+overall, the chip's share is what the block's measured drop leaves, as
+listed in section 12. A chip that keeps to that share must verify it against
+the figure of the run it integrates, because the block's own allowance is the
+whole 3%.
 
-The block's analysis holds every M9 pin at the supply along its whole length,
-so the drop along the M9 straps themselves belongs to the chip's share. The
-chip must join every M9 strap of the block, with feed points close enough that
-the drop along any strap stays inside the chip's share. The block's sign-off
-checks the specification's limit of 3% on its own grid, and the 2% share is
-the block's design target within it. The block's power is
-taken from the routed run with the activity of the sustained replay workload.
-The SRAM part of it is an estimate of 19.6 mW (3.0 mW for each of the four
-256x256 macros, 2.0 for the 256x128, 1.2 for each of the four 256x64 and 0.8
-for the 256x32).
+The block's power on the sustained replay workload at TT is given in section
+12. Its SRAM part rests on estimates (3.0 mW for each 256x256 macro, 2.0 for
+the 256x128, 1.2 for each 256x64 and 0.8 for the 256x32), because the kit's
+macro models carry no power data.
 
-===========================  ===============================
-Figure                       Value
-===========================  ===============================
-block power, func, workload  to be given from the routed run
-block IR drop, VDD and VSS   to be given from the routed run
-===========================  ===============================
+5. Routing layers
+=================
 
-4. Pins
-=======
+Inside the block, signals are routed on M1 to M7 and M8 and M9 carry only
+power. The chip routes nothing over the L on M1 to M8. It may route freely
+over the notch on every layer, and it reaches the signal pins from outside
+the L on M4 (west edge) and M5 (south and notch edges).
 
-The signal pins lie on the edges below. Their exact positions and layers are
-those of the abstract LEF.
-
-+------------------------+------------------------------+-------+-----------------------------+
-| Edge                   | Pins                         | Count | Connects to                 |
-+========================+==============================+=======+=============================+
-| west edge of the hub   | ``s_axis_*``                 | 37    | the port's resampler        |
-+------------------------+------------------------------+-------+-----------------------------+
-| notch edge of the      | ``m_axis_*``                 | 69    | the capture controller      |
-| south arm (y = 128 at  |                              |       |                             |
-| the first outline)     |                              |       |                             |
-+------------------------+------------------------------+-------+-----------------------------+
-| middle of the hub's    | ``clk``                      | 1     | the chip clock tree         |
-| south edge             |                              |       |                             |
-+------------------------+------------------------------+-------+-----------------------------+
-| hub's south edge       | ``rst_n``, ``scan_en``,      | 34    | chip reset and test control |
-|                        | ``scan_in``, ``scan_out``    |       |                             |
-+------------------------+------------------------------+-------+-----------------------------+
-
-5. Clock
+6. Clock
 ========
 
-``clk`` is the only clock, 1.2 GHz from the digitizer's synthesizer, and it
-enters at one pin in the middle of the hub's south edge. The block's port
-budgets count from the mean clock arrival at its registers. The chip must
-therefore balance its tree to each block's clk pin with the block's insertion
-delay, so that the block's registers are clocked together with those of the
-resampler and the capture controller. The figures below are to be given from
-the routed run.
+``clk`` is the only clock, 1.2 GHz (833.3 ps) from the digitizer's
+synthesizer. It enters at one pin in the middle of the hub's south edge, where
+the block's tree is rooted. The block's timing assumes an ideal edge at that
+pin, with no source latency, and it keeps the clock uncertainty of 25 ps for
+setup and 8 ps for hold as its only margin for jitter and for skew between
+the chip's registers and its own.
 
-+------------------------------------------+--------+---------------------------------+
-| Figure                                   | Corner | Value                           |
-+==========================================+========+=================================+
-| insertion delay, clk pin to registers    | SS     | to be given from the routed run |
-| (mean)                                   |        |                                 |
-+------------------------------------------+--------+---------------------------------+
-| insertion delay, clk pin to registers    | FF     | to be given from the routed run |
-| (mean)                                   |        |                                 |
-+------------------------------------------+--------+---------------------------------+
-| skew at the port registers               | SS     | to be given from the routed run |
-+------------------------------------------+--------+---------------------------------+
-| skew at the port registers               | FF     | to be given from the routed run |
-+------------------------------------------+--------+---------------------------------+
+The insertion delay is the mean clock arrival at the block's registers,
+counted from the clk pin. Section 12 gives it at SS, TT and FF. It is counted
+without a driver on the pin. Sign-off models the chip's driver as a
+BUFx2_ASAP7_75t_R, which adds the delay listed in section 12. The port
+budgets of section 7 count from the mean register arrival. The chip must
+therefore deliver the edge to each instance's clk pin one insertion delay
+ahead of the registers that exchange data with it (the resampler and the
+capture controller), at every corner.
 
-Inside the block the symbol-buffer and grid macros are clocked about 60 ps
-ahead of the registers that talk to them. This is part of the block's own
-timing and needs nothing from the chip.
+The registers at the ports lie within the port skew of section 12 of the
+mean. Inside the block the symbol-buffer and grid macros are clocked about
+60 ps ahead of the registers that talk to them. This is part of the block's
+own timing and needs nothing from the chip.
 
-6. Reset
-========
+7. Timing at the ports
+======================
 
-``rst_n`` is synchronous and active low, and the block has no synchronizer on
-it. The chip must drive it from a register clocked by ``clk`` within the
-budget of section 8. A reset of one cycle is enough. Each of the four
-instances may be reset alone, because the reset of one block touches no other
-block.
-
-From the first edge after ``rst_n`` is sampled low, neither stream transfers.
-A record that was being sent is cut without TLAST, so the capture controller
-must find the next record by ``m_axis_tuser[0]`` and not by a count of words.
-After the release ``s_axis_tready`` stays low for about 259 cycles while the
-block clears its history and grid. The source must then open every
-configuration packet with the first-word mark (``s_axis_tuser[1]``), because
-the block drops configuration words until it sees one.
-
-7. Scan
-=======
-
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-lengths balanced to within one flip-flop. ``scan_en`` selects shift and also
-opens every clock gate. The chip's test controller connects to the chains
-as listed below.
-
-====================  ==================================
-Item                  Value
-====================  ==================================
-chains                16
-flip-flops per chain  to be given from the netlist
-shift clock           ``clk`` at up to 200 MHz
-scan_en in function   held at 0
-port budget in shift  2.0 ns outside the block, each way
-SRAM macros           not in the chains
-====================  ==================================
-
-Capture at speed uses the func mode timing with ``scan_en`` at 0. Only the
-modes func and shift are signed off.
-
-8. Port budgets
-===============
+7.1 Budgets
+-----------
 
 The chip-level paths to and from the block must meet the budgets below in the
-func mode, counted from the mean clock arrival at the block's registers. The
-outside figure is the part of the 833.3 ps cycle that the chip may use, and
-the block keeps the rest less 25 ps of setup uncertainty. Minimum delays are
-0, so the chip must hold its outputs to the block until the clock edge at the
-block's registers. The block's timing assumes a BUFx2_ASAP7_75t_R driving each
-input and a load of 5 fF on each output.
+func mode. The outside figure is the part of the cycle that the chip may use,
+counted from the mean register arrival, and the block keeps the rest less the
+25 ps setup uncertainty. Minimum delays are 0, so the chip must hold its
+outputs to the block until the mean register arrival. The block's sign-off
+assumed a BUFx2_ASAP7_75t_R driving each input and a load of 5 fF on each
+output.
 
 +--------------------------------------+-----------------------------+--------------+-------------+
 | Ports                                | Chip side                   | Outside (ps) | Inside (ps) |
@@ -213,8 +182,103 @@ input and a load of 5 fF on each output.
 | ``scan_out``                         |                             |              |             |
 +--------------------------------------+-----------------------------+--------------+-------------+
 
-9. Configuration source
-=======================
+In the shift mode every port has 2.0 ns outside the block.
+
+7.2 Liberty arcs
+----------------
+
+The Liberty views count every arc from the clk pin, so each arc includes the
+insertion delay. Their figures are nominal at the corner. They carry neither
+the 5% OCV derate nor the clock uncertainty, which the chip's timing applies
+as it does to any cell. Each output has one clock-to-output table, the late
+one, so a hold check at the chip on a path that starts at the block sees the
+late figure. Section 12 gives the early figure beside it. The output tables
+treat the routed wire between the last driver and the pin only roughly, and
+section 12 gives their largest difference from the routed timing.
+
+7.3 Worked example
+------------------
+
+The example takes ``m_axis_tvalid`` at SS with the r14 figures of section
+12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
+the capture controller's registers one insertion delay later, as section 6
+requires. Then the following holds.
+
+1. The block's registers are clocked at the mean arrival, 411.7 ps.
+2. The Liberty arc at the 5 fF load gives the output at 682.5 ps, which is
+   682.5 - 411.7 = 270.8 ps after the mean arrival. That is inside the
+   block's budget of 508 ps.
+3. The capture controller's next edge comes at 411.7 + 833.3 = 1,245.0 ps.
+   Less the 25 ps uncertainty, the chip has 1,245.0 - 25 - 682.5 = 537.5 ps
+   for its wire and its register's setup, against the 300 ps that the budget
+   guarantees.
+
+An input follows the same rule. At SS the setup arc of ``s_axis_tvalid``
+(rising) is -36.4 ps, so data may reach the pin up to 36.4 ps after the clk
+pin's capturing edge, at 833.3 + 36.4 = 869.7 ps. The resampler launches at
+the mean arrival, 411.7 ps, so the budget of 330 ps brings the data at
+741.7 ps, and 869.7 - 741.7 - 25 = 103.0 ps remain. Its hold arc (rising) of
+150.4 ps asks that the data stay until 150.4 ps after the pin's edge. The
+resampler's next data can leave no earlier than 411.7 ps with the minimum
+delay of 0, so 411.7 - 150.4 - 8 = 253.3 ps remain at SS. At FF, the corner
+that decides hold, the same sum gives 262.5 - 142.3 - 8 = 112.2 ps.
+
+8. Reset
+========
+
+``rst_n`` is synchronous and active low, and the block has no synchronizer on
+it. The chip must drive it from a register clocked by ``clk``, within the
+budget of section 7. A reset of one cycle, sampled low at one edge, is
+enough. Each instance may be reset alone, since the reset of one block
+touches no other block. The port behaviour is listed below, for a reset
+sampled low at edge k and high at edge j.
+
++----------------------------------+-------------------------------------------------------------+
+| Time                             | Ports                                                       |
++==================================+=============================================================+
+| edge k                           | a transfer at this edge may complete, and its beat or word  |
+|                                  | is lost                                                     |
++----------------------------------+-------------------------------------------------------------+
+| from edge k+1 until the units    | ``s_axis_tready`` and ``m_axis_tvalid`` are low, and        |
+| leave reset at edge j+1          | ``s_axis_tvalid`` and ``m_axis_tready`` are ignored         |
++----------------------------------+-------------------------------------------------------------+
+| from edge j+1                    | the block clears its history and grid in 256 cycles, and    |
+|                                  | ``s_axis_tready`` stays low                                 |
++----------------------------------+-------------------------------------------------------------+
+| 259 cycles after edge j+1        | ``s_axis_tready`` rises (the interface allows 255 to 264)   |
++----------------------------------+-------------------------------------------------------------+
+
+A record that was being sent is cut without TLAST, so the capture controller
+must find the next record by ``m_axis_tuser[0]`` and not by a count of words.
+The source must open every configuration packet with the first-word mark
+(``s_axis_tuser[1]``), because after reset the block drops configuration
+words until it sees one. The Concretion-RUPA interface document, section 6.5,
+gives every case.
+
+9. Scan
+=======
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, balanced
+to within one flip-flop. Their lengths are given in section 12. ``scan_en``
+selects shift and also opens every clock gate through its test enable. The
+SRAM macros are not in the chains. The test items are listed below.
+
+====================  ========================================
+Item                  Value
+====================  ========================================
+chains                16
+shift clock           ``clk`` at up to 200 MHz
+``scan_en``           1 in shift, held at 0 in function
+port budget in shift  2.0 ns outside the block, each way
+capture               at speed in the func mode timing
+====================  ========================================
+
+Only the modes func and shift are signed off. The Liberty views leave
+``scan_en`` free, so it and the scan ports have arcs. The chip sets it by
+case analysis in each mode, as the hand-off constraints do.
+
+10. Configuration source
+========================
 
 The configuration packets come in the same stream as the samples. With a live
 source, a table packet sent while a burst is in process is refused, and
@@ -225,3 +289,123 @@ packet, and send none between the next burst's L-STF and its end. The rule
 and its figure are given in the Concretion-RUPA interface document,
 section 7. A replay source needs no such gap, because the block holds it with
 ``s_axis_tready``.
+
+11. Hand-off views
+==================
+
+``make views`` writes the views below into build/views from the final
+database and from sign-off's extraction, and then checks them. Each Liberty
+view is written in a session that loads its corner alone, from the func mode
+constraints without a driver on the ports, because with the driver every arc
+from clk would count that cell's delay. The Liberty header comment and its
+comment attribute state that SRAM timing rests on a typical-only macro
+model, so arcs through the SRAM macros are estimates.
+
++------------------+-------------------------------------------------------------+--------------------+
+| File             | Content                                                     | Corner             |
++==================+=============================================================+====================+
+| rupa.gds         | layout, the file that sign-off judged                       |                    |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa.lef         | abstract: bounding box, pins, M9 supply pins, obstructions  |                    |
+|                  | on M1 to M9 over the L                                      |                    |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_ss.lib      | timing model, setup and clock-to-output                     | SS, 0.63 V, 100 C  |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_tt.lib      | timing model                                                | TT, 0.70 V, 25 C   |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_ff.lib      | timing model, hold                                          | FF, 0.77 V, 0 C    |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa.v           | netlist of the final database with the scan chains, no      |                    |
+|                  | supply nets, fillers or taps, SRAM macros as black boxes    |                    |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_ports.v     | the block's port list as a black-box module                 |                    |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_ss.spef     | parasitics of sign-off's extraction, max RC                 | SS                 |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_ff.spef     | parasitics of sign-off's extraction, min RC                 | FF                 |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_func.sdc    | func mode constraints as signed off, with the budget        | reference register |
+|                  | reference named                                             | chosen at SS       |
++------------------+-------------------------------------------------------------+--------------------+
+| rupa_shift.sdc   | shift mode constraints as signed off, with the budget       | reference register |
+|                  | reference named                                             | chosen at SS       |
++------------------+-------------------------------------------------------------+--------------------+
+
+The kit's extraction rules have one corner, so the SS and FF parasitics are
+the same extraction. The hand-off constraints count the port budgets from one
+register, the one nearest the mean clock arrival at SS. Sign-off picks the
+register nearest the mean at each corner, so at FF it counted from another
+one.
+
+The views are checked by scripts/check_views.py, which ``make views`` runs and
+which fails on any miss. It holds the abstract's pins to the database (every
+port, its layer, box, direction and edge) and its obstructions to the L. It
+holds each Liberty view's ports, pin capacitances, clock pin, supply pins and
+area to the database, and each arc to a timing report of the same corner
+made in the same session without derates. It holds the netlist's ports,
+instances, masters and pin connections to the database, and it times the
+netlist with each hand-off constraint file in OpenSTA, which must leave no
+port or endpoint unconstrained. It holds the SPEF files to sign-off's own,
+and the GDS to the file that sign-off judged, with nothing drawn in the
+notch. The SS and FF SPEF files cannot be checked for a difference between
+max and min RC, because there is none.
+
+12. Measured figures
+====================
+
+The figures below were measured on run r14. The timing figures come from
+``make views`` on r14's final database with sign-off's extraction, the others
+from r14's sign-off run.
+
++-------------------------------------------+--------+----------------------------------------+-----+
+| Figure                                    | Corner | Value                                  | Run |
++===========================================+========+========================================+=====+
+| sign-off verdict                          |        | SIGNOFF FAIL, not signed off           | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| worst setup slack, func                   | SS     | -89.5 ps (131 endpoints)               | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| worst hold slack, func                    | FF     | -7.8 ps (32 endpoints)                 | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| insertion delay, clk pin to registers     | SS     | 411.7 ps                               | r14 |
+| (mean)                                    |        |                                        |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| insertion delay                           | TT     | 316.5 ps                               | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| insertion delay                           | FF     | 262.5 ps                               | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| added by the modelled BUFx2 driver on clk | SS, FF | 38.5 ps, 14.0 ps                       | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| port skew, port registers about the mean  | SS     | 82.5 ps (``reset_ingress``)            | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS     | 672.5 ps at 1.44 fF, 682.5 ps at 5 fF  | r14 |
+| Liberty                                   |        |                                        |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``m_axis_tvalid`` clock-to-output, rise,  | FF     | 382.6 ps at 1.44 fF, 387.2 ps at 5 fF  | r14 |
+| Liberty                                   |        |                                        |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 621.5 ps, 359.5 ps                     | r14 |
+| rise, 5 fF, routed timing                 |        |                                        |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 852.9 ps, 535.1 ps                     | r14 |
+| Liberty at 5 fF                           |        |                                        |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``s_axis_tvalid`` setup, rise             | SS     | -36.4 ps                               | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``s_axis_tvalid`` hold, rise              | SS, FF | 150.4 ps, 142.3 ps                     | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| ``m_axis_tready`` hold, rise              | SS, FF | 271.1 ps, 186.1 ps                     | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| largest difference of a Liberty output    | SS     | 29.2 ps below it on ``scan_out[14]``,  | r14 |
+| table from the routed timing at 5 fF      |        | within 14.4 ps on the stream ports     |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| power on the workload                     | TT     | 90.4 mW (clock network 19.2, macros    | r14 |
+|                                           |        | 38.0 from the SRAM estimates, leakage  |     |
+|                                           |        | 1.4)                                   |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| static IR drop inside the block           | TT     | VDD 1.03%, VSS 1.01% (7.2 mV)          | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| left to the chip of an overall 3%         | TT     | VDD 1.97% (13.8 mV), VSS 1.99%         | r14 |
+|                                           |        | (13.9 mV)                              |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| flip-flops per scan chain                 |        | 967 to 968                             | r14 |
++-------------------------------------------+--------+----------------------------------------+-----+

@@ -692,8 +692,11 @@ read.
 The engine reads on even offsets and the readout on odd cycles, so the two
 never meet in the network read register. The engine's writes take the macro
 port at offsets on which it never reads, and the readout and the fill always
-work on the other buffer. The fill is held off in the two write request cycles
-of every group. The readout reads one word every two cycles at full rate.
+work on the other buffer. A buffer's fill starts only once the buffer is
+free, which it becomes after its readout's last read, so a fill write never
+meets a readout read of the same buffer, in replay and live operation alike.
+The fill is held off in the two write request cycles of every group. The
+readout reads one word every two cycles at full rate.
 
 Each pass reads the words that the previous pass wrote. The last write request
 of a pass comes at offset 13 (LANES = 2) or 5 (LANES = 4), and the macro takes
@@ -725,6 +728,10 @@ cycles more, which drain the pipeline and settle the next shift.
 | limit for a 4096-point symbol,       | 13,350             | 7,200              |
 | 24,600 / LANES + 1,050               |                    |                    |
 +--------------------------------------+--------------------+--------------------+
+
+The requirements give about 24,600 / LANES + 1,000 cycles. The
+specification's limit reads "about" as 1,050, and 12,384 also meets the
+requirements' own figure of 13,300.
 
 In replay the next fill of a buffer (4,352 samples with guard interval)
 follows its readout, and 1,024 + 4,352 is below 12,384, so the engine sets
@@ -758,6 +765,13 @@ synthesis keeps all four write data registers. An assertion in the RTL checks
 in every bench run that the macro port registers take each write exactly two
 edges after its request and that no read request of a macro meets a waiting
 write. The network has no multicycle or false-path exception.
+
+Reset clears the enable bits of the write request registers and of the macro
+port registers. The data, address, select and write data registers have no
+reset. A write whose request was registered before the first reset edge, but
+which had not reached the port registers, is dropped. A write already in the
+port registers at the first reset edge completes at that edge. The buffers'
+contents are undefined after a reset, and both buffers are free.
 
 6.5 Engine parts
 ----------------
@@ -1174,41 +1188,48 @@ The tightest planned paths at SS are listed below. The read cycle and the grid a
 are counted without the credit of the early macro clock, which adds 60 ps to
 their margins. The write data cycle counts that clock against it.
 
-+----------------------------------------------+------+--------+-------+----------+
-| Item                                         | Read | Write  | Write | Grid add |
-|                                              |      | select | data  |          |
-+==============================================+======+========+=======+==========+
-| launch clock-to-output (macro with derate,   | 240  | 100    | 100   | 240      |
-| or register and derates)                     |      |        |       |          |
-+----------------------------------------------+------+--------+-------+----------+
-| wire, up to 160 um buffered                  | 300  | 300    | 300   |          |
-+----------------------------------------------+------+--------+-------+----------+
-| buffer select, pair and fill selects, or     | 35   | 150    |       | 40       |
-| bypass select                                |      |        |       |          |
-+----------------------------------------------+------+--------+-------+----------+
-| 48-bit saturating add                        |      |        |       | 230      |
-+----------------------------------------------+------+--------+-------+----------+
-| capture setup (register, or macro with       | 20   | 20     | 55    | 25       |
-| derate)                                      |      |        |       |          |
-+----------------------------------------------+------+--------+-------+----------+
-| setup uncertainty                            | 25   | 25     | 25    | 25       |
-+----------------------------------------------+------+--------+-------+----------+
-| early macro clock                            |      |        | 60    |          |
-+----------------------------------------------+------+--------+-------+----------+
-| total (ps)                                   | 620  | 595    | 540   | 560      |
-+----------------------------------------------+------+--------+-------+----------+
-| margin of 833 ps                             | 213  | 238    | 293   | 273      |
-+----------------------------------------------+------+--------+-------+----------+
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| Item                                   | Read | Write data   | Write select | Write data   | Grid  |
+|                                        |      | via selects  | pins         | and address  | add   |
++========================================+======+==============+==============+==============+=======+
+| launch clock-to-output (macro with     | 240  | 100          | 100          | 100          | 240   |
+| derate, or register and derates)       |      |              |              |              |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| select fan-out to 512 multiplexers     |      |              | 100          |              |       |
+| (buffer tree)                          |      |              |              |              |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| wire, up to 160 um buffered            | 300  | 300          | 300          | 300          |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| buffer select, pair and fill selects   | 35   | 150          | 75           |              | 40    |
+| (data through them, or select to       |      |              |              |              |       |
+| output), or bypass select              |      |              |              |              |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| 48-bit saturating add                  |      |              |              |              | 230   |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| capture setup (register, or macro with | 20   | 20           | 20           | 55           | 25    |
+| derate)                                |      |              |              |              |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| setup uncertainty                      | 25   | 25           | 25           | 25           | 25    |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| early macro clock                      |      |              |              | 60           |       |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| total (ps)                             | 620  | 595          | 620          | 540          | 560   |
++----------------------------------------+------+--------------+--------------+--------------+-------+
+| margin of 833 ps                       | 213  | 238          | 213          | 293          | 273   |
++----------------------------------------+------+--------------+--------------+--------------+-------+
 
 The read cycle runs from the buffer macro to the network read register. The
-write select cycle runs from the write group register and the fill register
-through the pair and fill selects to the write data register, and the write
-data cycle from that register to the macro pins. Both write cycles are counted
-with the whole wire between the hub and the macro, so they hold wherever
-placement puts the write data register along that route. The grid add runs
-from the bank's read data through the bypass select and the add to the sum
-register. If placed timing misses on one of them, its RTL is restructured
-first.
+write select cycle has two paths into the write data register: the data from
+the write group register and the fill register through the pair and fill
+selects, and the select registers' own path to the multiplexers' select pins.
+Synthesis merges the copies of each buffer's selects, so one register drives
+512 select pins through a buffer tree. The write data cycle runs from the write data register to the
+macro pins, and the address and enable take the same route from the macro port
+registers at the hub in the same cycle. Each write cycle is counted with the
+whole wire between the hub and the macro, so it holds wherever placement puts
+the write data register along that route. The grid add runs from the bank's
+read data through the bypass select and the add to the sum register. If placed
+timing misses on one of them, its RTL is restructured first.
 
 12. Floorplan
 =============

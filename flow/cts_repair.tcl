@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Hooks are sourced inside a procedure, and the procedures below share these
-global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_distance_cost
+global block rupa_macro_clocks rupa_macro_lead rupa_wire_per_um rupa_distance_cost clock_root
 global rupa_macros macro_input correction best_net best_error lead best_tap best_offset leaf_of depth_of
 set block [ord::get_db_block]
 
@@ -137,6 +137,113 @@ proc choose_tap {roots x y target {reach inf}} {
   return $best
 }
 
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+# The tree builder balances a gated branch against the free ones coarsely. In
+# r18 two of the power stage's gate copies clocked their registers 80 to 100 ps
+# ahead of the block's mean. Each gate's clock pin moves to the tap of the free
+# tree that brings the mean arrival at its registers nearest to the block's
+# mean, where they lie more than 30 ps from it, and a clock buffer left
+# without a load goes.
+proc registers_under {net} {
+  set pins {}
+  foreach branch [tree_nets $net] {
+    foreach iterm [$branch getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Taps of the free tree within REACH um of (X, Y), nearest estimated arrival to
+# TARGET first
+proc ranked_taps {x y target reach count} {
+  global rupa_wire_per_um clock_root
+  set ranked {}
+  foreach net [tree_nets $clock_root] {
+    set driver [net_driver $net]
+    if {![llength $driver] || [string match rupa_* [get_full_name [lindex $driver 0]]]} {
+      continue
+    }
+    lassign $driver driver_pin driver_x driver_y
+    set arrival [rise_arrival $driver_pin]
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$arrival ne "" && $distance <= $reach} {
+      lappend ranked [list $net [expr {abs($arrival + $rupa_wire_per_um * $distance - $target)}]]
+    }
+  }
+  return [lmap entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] {lindex $entry 0}]
+}
+
+set units      [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_root [$block findNet clk]
+set block_mean [mean_arrival [all_registers -clock_pins]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match rupa_* [$inst getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set pins [registers_under [[$inst findITerm GCLK] getNet]]
+  set offset [mean_arrival $pins]
+  if {$offset eq ""} {
+    continue
+  }
+  set offset [expr {$offset - $block_mean}]
+  if {abs($offset) <= 30.0} {
+    utl::info FLW 964 "$name: [llength $pins] registers [format %+.1f $offset] ps from the mean of [format %.1f $block_mean] ps"
+    continue
+  }
+
+  # Each candidate tap is tried alone, and the gate keeps the best, its own
+  # branch included
+  lassign [$inst getLocation] x y
+  set clock_iterm [$inst findITerm CLK]
+  set from   [$clock_iterm getNet]
+  set best   $from
+  set best_offset $offset
+  set target [expr {[rise_arrival [get_pins $name/CLK]] - $offset}]
+  foreach tap [ranked_taps [expr {double($x) / $units}] [expr {double($y) / $units}] $target 60.0 3] {
+    $clock_iterm disconnect
+    $clock_iterm connect $tap
+    estimate_parasitics -placement
+    set now [expr {[mean_arrival $pins] - $block_mean}]
+    if {abs($now) < abs($best_offset)} {
+      set best $tap
+      set best_offset $now
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  if {$best ne $from && [llength [$from getITerms]] == 1} {
+    set driver [[lindex [$from getITerms] 0] getInst]
+    if {[regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]]} {
+      [$driver findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $from
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 963 "$name: [llength $pins] registers [format %+.1f $offset] -> [format %+.1f $best_offset] ps\
+    from the mean of [format %.1f $block_mean] ps, clock pin on [$best getName]"
+}
+
 # Targets from the registers' arrivals, before any macro is hung on the tree
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set rupa_macros {}
@@ -158,7 +265,9 @@ foreach entry $rupa_macro_clocks {
 # Each macro gets a clock buffer of its own beside its clock pin, so that the
 # tap sees one buffer input and the macro pin's load stays local. The buffer
 # and wire delay is not known ahead, so each round corrects the target by the
-# error of the round before, and the best tap wins.
+# error of the round before, and the best tap wins. Taps lie within 60 um of
+# the macro: in r18 a grid bank hung on the trunk's root with a long wire, and
+# the arrivals below it moved.
 #
 # A macro behind a clock gate gets a copy of the gate of its own ahead of the
 # buffer, taken from the ungated tree. On the gate's own tree no tap came
@@ -212,20 +321,20 @@ if {[llength $gated]} {
 }
 
 # Hangs every macro at the tap that brings its clock pin nearest to its lead
-# ahead of its registers, in up to three rounds
+# ahead of its registers, in up to five rounds
 proc hang_macros {} {
-  global rupa_macros macro_input correction best_net best_error lead best_tap best_offset leaf_of depth_of
+  global rupa_macros macro_input correction best_net best_error lead
   array unset best_net
   array unset best_error
   foreach macro $rupa_macros {
     $macro_input([[lindex $macro 0] getName]) disconnect
   }
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     foreach macro $rupa_macros {
       lassign $macro inst roots x y registers
       set name [$inst getName]
       set target [expr {$registers - $lead($name) - $correction($name)}]
-      $macro_input($name) connect [choose_tap $roots $x $y $target]
+      $macro_input($name) connect [choose_tap $roots $x $y $target 60.0]
     }
     estimate_parasitics -placement
     set settled 1

@@ -4,7 +4,7 @@
 
 # Sign-off's extraction of a long straight wire puts most of its coupling at
 # the sink's end, so its wire delays came out 20 to 60% above the global
-# route's estimate on r14 (runs/r18_grt_signoff_correlation.rst). Scaling the
+# route's estimate on r14 (run record "r18 Global-route timing against sign-off"). Scaling the
 # signal layers' resistance by 1.2 at the slow corner brought the mean gap of
 # the network writes to -4.8 ps. The fast corner keeps the layer values, so
 # hold repair sees the wires as they are estimated.

@@ -44,6 +44,7 @@ no overflow and timing nearly met.
 | `make signoff` | every stage, `signoff run signoff/rupa.toml` and the project's own checks |
 | `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
 | `signoff run signoff/rupa.toml --record` | a whole run that renews runs/signoff.csv, to be committed |
+| `make views` | hand-off views in build/views from the final database and sign-off's parasitics, checked by scripts/check_views.py; `-o build/rupa/final.gds` keeps make from redoing the stages of a finished run |
 
 A failing `signoff` item that is not yet fixed stands in signoff/pending with
 its figure. The project's own checks (scripts/own_checks.sh) use keys without

@@ -106,11 +106,12 @@ Open:
   database finds one path at -226.8 ps that the repair did not see; the cause
   is not found (runs/r11_r12_placement_repair.rst).
 * `make signoff` has not run end to end from a clean checkout; r14's stages
-  ran one by one in a worktree. The commands of `make views` ran on r14's
-  final views, one session a corner: the m_axis_tvalid clock-to-output is
-  672 ps in the SS model and 383 ps in the FF model, and the abstract LEF was
-  written. The target itself was not run, since its make rules would have
-  rebuilt r14's stages.
+  ran one by one in a worktree. `make views` ran on r14's final database and
+  sign-off's parasitics, with `-o` on its GDS so that r14's stages were not
+  rebuilt, and its check of the views passed. The hand-off figures are in
+  doc/integration.rst, section 12. The Liberty output tables come within
+  14 ps of the routed timing on the stream ports and 29 ps on scan_out, and
+  they carry the late clock-to-output only.
 * Detailed routing took 2.25 hours on 8 threads and 37.9 GB in r14, so two
   runs cannot route at once on this machine, and the ECO stage's router was
   stopped by the memory limit when it ran beside the sign-off run.
@@ -143,7 +144,7 @@ Icarus Verilog and Python 3 with NumPy.
 | `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
 | `make flow-eco` | the ECO stage on trial: repair on the routed database, then routing again |
 | `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml` and the project's own checks (scripts/own_checks.sh) |
-| `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS and FF (one session each), netlist, SPEF, SDC |
+| `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, port module, SPEF, SDC; then scripts/check_views.py |
 | `make check` | `signoff` on the function checks |
 | `make early` | `signoff --early` on the placed database |
 
