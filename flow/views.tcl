@@ -152,7 +152,7 @@ foreach object [concat [$block getNets] [$block getInsts]] {
     incr renamed
   }
 }
-utl::info FLW 960 "$renamed names matched to the parasitics"
+utl::info FLW 970 "$renamed names matched to the parasitics"
 
 set spef $::env(RUPA_PARASITICS)/$corner.spef
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
