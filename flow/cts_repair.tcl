@@ -201,13 +201,13 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set pins [registers_under [[$inst findITerm GCLK] getNet]]
-  set offset [mean_arrival $pins]
-  if {$offset eq ""} {
+  set gate_offset [mean_arrival $pins]
+  if {$gate_offset eq ""} {
     continue
   }
-  set offset [expr {$offset - $block_mean}]
-  if {abs($offset) <= 30.0} {
-    utl::info FLW 964 "$name: [llength $pins] registers [format %+.1f $offset] ps from the mean of [format %.1f $block_mean] ps"
+  set gate_offset [expr {$gate_offset - $block_mean}]
+  if {abs($gate_offset) <= 30.0} {
+    utl::info FLW 964 "$name: [llength $pins] registers [format %+.1f $gate_offset] ps from the mean of [format %.1f $block_mean] ps"
     continue
   }
 
@@ -217,16 +217,16 @@ foreach inst [$block getInsts] {
   set clock_iterm [$inst findITerm CLK]
   set from   [$clock_iterm getNet]
   set best   $from
-  set best_offset $offset
-  set target [expr {[rise_arrival [get_pins $name/CLK]] - $offset}]
+  set gate_best_offset $gate_offset
+  set target [expr {[rise_arrival [get_pins $name/CLK]] - $gate_offset}]
   foreach tap [ranked_taps [expr {double($x) / $units}] [expr {double($y) / $units}] $target 60.0 3] {
     $clock_iterm disconnect
     $clock_iterm connect $tap
     estimate_parasitics -placement
     set now [expr {[mean_arrival $pins] - $block_mean}]
-    if {abs($now) < abs($best_offset)} {
+    if {abs($now) < abs($gate_best_offset)} {
       set best $tap
-      set best_offset $now
+      set gate_best_offset $now
     }
   }
   $clock_iterm disconnect
@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 963 "$name: [llength $pins] registers [format %+.1f $offset] -> [format %+.1f $best_offset] ps\
+  utl::info FLW 963 "$name: [llength $pins] registers [format %+.1f $gate_offset] -> [format %+.1f $gate_best_offset] ps\
     from the mean of [format %.1f $block_mean] ps, clock pin on [$best getName]"
 }
 
@@ -320,6 +320,32 @@ if {[llength $gated]} {
   utl::info FLW 954 "own gate copies for [join $gated {, }]"
 }
 
+# A macro's own buffer, and its gate copy, stand beside the tap's driver and
+# drive the long wire to the macro. Hung by a long wire on the tap itself, the
+# banks of r18 slowed the trunk nets, and within 60 um of the macros r19 found
+# no tap early enough.
+proc place_feed {name tap} {
+  global block macro_input
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set driver [net_driver $tap]
+  if {![llength $driver]} {
+    return
+  }
+  lassign $driver driver_pin driver_x driver_y
+  set feed [$macro_input($name) getInst]
+  set buffer [[[[$block findInst $name] findITerm clk] getNet] getITerms]
+  foreach iterm $buffer {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      break
+    }
+  }
+  $feed setLocation [expr {round(($driver_x + 1.0) * $units)}] [expr {round($driver_y * $units)}]
+  if {$buffer ne $feed} {
+    $buffer setLocation [expr {round(($driver_x + 4.0) * $units)}] [expr {round($driver_y * $units)}]
+  }
+}
+
 # Hangs every macro at the tap that brings its clock pin nearest to its lead
 # ahead of its registers, in up to five rounds
 proc hang_macros {} {
@@ -334,7 +360,9 @@ proc hang_macros {} {
       lassign $macro inst roots x y registers
       set name [$inst getName]
       set target [expr {$registers - $lead($name) - $correction($name)}]
-      $macro_input($name) connect [choose_tap $roots $x $y $target 60.0]
+      set tap [choose_tap $roots $x $y $target 200.0]
+      $macro_input($name) connect $tap
+      place_feed $name $tap
     }
     estimate_parasitics -placement
     set settled 1
@@ -373,6 +401,7 @@ proc hang_macros {} {
       set best_net($name) [lindex $roots 0]
     }
     $macro_input($name) connect $best_net($name)
+    place_feed $name $best_net($name)
   }
   estimate_parasitics -placement
   foreach macro $rupa_macros {
