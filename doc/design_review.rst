@@ -171,14 +171,20 @@ listed below.
 |       |                                              |          | is routing at the hub, which is judged at    |                          |                    |
 |       |                                              |          | global route.                                |                          |                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
-| R3-2  | A reset whose first edge falls between a     | moderate | Reset clears the enable bits of the write    | bench run reset (one-    | fixed in the text; |
-|       | write request and the macro's edge had no    |          | request and port registers, and the outcome  | cycle reset in mid-      | the three edge     |
-|       | stated outcome, and an unreset request       |          | for each edge is stated (specification 6.4). | traffic) and the write-  | cases are not      |
-|       | enable would leave the macro's write enable  |          | The RTL already reset both.                  | latency assertion in     | covered            |
-|       | unknown after a one-cycle reset.             |          |                                              | every run. A case for    |                    |
-|       |                                              |          |                                              | each of the three edge   |                    |
-|       |                                              |          |                                              | positions is not         |                    |
-|       |                                              |          |                                              | written.                 |                    |
+| R3-2  | A reset whose first edge falls between a     | moderate | Reset clears the enable bits of the write    | bench run reset, whose   | fixed in the text; |
+|       | write request and the macro's edge had no    |          | request and port registers, and the outcome  | sixteen one-cycle resets | edge cases         |
+|       | stated outcome, and an unreset request       |          | for each edge is stated (specification 6.4). | put the first reset edge | covered, their     |
+|       | enable would leave the macro's write enable  |          | The RTL already reset both.                  | on each edge of both     | write outcome not  |
+|       | unknown after a one-cycle reset.             |          |                                              | engine write requests    | checked            |
+|       |                                              |          |                                              | and of fill writes, each |                    |
+|       |                                              |          |                                              | followed by a record     |                    |
+|       |                                              |          |                                              | that must arrive, and    |                    |
+|       |                                              |          |                                              | the write-latency        |                    |
+|       |                                              |          |                                              | assertion in every run.  |                    |
+|       |                                              |          |                                              | Whether a write is       |                    |
+|       |                                              |          |                                              | dropped or completes is  |                    |
+|       |                                              |          |                                              | not visible at the       |                    |
+|       |                                              |          |                                              | ports.                   |                    |
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
 | R3-3  | Section 11.2 left out the select registers'  | low      | Columns for the select pins (620 ps, margin  | placed and routed timing | fixed in the text  |
 |       | path to 512 multiplexer select pins and the  |          | 213 ps) and for the write data with the      | of r19                   |                    |

@@ -1462,8 +1462,10 @@ take under 40 s together in Verilator.
 +-------------------+------------------------------------------------------------------------+
 | grid_conflict     | back-to-back updates of different entries of one bank and of one entry |
 +-------------------+------------------------------------------------------------------------+
-| reset             | a one-cycle reset in mid-traffic that cuts a record, a transfer in the |
-|                   | first cycle after the clear                                            |
+| reset             | a one-cycle reset in mid-traffic that cuts a record, then sixteen      |
+|                   | one-cycle resets during a transform whose first edges meet every       |
+|                   | offset of the engine frame, each followed by a record that must        |
+|                   | arrive, and a transfer in the first cycle after the clear              |
 +-------------------+------------------------------------------------------------------------+
 | record_queue      | three rejected records under a held m_axis, the third refused, then an |
 |                   | accepted N = 0 burst                                                   |

@@ -461,23 +461,28 @@ HANDLERS = {
 # Runs with an optional reset
 # ----------------------------------------------------------------------------
 class Result:
-    def __init__(self, words, words_before, blocks):
+    def __init__(self, words, parts_before, blocks):
         self.words = words
-        self.words_before = words_before
+        self.parts_before = parts_before
+        self.words_before = [word for part in parts_before for word in part]
         self.blocks = blocks
 
 
-def run(beats, scenario=None, reset=None, timing="early", keep=False):
-    """reset = (reset beat, resume beat); scenario may hold 'before' and 'after' parts.
+def run(beats, scenario=None, resets=None, timing="early", keep=False):
+    """resets = [(reset beat, resume beat), ...]; scenario may hold 'before' (the first part) and 'after'.
 
     Scenario keys give what depends on cycle timing: 'lost' (beat indices of the part lost in
     live operation), 'late', 'grid_busy' and 'record_full' (burst numbers).
     """
     scenario = scenario or {}
-    if reset is None:
+    if not resets:
         block = Block(beats, scenario, timing, keep).run()
         return Result(block.words(), [], [block])
-    reset_beat, resume_beat = reset
-    before = Block(beats[:reset_beat], scenario.get("before", {}), timing, keep).run()
-    after = Block(beats[resume_beat:], scenario.get("after", {}), timing, keep).run()
-    return Result(after.words(), before.words(), [before, after])
+    blocks = []
+    start = 0
+    for index, (reset_beat, resume_beat) in enumerate(resets):
+        part = scenario.get("before" if index == 0 else "after", {})
+        blocks.append(Block(beats[start:reset_beat], part, timing, keep).run())
+        start = resume_beat
+    blocks.append(Block(beats[start:], scenario.get("after", {}), timing, keep).run())
+    return Result(blocks[-1].words(), [block.words() for block in blocks[:-1]], blocks)

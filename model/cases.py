@@ -21,6 +21,11 @@ CONFIG_MARGIN = 64
 # the RTL (LANES = 2). The burst then ends near R+3920 on back-to-back samples, and a search started there,
 # before R+4076, would find its RL-SIG guard interval. Retune the gap when the SIG path latency changes.
 PARITY_GAP = 197
+# Each part of the reset case's write sweep is cut this many samples after R, after its SIG record,
+# while the engine transforms the RL-SIG window and the SIG1 window takes one sample per cycle. Sixteen
+# cuts one sample apart then put the first reset edge on every offset of the engine's 16-cycle frame.
+SWEEP_OFFSET = 6100
+SWEEP_RESETS = 16
 
 # resource unit sizes per bandwidth, laid out in this order
 UNIT_SIZES = {
@@ -64,7 +69,7 @@ class Case:
         self.hold = None
         self.hold_at_grid_end = False
         self.reset = None
-        self.reset_at = None
+        self.reset_at = []
         self.reset_cycles = 1
         self.markers = False
         self.scenario = {}
@@ -403,9 +408,19 @@ def case_reset():
     cut = second_start + REFERENCE_OFFSET + 7615 + 1000
     case.add(bursts[1], "incomplete", length=cut - second_start)
     case.hold = (first["data"][-1], cut - 32)
-    case.reset_at = cut - 16
+    case.reset_at.append(cut - 16)
 
-    # fresh start after the reset, configuration header first
+    # write sweep: a burst whose record shows that the previous reset left a working block, cut one
+    # sample later each time
+    sweep = Burst("he_mu", 80, 1, preamble_only=True, parity_error=True, cfo=19e3, seed=215)
+    for index in range(SWEEP_RESETS):
+        part = case.new_part(seed=113)
+        part.config(0, registers("he_mu", 1, 0, bins=1))
+        part.idle(300)
+        place = case.add(sweep, "lsig_invalid")
+        case.reset_at.append(place["reference"] + SWEEP_OFFSET + index)
+
+    # fresh start after the resets, configuration header first
     after = case.new_part(seed=112)
     after.config(0, registers("eht_mu", 1, bursts[2].skip, bins=2, bin_symbols=1))
     after.config(0, table_packet(bursts[2].entries))
@@ -414,8 +429,14 @@ def case_reset():
     after.idle(300)
     case.notes.append("m_axis_tready is held low from the first burst's last data symbol. It is released "
                       "16 beats before a one-cycle reset, which then cuts the first burst's records (BINS 6) "
-                      "and the second burst after its SIG symbols, before its data symbol 0. After the reset "
-                      "the block is configured again and measures a third burst.")
+                      "and the second burst after its SIG symbols, before its data symbol 0. Sixteen parts "
+                      "follow, each ended by a one-cycle reset. Each holds a burst with an L-SIG parity "
+                      "error, whose SIG record must arrive before that reset and shows that the block "
+                      "works after the reset before it. Each part is cut one sample later than the one "
+                      "before, while the engine transforms the burst's RL-SIG window and its SIG1 window "
+                      "fills. The first edges of these resets meet every offset of the engine frame, and "
+                      "so each of the three edges of both engine write requests and of fill writes. After "
+                      "the last reset the block is configured again and measures a third burst.")
     return case
 
 
@@ -443,21 +464,22 @@ def sample_beats(beats):
 
 
 def build(case):
+    """Beats of every part, each cut at its reset but the last, and the (reset, resume) beats."""
     parts = [part.beats() for part in case.parts]
-    beats = parts[0]
-    reset = None
-    if len(parts) > 1:
-        reset_beat = sample_beats(parts[0])[case.reset_at]
-        beats = parts[0][:reset_beat] + parts[1]
-        reset = (reset_beat, reset_beat)
-    return beats, reset
+    beats = []
+    resets = []
+    for part, cut in zip(parts[:-1], case.reset_at):
+        beats += part[:sample_beats(part)[cut]]
+        resets.append((len(beats), len(beats)))
+    beats += parts[-1]
+    return beats, resets
 
 
-def simulate(case, beats, reset, timing="early", keep=False):
+def simulate(case, beats, resets, timing="early", keep=False):
     scenario = case.scenario
-    if reset:
+    if resets:
         scenario = {"before": case.scenario, "after": {}}
-    return block.run(beats, scenario, reset, timing, keep)
+    return block.run(beats, scenario, resets, timing, keep)
 
 
 def check(case, result):
@@ -474,9 +496,13 @@ def check(case, result):
                 problems.append("burst %d: R off nominal by %d" % (model_burst.number, offset))
             if model_burst.outcome != outcome:
                 problems.append("burst %d: %s, intended %s" % (model_burst.number, model_burst.outcome, outcome))
-            if model_burst.lsig_bits != burst.lsig:
+
+            # a burst cut by a reset decodes only the fields whose windows it reached
+            cut = outcome == "incomplete"
+            if (not cut or "LSIG" in model_burst.windows) and model_burst.lsig_bits != burst.lsig:
                 problems.append("burst %d: L-SIG decoded wrong" % model_burst.number)
-            if burst.form != "legacy" and model_burst.outcome != "lsig_invalid" and model_burst.siga_bits != burst.siga:
+            if (burst.form != "legacy" and model_burst.outcome != "lsig_invalid"
+                    and (not cut or "SIG2" in model_burst.windows) and model_burst.siga_bits != burst.siga):
                 problems.append("burst %d: SIG-A decoded wrong" % model_burst.number)
             if model_burst.accepted and model_burst.symbols != burst.symbols:
                 problems.append("burst %d: N = %d, generated %d" % (model_burst.number, model_burst.symbols,
@@ -524,11 +550,14 @@ def describe(case, beats, result, meta):
                      "to beat %d.\n" % (meta[3], meta[4]))
     elif case.hold:
         lines.append("m_axis_tready held low from beat %d to beat %d.\n" % (meta[3], meta[4]))
-    if case.reset:
-        lines.append("One-cycle reset after %d beats; the bench resumes at beat %d.\n" % (meta[5], meta[7]))
+    for number, (reset_beat, resume_beat) in enumerate(case.reset or [], 1):
+        lines.append("One-cycle reset %d after %d beats; the bench resumes at beat %d.\n"
+                     % (number, reset_beat, resume_beat))
     for part, (blk, expected) in enumerate(zip(result.blocks, case.expect)):
-        if len(result.blocks) > 1:
-            lines.append("\n%s the reset:\n" % ("Before" if part == 0 else "After"))
+        if len(result.blocks) > 1 and part + 1 < len(result.blocks):
+            lines.append("\nBefore reset %d:\n" % (part + 1))
+        elif len(result.blocks) > 1:
+            lines.append("\nAfter the last reset:\n")
         else:
             lines.append("\nBursts:\n")
         bursts = [b for b in blk.bursts if b.reference is not None]
@@ -540,7 +569,7 @@ def describe(case, beats, result, meta):
     lines.append("\nFlags are those of SIG record word 0 [47:32]. Counters are dropped_bursts, "
                  "dropped_config_words, discarded_table_packets and dropped_samples as snapshotted "
                  "into the record.\n")
-    lines.append("\nExpected words: %d%s.\n" % (len(result.words), ", %d before the reset" % len(
+    lines.append("\nExpected words: %d%s.\n" % (len(result.words), ", %d before the resets" % len(
         result.words_before) if case.reset else ""))
     lines.append("\nscenario = %r\n" % (case.scenario,))
     return "".join(lines)
@@ -548,10 +577,10 @@ def describe(case, beats, result, meta):
 
 def write(case):
     started = time.time()
-    beats, reset = build(case)
+    beats, resets = build(case)
     built = time.time()
-    result = simulate(case, beats, reset, "early")
-    late = simulate(case, beats, reset, "late")
+    result = simulate(case, beats, resets, "early")
+    late = simulate(case, beats, resets, "late")
     if late.words != result.words or late.words_before != result.words_before:
         raise block.AmbiguousCase("%s: output depends on free timing" % case.name)
     problems = check(case, result) + check(case, late)
@@ -570,12 +599,18 @@ def write(case):
             markers += [positions[start] for start in burst.data_starts]
     flags = int(case.live) | (int(case.backpressure) << 1) | (int(case.hold_at_grid_end) << 2)
     meta = [len(beats), len(result.words), flags, hold_start, hold_end]
-    if reset:
-        case.reset = reset
-        meta += [reset[0], case.reset_cycles, reset[1]]
+    if resets:
+        case.reset = resets
+        meta += [resets[0][0], case.reset_cycles, resets[0][1]]
     else:
         meta += [0, 0, 0]
-    meta += [len(markers)] + markers + [len(result.words_before)]
+    meta += [len(markers)] + markers + [len(result.parts_before[0]) if resets else 0]
+
+    # later resets: their count, then beat, cycles, resume and words before for each
+    if resets:
+        meta.append(len(resets) - 1)
+        for (reset_beat, resume_beat), words_before in zip(resets[1:], result.parts_before[1:]):
+            meta += [reset_beat, case.reset_cycles, resume_beat, len(words_before)]
 
     folder = CASE_ROOT / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -585,7 +620,7 @@ def write(case):
     with open(folder / "expected.hex", "w") as handle:
         handle.write(header(case.name))
         handle.writelines(word_line(word) for word in result.words)
-    if reset:
+    if resets:
         with open(folder / "expected_before.hex", "w") as handle:
             handle.write(header(case.name))
             handle.writelines(word_line(word) for word in result.words_before)
@@ -597,7 +632,7 @@ def write(case):
     finished = time.time()
     print("%-18s %7d beats %6d words%s  generate %.1f s, model %.1f s, write %.1f s" % (
         case.name, len(beats), len(result.words),
-        " (+%d before reset)" % len(result.words_before) if reset else "",
+        " (+%d before resets)" % len(result.words_before) if resets else "",
         built - started, modelled - built, finished - modelled))
     return len(beats), len(result.words) + len(result.words_before)
 
@@ -612,14 +647,19 @@ def read_case(name):
         value = int(line, 16)
         beats.append(((value >> 40) & 0xFF, (value >> 34) & 1, (value >> 32) & 3, value & 0xFFFFFFFF))
     meta = [int(line, 16) for line in open(folder / "meta.hex") if not line.startswith("//") and line.strip()]
-    reset = (meta[5], meta[7]) if meta[5] else None
+    resets = []
+    if meta[5]:
+        markers = meta[8]
+        resets.append((meta[5], meta[7]))
+        later = meta[10 + markers]
+        resets += [(meta[11 + markers + 4 * i], meta[13 + markers + 4 * i]) for i in range(later)]
     scenario = {}
     for line in open(folder / "case.txt"):
         if line.startswith("scenario = "):
             scenario = ast.literal_eval(line[len("scenario = "):].strip())
-    if reset:
+    if resets:
         scenario = {"before": scenario, "after": {}}
-    return beats, reset, scenario
+    return beats, resets, scenario
 
 
 def main(names):

@@ -115,11 +115,11 @@ def main(arguments):
     started = time.time()
     name = arguments[0]
     folder = Path(arguments[1]) if len(arguments) > 1 else TRACE_ROOT / name
-    beats, reset, scenario = read_case(name)
-    result = block.run(beats, scenario, reset, keep=True)
-    if reset:
-        trace_block(folder / "before", result.blocks[0])
-        trace_block(folder / "after", result.blocks[1])
+    beats, resets, scenario = read_case(name)
+    result = block.run(beats, scenario, resets, keep=True)
+    if resets:
+        for index, part in enumerate(result.blocks):
+            trace_block(folder / ("part%d" % index), part)
     else:
         for line in trace_block(folder, result.blocks[0]):
             print(line)

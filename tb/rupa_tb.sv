@@ -119,6 +119,14 @@ module rupa_tb;
   int     marker_beat  [$];
   longint marker_cycle [$];
 
+  // Resets of the case, in order: beat count that triggers each, its length,
+  // the beat offered after it and the words that may come before it
+  int     reset_count   = 0;
+  int     reset_beats   [$];
+  int     reset_lengths [$];
+  int     resume_beats  [$];
+  int     before_counts [$];
+
   // ==========================================================================
   // Run state
   // ==========================================================================
@@ -134,7 +142,8 @@ module rupa_tb;
   int          reset_left      = 0;
   bit          reset_pending   = 1'b0;
   bit          case_reset      = 1'b0;
-  bit          reset_done      = 1'b0;
+  int          reset_index     = 0;
+  int          before_base     = 0;
   bit          before_phase    = 1'b0;
   bit          clear_seen      = 1'b0;
   int          clear_count     = 0;
@@ -194,6 +203,7 @@ module rupa_tb;
   endfunction
 
   task automatic load_case(output string problem);
+    int later_resets;
     problem = "";
     if (!$value$plusargs("test=%s", case_name)) begin
       problem = "no +test=NAME given";
@@ -250,11 +260,36 @@ module rupa_tb;
       marker_cycle.push_back(-1);
     end
 
-    // Reset scenario
+    // Reset scenario: the first reset, then any later ones after the words before the first
     if (reset_beat != 0) begin
-      if (reset_length < 1 || resume_beat < 0 || resume_beat > beats || reset_beat > beats || before_words > MAX_WORDS) begin
-        problem = $sformatf("meta.hex reset scenario out of range: beat %0d, %0d cycles, resume %0d, %0d words before",
-                            reset_beat, reset_length, resume_beat, before_words);
+      reset_beats.push_back(reset_beat);
+      reset_lengths.push_back(reset_length);
+      resume_beats.push_back(resume_beat);
+      before_counts.push_back(before_words);
+      later_resets = meta[10 + markers];
+      if (later_resets < 0 || 11 + markers + 4 * later_resets > MAX_META) begin
+        problem = $sformatf("meta.hex gives %0d later resets", later_resets);
+        return;
+      end
+      for (int i = 0; i < later_resets; i++) begin
+        reset_beats.push_back(meta[11 + markers + 4 * i]);
+        reset_lengths.push_back(meta[12 + markers + 4 * i]);
+        resume_beats.push_back(meta[13 + markers + 4 * i]);
+        before_counts.push_back(meta[14 + markers + 4 * i]);
+      end
+      reset_count = reset_beats.size();
+      before_words = 0;
+      for (int i = 0; i < reset_count; i++) begin
+        if (reset_beats[i] < 1 || reset_beats[i] > beats || reset_lengths[i] < 1 || resume_beats[i] < 0 ||
+            resume_beats[i] > beats || before_counts[i] < 0 || (i > 0 && reset_beats[i] <= reset_beats[i - 1])) begin
+          problem = $sformatf("meta.hex reset %0d out of range: beat %0d, %0d cycles, resume %0d, %0d words before",
+                              i + 1, reset_beats[i], reset_lengths[i], resume_beats[i], before_counts[i]);
+          return;
+        end
+        before_words += before_counts[i];
+      end
+      if (before_words > MAX_WORDS) begin
+        problem = $sformatf("meta.hex gives %0d words before the resets", before_words);
         return;
       end
       if (!readable("expected_before.hex")) begin
@@ -281,9 +316,9 @@ module rupa_tb;
       end
 
     cycle_limit = 4 * longint'(beats) + longint'(200000) + longint'(DRAIN_CYCLES);
-    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d%s, reset at %0d for %0d cycles resuming at %0d, %0d markers, period %0d ps",
+    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d%s, %0d resets (first at %0d for %0d cycles resuming at %0d), %0d markers, period %0d ps",
              case_name, beats, words, live, random_ready, hold_start, hold_end, hold_at_end ? " from a grid record's end" : "",
-             reset_beat, reset_length, resume_beat, markers, clock_period_ps());
+             reset_count, reset_beat, reset_length, resume_beat, markers, clock_period_ps());
   endtask
 
   // ==========================================================================
@@ -337,12 +372,12 @@ module rupa_tb;
 
     // Order and content
     if (before_phase) begin
-      if (received_before >= before_words)
-        fail($sformatf("word %0d before the reset is beyond the %0d words the block may send then: got %s",
-                       received_before, before_words, word_text(data, user, last)));
-      want = before_reset[received_before];
+      if (received_before >= before_counts[reset_index])
+        fail($sformatf("word %0d before reset %0d is beyond the %0d words the block may send then: got %s",
+                       received_before, reset_index + 1, before_counts[reset_index], word_text(data, user, last)));
+      want = before_reset[before_base + received_before];
       if (got != want)
-        fail($sformatf("word %0d before the reset: expected %s, got %s", received_before,
+        fail($sformatf("word %0d before reset %0d: expected %s, got %s", received_before, reset_index + 1,
                        word_text(want[63:0], want[65:64], want[66]), word_text(data, user, last)));
       received_before++;
     end else begin
@@ -441,7 +476,7 @@ module rupa_tb;
       fail(problem);
     reset_left    = START_RESET;
     reset_pending = 1'b1;
-    before_phase  = reset_beat != 0;
+    before_phase  = reset_count != 0;
     next_beat     = 0;
     running       = !failed;
   end
@@ -468,10 +503,14 @@ module rupa_tb;
         stalled     = 1'b0;
         clear_seen  = 1'b0;
         clear_count = 0;
-        if (case_reset && before_phase)
-          $display("reset entered at cycle %0d with %0d words received", cycle, received_before);
-        if (case_reset)
-          before_phase = 1'b0;
+        if (case_reset) begin
+          $display("reset %0d entered at cycle %0d with %0d words received", reset_index + 1, cycle, received_before);
+          before_base     += before_counts[reset_index];
+          received_before = 0;
+          reset_index++;
+          before_phase    = reset_index < reset_count;
+          case_reset      = 1'b0;
+        end
       end
 
       // Post-reset clear, then s_axis_tready rises at once
@@ -522,15 +561,19 @@ module rupa_tb;
         note_marker(next_beat);
         accepted++;
         next_beat++;
-        if (reset_beat != 0 && !case_reset && accepted == reset_beat) begin
+        if (reset_index < reset_count && !case_reset && accepted == reset_beats[reset_index]) begin
+          // The first reset may cut records, every later one comes after all the words of its part
+          if (reset_index > 0 && received_before != before_counts[reset_index])
+            fail($sformatf("reset %0d is due at cycle %0d with %0d of the %0d words before it received",
+                           reset_index + 1, cycle, received_before, before_counts[reset_index]));
           rst_n         <= 1'b0;
-          reset_left    = reset_length;
+          reset_left    = reset_lengths[reset_index];
           reset_pending = 1'b1;
           case_reset    = 1'b1;
-          next_beat     = resume_beat;
+          next_beat     = resume_beats[reset_index];
           gap_left      = 0;
           idle_input();
-          $display("rst_n pulled low at cycle %0d for %0d cycles after %0d beats", cycle, reset_length, accepted);
+          $display("rst_n pulled low at cycle %0d for %0d cycles after %0d beats", cycle, reset_lengths[reset_index], accepted);
         end else begin
           advance_input();
         end
@@ -543,7 +586,6 @@ module rupa_tb;
         if (reset_left == 0) begin
           rst_n         <= 1'b1;
           reset_pending = 1'b0;
-          reset_done    = case_reset;
         end
       end else if (!s_axis_tvalid && gap_left > 0) begin
         gap_left--;
@@ -575,7 +617,7 @@ module rupa_tb;
         m_axis_tready <= 1'b1;
 
       // Completion and drain
-      if (!draining && !reset_pending && next_beat >= beats && received >= words && (reset_beat == 0 || reset_done)) begin
+      if (!draining && !reset_pending && !case_reset && next_beat >= beats && received >= words && reset_index == reset_count) begin
         draining   = 1'b1;
         drain_left = DRAIN_CYCLES;
         done_cycle = cycle;
