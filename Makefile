@@ -42,7 +42,7 @@ RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swa
 RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
 RUPA_GRT_INPUTS       = flow/grt_margins.tcl flow/grt_report.tcl
-RUPA_ECO_INPUTS       = flow/eco.tcl
+RUPA_ECO_INPUTS       = flow/eco.tcl flow/eco_extract.tcl
 
 $(RUPA_BUILD)/synth.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_SYNTH_INPUTS)
