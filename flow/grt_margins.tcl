@@ -21,9 +21,11 @@ foreach {layer resistance capacitance} {
 
 # Global route's repair is the last before detailed routing, so it works
 # through every failing endpoint. The setup margin covers the tenth
-# percentile of r14's remaining network-write gap and every register path,
-# the hold margin the worst fast-corner gap (24 ps) of its 100 worst hold
-# endpoints.
+# percentile of r14's remaining network-write gap and every register path.
+# Hold keeps the tree's margin of 10 ps. With the worst fast-corner gap
+# (24 ps) as its margin, r19 found 17,637 endpoints to repair, nearly every
+# scan hop, and gained 2.9 ps in 20 minutes. The few endpoints with a larger
+# gap are left to the ECO stage, which times extracted wires.
 set ::env(TNS_END_PERCENT)    100
 set ::env(SETUP_SLACK_MARGIN) 30
-set ::env(HOLD_SLACK_MARGIN)  25
+set ::env(HOLD_SLACK_MARGIN)  10
