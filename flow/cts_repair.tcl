@@ -262,16 +262,14 @@ foreach entry $rupa_macro_clocks {
   lappend rupa_macros [list $inst $roots $x $y $registers]
 }
 
-# Each macro gets a clock buffer of its own beside its clock pin, so that the
-# tap sees one buffer input and the macro pin's load stays local. The buffer
-# and wire delay is not known ahead, so each round corrects the target by the
-# error of the round before, and the best tap wins. Taps lie within 60 um of
-# the macro: in r18 a grid bank hung on the trunk's root with a long wire, and
-# the arrivals below it moved.
+# Each macro gets a clock buffer of its own, so that the tap sees one buffer
+# input. The buffer and wire delay is not known ahead, so each round corrects
+# the target by the error of the round before, and the best tap wins.
 #
 # A macro behind a clock gate gets a copy of the gate of its own ahead of the
-# buffer, taken from the ungated tree. On the gate's own tree no tap came
-# early enough: the grid banks led their registers by 5 to 16 ps only.
+# buffer, fed from the ungated tree by a second buffer. On the gate's own tree
+# no tap came early enough: the grid banks led their registers by 5 to 16 ps
+# only.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set clock_root    [$block findNet clk]
 array set correction {}
@@ -309,7 +307,15 @@ foreach macro $rupa_macros {
     [$buffer findITerm A] connect $gate_net
     $copy setLocation [expr {round(($x - 6.0) * $units)}] [expr {round($y * $units)}]
     $copy setPlacementStatus PLACED
-    set macro_input($name) [$copy findITerm CLK]
+
+    set feed     [odb::dbInst_create $block $buffer_master rupa_sram_feed_$index]
+    set feed_net [odb::dbNet_create $block rupa_sram_feed_net_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$copy findITerm CLK] connect $feed_net
+    $feed setLocation [expr {round(($x - 9.0) * $units)}] [expr {round($y * $units)}]
+    $feed setPlacementStatus PLACED
+    set macro_input($name) [$feed findITerm A]
     lset rupa_macros $index 1 [list $clock_root]
     lappend gated $name
   }
@@ -320,29 +326,20 @@ if {[llength $gated]} {
   utl::info FLW 954 "own gate copies for [join $gated {, }]"
 }
 
-# A macro's own buffer, and its gate copy, stand beside the tap's driver and
-# drive the long wire to the macro. Hung by a long wire on the tap itself, the
-# banks of r18 slowed the trunk nets, and within 60 um of the macros r19 found
-# no tap early enough.
+# The buffer that takes a macro's clock from the tap stands beside the tap's
+# driver and drives the long wire to the macro, or to its gate copy, which
+# stays at the macro with a buffer of its own. Hung by a long wire on the tap
+# itself, the banks of r18 slowed the trunk nets, and within 60 um of the
+# macros r19 found no tap early enough. A gate copy beside an early tap left
+# its enable 67 ps short at r19's global route, and a copy that drove its
+# macro directly added about 200 ps, so that no bank could lead.
 proc place_feed {name tap} {
-  global block macro_input
+  global macro_input
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set driver [net_driver $tap]
-  if {![llength $driver]} {
-    return
-  }
-  lassign $driver driver_pin driver_x driver_y
-  set feed [$macro_input($name) getInst]
-  set buffer [[[[$block findInst $name] findITerm clk] getNet] getITerms]
-  foreach iterm $buffer {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-      break
-    }
-  }
-  $feed setLocation [expr {round(($driver_x + 1.0) * $units)}] [expr {round($driver_y * $units)}]
-  if {$buffer ne $feed} {
-    $buffer setLocation [expr {round(($driver_x + 4.0) * $units)}] [expr {round($driver_y * $units)}]
+  if {[llength $driver]} {
+    lassign $driver driver_pin driver_x driver_y
+    [$macro_input($name) getInst] setLocation [expr {round(($driver_x + 1.0) * $units)}] [expr {round($driver_y * $units)}]
   }
 }
 
