@@ -24,7 +24,9 @@ r15  power gate in four copies global route  -2.0      n/a       +9.7       0   
 r16  ECO stage on r14, trial   ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
 r17  SRAM gate copies          global route  -1.6      n/a       +9.7       0         n/a  n/a
 r18  SRAM leads, port moves    clock tree    -28.58    n/a       -66.77     n/a       n/a  n/a
+r19  network write registers  global route  -67.25    -0.211    +10.0      0         n/a  n/a
 r20  resets on the write path  mutants       n/a       n/a       n/a        n/a       n/a  n/a
+r21  ECO on a test bed          ECO, trial    n/a       n/a       n/a        n/a       0    n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints

@@ -6,8 +6,8 @@ Every stage writes under `build/`, which a clean checkout does not have. On a
 development machine `build` is a link, made by hand and never committed, to a
 folder in a cache that survives the checkout:
 
-    mkdir -p /var/cache/rupa/r17
-    ln -s /var/cache/rupa/r17 build
+    mkdir -p /var/cache/rupa/r19
+    ln -s /var/cache/rupa/r19 build
 
 A release run and CI start from an empty `build/` of their own. Give each run
 its own folder and its own worktree (`git worktree add`), so that runs can
@@ -21,10 +21,10 @@ and is redone only when the content of its inputs changes, as stamped in
 
 | Stage | Target | Saves | Time on 8 threads | Peak memory |
 |---|---|---|---|---|
-| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min | 1 GB |
+| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min (r19: 9.7) | 1.2 GB |
 | floorplan | `flow-floorplan` | floorplan.odb | 4 to 6 min | 1.3 GB |
-| placement | `flow-place` | placed.odb | 32 to 47 min | 2.4 GB |
-| clock tree | `flow-cts` | cts.odb | 18 to 30 min | 2.7 GB |
+| placement | `flow-place` | placed.odb | 32 to 47 min (r19: 40) | 2.5 GB |
+| clock tree | `flow-cts` | cts.odb | 18 to 30 min (r19: 28) | 2.8 GB |
 | global route | `flow-grt` | grt.odb | 28 to 34 min | 4.1 GB |
 | detailed route | `flow-route` | route.odb | about 2.6 h | 37.5 GB |
 | ECO repair | `flow-eco` | eco.odb | see runs/ | see runs/ |
