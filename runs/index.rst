@@ -12,21 +12,21 @@ r03  bench on the Yosys reading  mutants       n/a       n/a       n/a        n/
 r04  tests for mutant survivors  mutants       n/a       n/a       n/a        n/a       n/a  n/a
 r05  LANES 2, outline at 46%     global route  -72       -0.72     -11.1      0         n/a  31,506
 r06  registered handshakes       placement     -136      -10.6     -12.6      n/a       n/a  30,912
-r07  clock tree trial on r05    global route  -72       -0.086    +9.1       0         n/a  n/a
-r08  first full pass           GDS           -1.07     -0.001    +6.2       0         0    32,080
-r09  test for mutant 98         mutants       n/a       n/a       n/a        n/a       n/a  n/a
-r10  SRAM clock buffers        global route  -3.96     -0.004    +9.2       0         n/a  32,188
-r11  last RTL fixes            global route  -23.5     -0.032    +6.9       0         n/a  32,108
-r12  setup repair at placement placement     -226.8    -0.25     +17.4      n/a       n/a  n/a
-r13  gate enable register      clock tree    -57       -0.56     n/a        n/a       n/a  n/a
-r14  frozen RTL routed, signoff GDS           -89.5     -2.41     -7.8       0         1    32,104
-r15  power gate in four copies global route  -2.0      n/a       +9.7       0         n/a  n/a
-r16  ECO stage on r14, trial   ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
-r17  SRAM gate copies          global route  -1.6      n/a       +9.7       0         n/a  n/a
-r18  SRAM leads, port moves    clock tree    -28.58    n/a       -66.77     n/a       n/a  n/a
-r19  network write registers  global route  -67.25    -0.211    +10.0      0         n/a  n/a
-r20  resets on the write path  mutants       n/a       n/a       n/a        n/a       n/a  n/a
-r21  ECO on a test bed          ECO, trial    n/a       n/a       n/a        n/a       0    n/a
+r07  clock tree trial on r05     global route  -72       -0.086    +9.1       0         n/a  n/a
+r08  first full pass             GDS           -1.07     -0.001    +6.2       0         0    32,080
+r09  test for mutant 98          mutants       n/a       n/a       n/a        n/a       n/a  n/a
+r10  SRAM clock buffers          global route  -3.96     -0.004    +9.2       0         n/a  32,188
+r11  last RTL fixes              global route  -23.5     -0.032    +6.9       0         n/a  32,108
+r12  placement repair            placement     -226.8    -0.25     +17.4      n/a       n/a  n/a
+r13  gate enable register        clock tree    -57       -0.56     n/a        n/a       n/a  n/a
+r14  frozen RTL, signoff         GDS           -89.5     -2.41     -7.8       0         1    32,104
+r15  power gate in four copies   global route  -2.0      n/a       +9.7       0         n/a  n/a
+r16  ECO stage on r14, trial     ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
+r17  SRAM gate copies            global route  -1.6      n/a       +9.7       0         n/a  n/a
+r18  SRAM leads, port moves      clock tree    -28.58    n/a       -66.77     n/a       n/a  n/a
+r19  network write registers     global route  -67.25    -0.211    +10.0      0         n/a  n/a
+r20  resets on the write path    mutants       n/a       n/a       n/a        n/a       n/a  n/a
+r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/a       0    n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
