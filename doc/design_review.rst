@@ -161,9 +161,9 @@ listed below.
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+
 | ID    | Failing case                                 | Severity | Fix, or reason for none                      | Covered by               | Status             |
 +=======+==============================================+==========+==============================================+==========================+====================+
-| R3-1  | An engine write at offset 12 loads the four  | moderate | None to the structure. The two buffers lie   | global route of r19      | open until r19's   |
-|       | write data registers with W0, W1 and the     |          | in different arms, so a shared 512-bit bus   | (usage of the channels   | global route is    |
-|       | fill word twice, so 1,024 write bits leave   |          | forked at the hub before the change too, and | where the arms meet the  | read               |
+| R3-1  | An engine write at offset 12 loads the four  | moderate | None to the structure. The two buffers lie   | global route of r19      | no overflow at     |
+|       | write data registers with W0, W1 and the     |          | in different arms, so a shared 512-bit bus   | (usage of the channels   | r19's global route |
+|       | fill word twice, so 1,024 write bits leave   |          | forked at the hub before the change too, and | where the arms meet the  | or the trial's     |
 |       | the hub where the plan has a 512-bit write   |          | each arm still receives the 512 bits of its  | hub)                     |                    |
 |       | path. The second pair of selects serves only |          | own buffer. Separate selects let each arm's  |                          |                    |
 |       | to keep the two buffers' registers apart.    |          | wire end at a register of its own, where     |                          |                    |

@@ -166,6 +166,32 @@ u_ingress.u_history    45/30 ps  30.2 ps           26.4 ps
 u_power.u_alloc        30 ps     19.2 ps           30.9 ps
 =====================  ========  ================  ================
 
+The trial's tree then went through global route with the flow of commit
+abd6116, beside r19's detailed route. Setup was met with margin and hold
+repaired to 10 ps, with no overflow::
+
+    Total          8273028       1553918           18.78%             0 /  0 /  0
+    final |  0 |  932 |  65 |  5 |  38 | +0.0% | 17.803 |  0.0 |  0.0 |  27 | u_power/update_sum\[25\]$_DFFE_PP_/D
+    final |  0 |  615 |   0 | +0.1% | 10.010 | 0.000 | u_output/slot[0][193]$_DFFE_PP_/SI
+    worst slack max 17.80
+    tns max 0.00
+
+The global-route figures of r19 and of the trial are compared below.
+
+=============================  ================  ================
+Figure                         r19 (56fc138)     Trial (abd6116)
+=============================  ================  ================
+worst setup slack, SS          -67.25 ps         +17.80 ps
+setup TNS                      -211 ps           0
+worst hold slack, FF           +10.0 ps          +9.48 ps
+hold buffers at global route   524               615
+overflow                       0                 0
+cells                          125,147           124,950
+wire length                    1,089,033 um      1,088,151 um
+=============================  ================  ================
+
+The trial was not routed. It is the starting point of the next full run.
+
 Where two figures are asked, the rule gave them in the two runs, from the
 slacks of each run's first hang. u_fft.u_buf0_m1 and u_ingress.u_history
 stay under 30 ps in both, since no tap within reach arrives in the step

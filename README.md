@@ -8,117 +8,104 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Routed layout of r14 with the M1 to M9 grid, written by scripts/layout_image.tcl](runs/images/r14_routed.png)
+![Overview of r19 after the clock tree: the ten SRAM macros, the units' cells in their own colours and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r19_overview.png)
 
-**Status: not signed off.** The RTL is frozen at commit 3a888dd. Run r14 is
-that RTL taken through the whole flow: placement and clock tree of r13,
-global and detailed route, final views and GDS. One complete
-`signoff run signoff/rupa.toml --record` was made on it (runs/signoff.csv,
-runs/r14_first_full_signoff.rst) and ended SIGNOFF FAIL: setup at SS misses
-by 89.5 ps on the network write path, hold at FF by 7.8 ps, and clocks,
-electrical, routing and rtl fail too. Every miss stands in signoff/pending.
-Later commits change the clock tree (r15, r17) and synthesis (register
-names for the rtl check); no routed run has them yet.
+**Status: not signed off.** The only whole sign-off run is r14's (RTL of
+commit 3a888dd, SIGNOFF FAIL, runs/r14_first_full_signoff.rst). Its misses
+led to an RTL change of the network's write path (commit 3d24df5), SRAM clock
+leads taken from each macro's own slacks, port registers moved to leaves near
+the mean arrival, a routing obstruction along the notch, global-route margins
+measured against sign-off and an ECO stage that routes only changed nets.
+Run r19 takes the new RTL through the flow from an empty build folder
+(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route was not finished within this record. Every miss stands in
+signoff/pending.
 
 ## Targets and results
 
-The figures come from the runs named in the last column; `runs/` holds the
-table of runs and a record of each. A run's commit is given in its record.
-r14's sign-off ran from commit 413283d on the layout of r13's flow (commit
-3a888dd), with the final views of commit 12c549e.
+Each figure names the run that made it; runs/index.rst lists the runs and
+runs/ holds a record of each, with its commit. r14's sign-off ran from commit
+413283d on the layout of commit 3a888dd. r19's synthesis, floorplan and
+placement ran with commit 23eef83, its clock tree with commit 56fc138 and its
+global and detailed route with commit 3ac0d6b; the stages in between changed
+only the clock script and the global-route margins. HEAD's clock script
+(commit abd6116) is newer than r19's and was run to the clock tree only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass; gate-level simulation of the synthesized and the final netlist passes 24 of 24 | r14 signoff |
-| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r14 signoff |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.3% branches | r14 signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | r14 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 105,194 cells mapped, 15,525 registers | r14 signoff |
-| Placed timing | func at SS, 5% OCV, 25 ps: WNS no worse than -42 ps | flow's repair: +0.44 ps; project's own timing: -226.8 ps on one endpoint, the other four within 12 ps (see r12) | r12 |
-| Clock tree | macros about 60 ps ahead of their registers | every SRAM 31.6 to 92.7 ps ahead after the gate copies (r17); r14, before them: buffer macros 28 to 72, grid banks 17 to 29 | r17, r14 |
-| Timing after the tree | setup at SS, hold at FF | global route: -12.7 ps (r14, gate enable), -2.0 ps (r15), -1.6 ps (r17); hold at FF +9.7 to +9.8 ps | r14, r15, r17 |
-| Congestion | no global-route overflow | 0 overflow, M2 27.8%, M3 33.4% | r14 |
-| Detailed route and GDS | no DRC marker, LVS clean | router: 1 M2 spacing marker left at the L notch's edge; `signoff` drc passes (258 rules, 0 markers judged, on 186 of 928 windows), lvs passes (0 opens, 0 shorts) | r14 signoff |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst slack -89.5 ps at SS (write into u_buf0_m1, `signoff`); longest routed network net 198.5 um (u_fft/write_data[399], scripts/network_route.py) | r14 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS -89.5 ps (131 endpoints, 2.41 ns); hold FF -7.8 ps (32 endpoints), SS -7.8 ps (1), TT -2.4 ps (2) | r14 signoff |
-| Clock at the ports | port registers near the mean arrival | port skew 82.5 ps at SS against 41.7 ps (reset_ingress, 1 of 142) | r14 signoff |
-| Slew | 320 ps | 34 pins over at SS, worst 402 ps, at repair buffers before the buffer macros' write pins | r14 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass, the reset run with 17 resets (commit 7fa4e46); gate-level simulation of both netlists passed 24 of 24 on r14's bench | r20, r14 signoff |
+| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r20 |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.35% branches | r20 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); the five survivors change no port value | r20 |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2 with the network's write registers, 9% over the planned 100,000 and within the 150,000 that the check allows; 16,535 scan flip-flops | r19 synthesis |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest routed network net 198.5 um (u_fft/write_data[399]); r19 has no extracted figure yet | r14 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, three macros outside; HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
+| Timing after the tree | setup at SS, hold at FF | r19: -45.75 ps (gate-copy enables), hold +7.0 ps; HEAD's script: -7.65 ps, hold +7.8 ps | r19 |
+| Global route | no overflow, timing nearly met | r19: no overflow (18.8% used), setup -67.25 ps (TNS -0.211 ns, gate-copy enables), hold +10.0 ps at FF; HEAD's clock script on r19's placement: setup +17.80 ps, TNS 0, hold +9.5 ps, no overflow | r19 |
+| Detailed route | no router marker | r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB on 8 threads; r19: not finished | r14 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | r14: setup func SS -89.5 ps (131 endpoints, 2.41 ns); hold FF -7.8 ps (32 endpoints), SS -7.8 ps (1), TT -2.4 ps (2) | r14 signoff |
+| Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early | r14 signoff, r19 |
+| Slew | 320 ps | r14: 34 pins over at SS, worst 402 ps | r14 signoff |
 | Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r14 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2 | specification 12.1 |
-| Utilization | 46% over the L | 47.2% routed | r14 |
-| SLVT share | at most 32% of cells | 1.1% of 119,431 cells | r14 |
-| Static IR drop | 3% per rail, fed at the M9 pins | VDD 1.03%, VSS 1.01% (7.2 mV) at 90.4 mW on the workload at TT | r14 signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (one router marker), rtl, slack, clocks and electrical fail. Each miss stands in signoff/pending; the routing row was added after the run, which therefore ended FAIL and not OPEN | r14 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges | r19 floorplan check |
+| Utilization | 46% over the L | 46.5% placed | r19 |
+| SLVT share | at most 32% of cells | r14: 1.1% of 119,431 cells | r14 |
+| Static IR drop | 3% per rail, fed at the M9 pins | r14: VDD 1.03%, VSS 1.01% (7.2 mV) at 90.4 mW on the workload at TT | r14 signoff |
+| DRC and LVS | no marker, LVS clean | r14: drc passes (258 rules, on 186 of 928 windows), lvs passes | r14 signoff |
+| Sign-off | SIGNOFF PASS | r14: SIGNOFF FAIL (23 checks pass; routing, rtl, slack, clocks and electrical fail); r19: no whole run | r14 signoff |
 
 ## What is closed and what is open
 
 Closed:
 
-* Specification, interface, design review and integration notes (doc/), with
-  the fixed outline.
+* Specification, interface, design review (with the review of the network
+  write change, R3-1 to R3-6) and integration notes (doc/), with the fixed
+  outline.
 * Bit-exact model and burst generator; 12 generated bench cases.
-* RTL of every unit at full size with all ten macros; LANES 2. RTL freeze is
-  declared at commit 3a888dd: later RTL changes need a reason from a
-  report, a review or a failing test.
-* Self-checking testbench, 12 runs, all pass; coverage and mutants pass in
-  `signoff`, and CI runs both. The bench counts the first clock edge as reset
-  (commit 9ad21b2): it had judged the port registers' power-up state before
-  any edge sampled rst_n, which failed the gate-level simulation from about
-  one random start in eight.
+* RTL of every unit at full size with all ten macros; LANES 2. The network's
+  write path has a write data register for each buffer macro (commit
+  3d24df5), a change after freeze whose reason is r14's sign-off report.
+* Self-checking testbench, 12 runs, all pass. The reset run puts resets on
+  every edge of the network's engine and fill writes (r20). Coverage and
+  mutants pass in `signoff`, and CI runs both.
 * Constraints by mode; flow from synthesis to GDS with the project's hooks:
-  L floorplan, macros by query, pins by interface, M1 to M9 grid with M9 pins,
-  scan swap and 16 chains stitched by placement, setup repair at placement,
-  SRAM clocks through a buffer each on a tap chosen by arrival (behind a clock
-  gate, through a gate copy of their own), the power stage's clock gate in four
-  copies, port budgets from the tree's mean arrival, repair at both corners,
-  final views written by the project's script.
-* One complete sign-off run, recorded (r14).
+  L floorplan with the notch obstruction, macros by query, pins by interface,
+  M1 to M9 grid with M9 pins, scan swap and 16 chains stitched by placement,
+  placement repair after legalization, SRAM clocks with leads from their own
+  slacks, gated branches balanced to the mean, port registers moved to leaves
+  near the mean, global-route repair with a slow-corner wire correction and
+  margins from r14's correlation (runs/r18_grt_signoff_correlation.rst), final
+  views written by the project's script.
+* The ECO stage routes only the nets that repair changed (runs/r21_eco_incremental_route.rst):
+  on a routed test bed it rerouted 1,558 nets in 14 minutes with no violation.
+* Hand-off views (`make views`) and their check, run on r14.
 * The project's own checks: four-state reset simulation (in CI), scan shift
-  simulation of the final netlist (16 chains of 967 to 968 flip-flops pass on
-  r14), SLVT share, utilization over the L, clock arrival at ports and macros,
-  floorplan and scan check, routed length of the network's nets. Each is seen
-  to fail on a bad input. On r14 all pass but clock_skew.
+  simulation of the final netlist, SLVT share, utilization over the L, clock
+  arrival at ports and macros, floorplan and scan check, routed length of the
+  network's nets. Each is seen to fail on a bad input.
 
 Open:
 
-* Timing: setup at SS (-89.5 ps, network writes into the buffer macros), hold
-  (-7.8 ps, 32 endpoints at FF), slew (34 pins) and port skew (82.5 ps at
-  reset_ingress) on r14. r14 predates the gate copies of r15 and r17, which
-  took global-route setup from -12.7 to -2.0 and -1.6 ps.
-* The ECO stage (repair on the routed database with extracted parasitics) is on
-  trial. On r14's routed database its extraction came within 2 ps of
-  sign-off's figures (-91.4 ps setup by its own timer, -7.8 ps hold), and its repair
-  reached +0.5 ps setup and 10 ps of hold margin in the tool's view, but its
-  detailed route behaved as a full route and counted 1.4 million violations
-  at 30% of its first iteration, so it was stopped (runs/r16_eco_trial.rst).
-  The final stage does not use it yet.
-* rtl fails on r14 (661 of 15,272 registers): synthesis widened register
-  arrays and renamed word selects. Commit 97d4859 maps the arrays before synthesis; on a trial
-  floorplan database the failing registers fell from 661 to 0 with two merged
-  butterfly registers listed under [[retimed]]. No routed netlist has it yet.
-* The router left one M2 spacing marker between a net and the L notch's
-  outline obstruction (r14), which the routing check counts.
-* clock_skew (own check) fails on r14: an s_axis register 66 ps from the mean,
-  and u_buf0_m1 and the grid banks lead their registers by 17 to 29 ps. The
-  gate copies of commit 3fa735e fix the banks at the tree (r17), not yet routed.
-* The placed-timing target of the trial netlist is met by the flow's own
-  repair at placement (r12: +0.44 ps), but the project's timing of the same
-  database finds one path at -226.8 ps that the repair did not see; the cause
-  is not found (runs/r11_r12_placement_repair.rst).
-* `make signoff` has not run end to end from a clean checkout; r14's stages
-  ran one by one in a worktree. `make views` ran on r14's final database and
-  sign-off's parasitics, with `-o` on its GDS so that r14's stages were not
-  rebuilt, and its check of the views passed. The hand-off figures are in
-  doc/integration.rst, section 12. The Liberty output tables come within
-  14 ps of the routed timing on the stream ports and 29 ps on scan_out, and
-  they carry the late clock-to-output only.
-* Detailed routing took 2.25 hours on 8 threads and 37.9 GB in r14, so two
-  runs cannot route at once on this machine, and the ECO stage's router was
-  stopped by the memory limit when it ran beside the sign-off run.
+* Timing: r14's sign-off misses (setup -89.5 ps at SS on the network writes,
+  hold -7.8 ps at FF, 34 slew pins, port skew 82.5 ps) have not been measured
+  again after extraction. r19's global route misses setup by 67.25 ps on the
+  SRAM gate copies' enables; HEAD's clock script meets it at global route.
+* rtl: the synthesis hook of commit 97d4859 is in r19's netlist, but the rtl
+  check has not run on it. A run on the trial's global-route netlist was
+  stopped, since it needed memory beside r19's detailed route.
+* The ECO stage has not run on the block. On the test bed its router used the
+  memory of a full route, so on the block it may need the 35 to 38 GB of one,
+  and the final stage still reads the routed database.
+* Three SRAM leads stay under 30 ps or over 120 ps at the tree (r19), since the
+  tree's taps come in coarse steps of arrival.
+* `make signoff` has not run end to end from a clean checkout of one commit.
+  A full run takes about five hours on 8 threads, of which detailed routing is
+  about 2.3, and a whole sign-off run another hour.
+* The hand-off views and doc/integration.rst, section 12, are r14's.
+* The size is 109,239 cells against the planned 100,000 (r19 synthesis).
+* Whether a write at a reset edge is dropped or completes is not checked: the
+  buffers' contents are undefined after reset, so no port shows it (r20).
 * u_sig still holds logic for skipped windows, which the specification no
-  longer has; mutant 97 survives on it.
-* Five mutants survive; each was shown to change no port value
-  (runs/r04_mutant_survivors.rst, runs/r09_mutant_survivors.rst).
+  longer has; mutant 98 survives on it.
 * The four-state simulation runs in Icarus on a copy of the RTL whose power
   stage arrays are declared packed, since Icarus cannot read them unpacked.
 * The scan shift simulation simulates the cells on the scan path only.
@@ -137,13 +124,13 @@ Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks (`.ci/run` calls it): model self-test, vectors current, `signoff --only lock,design,bench,coverage,mutants`, zero-start and four-state simulations, and beside them the flow through placement without timing-driven iterations, then early sign-off and the floorplan and scan check on that database (about 25 minutes) |
+| `make test` | the landing checks (`.ci/run` calls it): model self-test, vectors current, `signoff --only lock,design,bench,coverage,mutants`, zero-start and four-state simulations, and beside them the flow through placement without timing-driven iterations, then early sign-off and the floorplan and scan check on that database |
 | `make model` | the model's self-test |
 | `make vectors` | regenerates tests/cases from the model |
 | `make bench` | the testbench outside `signoff`, every run |
 | `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
-| `make flow-eco` | the ECO stage on trial: repair on the routed database, then routing again |
-| `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml` and the project's own checks (scripts/own_checks.sh) |
+| `make flow-eco` | the ECO stage on trial: repair on the routed database, then routing of the changed nets |
+| `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml --record` and the project's own checks (scripts/own_checks.sh) |
 | `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, port module, SPEF, SDC; then scripts/check_views.py |
 | `make check` | `signoff` on the function checks |
 | `make early` | `signoff --early` on the placed database |
@@ -161,7 +148,7 @@ link to a cache folder, the stages' times and memory, and the run records.
 | tests/cases/ | generated bench vectors (written by `python3 -m model.cases`) and the bad inputs of the own checks |
 | tests/unit/ | unit testbenches of the RTL |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
-| flow/ | flow settings and hook scripts: floorplan, macros, pins, power grid, scan, placement repair, clock tree, views |
+| flow/ | flow settings and hook scripts: floorplan, macros, pins, power grid, scan, placement repair, clock tree, global-route margins, ECO, views |
 | scripts/ | the project's own checks, generators and the layout picture script |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, design review and integration notes |
