@@ -1010,9 +1010,17 @@ and write slacks at SS. The tree first hangs every macro 60 ps ahead of the
 mean arrival at its registers, then moves each lead by half the difference
 between its write and its read slack, so that the two come out equal. The
 lead is held between 30 ps and 120 ps. Below 30 ps it no longer covers most
-of the input hold, and above 120 ps the macro would hang on the tree's trunk,
-where its load and wire move the arrival at thousands of registers. The
-project's clock-skew check holds every macro to that range.
+of the input hold, and above 120 ps the macro's tap lies on the tree's trunk,
+whose arrival steps are too coarse to aim at. The project's clock-skew check
+holds every macro to that range.
+
+Each macro takes its clock through a buffer of its own, which stands beside
+the driver of its tap, so that the tap sees one buffer input and the long
+wire is driven by the macro's buffer. A macro behind a clock gate has a copy
+of that gate at the macro, with a second buffer between the copy and the
+macro. The enable path into the copy has the cycle less the time by which
+the copy's clock pin leads the registers, 150 to 260 ps in r19's trial, where
+a copy beside an early tap lost more than 300 ps and missed by 67 ps.
 
 The slacks of the first routed layout (r14, extracted, SS) show why one lead
 does not serve every macro. The buffer macros' write paths missed while their
