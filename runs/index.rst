@@ -24,7 +24,7 @@ r15  power gate in four copies   global route  -2.0      n/a       +9.7       0 
 r16  ECO stage on r14, trial     ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
 r17  SRAM gate copies            global route  -1.6      n/a       +9.7       0         n/a  n/a
 r18  SRAM leads, port moves      clock tree    -28.58    n/a       -66.77     n/a       n/a  n/a
-r19  network write registers     global route  -67.25    -0.211    +10.0      0         n/a  n/a
+r19  network write registers     route         -67.25    -0.211    +10.0      0         0    n/a
 r20  resets on the write path    mutants       n/a       n/a       n/a        n/a       n/a  n/a
 r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/a       0    n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
@@ -40,6 +40,7 @@ both).
 r14's WNS, TNS and hold are the whole sign-off run's (setup at SS, hold at FF
 after extraction), its DRC column the router's one marker, and its area the
 sign-off's cell and macro area.
-r15 and r17 report no TNS at global route. r18's figures are the clock tree
-stage's repair, slow corner for setup and fast for hold; its record also
+r15 and r17 report no TNS at global route. r19's WNS, TNS and hold are its
+global route's, its DRC column the router's count after detailed route.
+r18's figures are the clock tree stage's repair, slow corner for setup and fast for hold; its record also
 holds the correlation study of r14.

@@ -131,6 +131,44 @@ gate-copy enables of the second attempt's tree, which the clock script of
 commit abd6116 removes at the tree. r19 was routed with them, since its
 detailed route had to start within the session's window.
 
+Detailed route
+--------------
+
+Detailed route started from the second global route on 8 threads. Pin
+access took 10 minutes. The router's passes are listed below, with r14's for
+comparison (r14 from its log, as recorded in the route-time study).
+
+==========  ===========================  ===========================
+Pass        r14                          r19
+==========  ===========================  ===========================
+pin access  9.5 min                      10.3 min
+0           41 min, 30,742 violations    53.2 min, 31,727 violations
+1           46 min                       57.2 min, 3,589 violations
+2           22 min                       20.7 min, 2,032 violations
+3           8 min                        8.3 min, 48 violations
+4 to 7      about 8 min on one marker,   6.4 min, 11, 10, 10 and 0
+            then 40 more passes          violations
+total       2.25 h, 1 marker left        2.43 h, no marker
+==========  ===========================  ===========================
+
+The router ended after pass 7 with no violation and no antenna fault::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 900521 um.
+    Total number of vias = 1182395.
+    [INFO DRT-0267] cpu time = 17:40:41, elapsed time = 02:25:55, memory = 33611.22 (MB), peak = 37273.64 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The notch obstruction kept signal wires out of spacing range of the outline,
+and the passes that r14 spent on its one marker there did not occur. M2 to
+M7 carry 204,063, 351,432, 176,830, 98,678, 59,855 and 9,661 um of wire.
+
+Memory peaked at 37.3 GB in pass 1, as in r14 (37.9 GB). Passes 0 and 1 ran
+beside a second global route, the landing checks and, for a few minutes, the
+rtl check, so their times are longer than the router alone would take. The
+rtl check was stopped when free memory fell under 8 GB.
+
 Clock tree trials for the gate copies
 -------------------------------------
 

@@ -17,7 +17,7 @@ leads taken from each macro's own slacks, port registers moved to leaves near
 the mean arrival, a routing obstruction along the notch, global-route margins
 measured against sign-off and an ECO stage that routes only changed nets.
 Run r19 takes the new RTL through the flow from an empty build folder
-(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route was not finished within this record. Every miss stands in
+(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route then ended with no marker; its final views and GDS were written, but no sign-off run was made on them within this record. Every miss stands in
 signoff/pending.
 
 ## Targets and results
@@ -41,7 +41,7 @@ only the clock script and the global-route margins. HEAD's clock script
 | Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, three macros outside; HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
 | Timing after the tree | setup at SS, hold at FF | r19: -45.75 ps (gate-copy enables), hold +7.0 ps; HEAD's script: -7.65 ps, hold +7.8 ps | r19 |
 | Global route | no overflow, timing nearly met | r19: no overflow (18.8% used), setup -67.25 ps (TNS -0.211 ns, gate-copy enables), hold +10.0 ps at FF; HEAD's clock script on r19's placement: setup +17.80 ps, TNS 0, hold +9.5 ps, no overflow | r19 |
-| Detailed route | no router marker | r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB on 8 threads; r19: not finished | r14 |
+| Detailed route | no router marker | r19: no marker and no antenna fault after 8 passes, 2.43 h and 37.3 GB on 8 threads, 900,521 um of wire; r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB | r19, r14 |
 | Signed-off timing | setup and hold at SS, TT, FF in func and shift | r14: setup func SS -89.5 ps (131 endpoints, 2.41 ns); hold FF -7.8 ps (32 endpoints), SS -7.8 ps (1), TT -2.4 ps (2) | r14 signoff |
 | Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early | r14 signoff, r19 |
 | Slew | 320 ps | r14: 34 pins over at SS, worst 402 ps | r14 signoff |
