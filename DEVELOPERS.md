@@ -25,8 +25,8 @@ and is redone only when the content of its inputs changes, as stamped in
 | floorplan | `flow-floorplan` | floorplan.odb | 4 to 6 min | 1.3 GB |
 | placement | `flow-place` | placed.odb | 32 to 47 min (r19: 40) | 2.5 GB |
 | clock tree | `flow-cts` | cts.odb | 18 to 30 min (r19: 28) | 2.8 GB |
-| global route | `flow-grt` | grt.odb | 28 to 34 min | 4.1 GB |
-| detailed route | `flow-route` | route.odb | about 2.6 h | 37.5 GB |
+| global route | `flow-grt` | grt.odb | 28 to 38 min (r19: 38) | 4.2 GB |
+| detailed route | `flow-route` | route.odb | 2.25 to 2.6 h (r19: 2.43, no marker) | 37.3 to 37.9 GB |
 | ECO repair | `flow-eco` | eco.odb | see runs/ | see runs/ |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
