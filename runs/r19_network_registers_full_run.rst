@@ -169,6 +169,47 @@ beside a second global route, the landing checks and, for a few minutes, the
 rtl check, so their times are longer than the router alone would take. The
 rtl check was stopped when free memory fell under 8 GB.
 
+Final views and the project's own checks
+----------------------------------------
+
+The final views and GDS were written (3 minutes), and scripts/own_checks.sh
+ran on the final database: four-state reset, scan shift (16 chains of 1,033
+and 1,034 flip-flops, none failing), routed floorplan and network route
+passed, and the physical checks failed on clock skew::
+
+    slvt_share          PASS  1.3% of 125,147 cells (cap 32%)
+    utilization_over_l  PASS  48.1% over the L (range 40% to 53%)
+    clock_skew          FAIL  global skew 112.4 ps, insertion 480.0 ps (global-route estimate)
+                              u_fft.u_buf1_m0: leads its registers by +208.3 ps, planned 30 to 120
+                              u_grid.u_bank1: leads its registers by +170.1 ps, planned 30 to 120
+                              u_grid.u_bank2: leads its registers by +140.4 ps, planned 30 to 120
+    network route: longest routed net net22260, 218.9 um
+
+The port registers came within the 43.3 ps bound (s_axis -18.0 ps, m_axis
+-9.2 ps from the mean, against +66.4 ps in r14). The leads on the routed
+database, with the check's global-route estimate, are given below.
+
+=====================  =========  ===========
+SRAM                   At tree    Routed
+=====================  =========  ===========
+u_fft.u_buf0_m0        38.1 ps    39.9 ps
+u_fft.u_buf0_m1        20.1 ps    36.7 ps
+u_fft.u_buf1_m0        131.1 ps   208.3 ps
+u_fft.u_buf1_m1        90.0 ps    113.7 ps
+u_grid.u_bank0         82.9 ps    101.2 ps
+u_grid.u_bank1         88.2 ps    170.1 ps
+u_grid.u_bank2         107.0 ps   140.4 ps
+u_grid.u_bank3         74.1 ps    71.6 ps
+u_ingress.u_history    30.2 ps    52.2 ps
+u_power.u_alloc        19.2 ps    59.2 ps
+=====================  =========  ===========
+
+The macros whose own buffer stands at an early trunk tap gained 30 to 80 ps
+after the tree: the tree's repair and the hold buffers moved the registers'
+mean, and the long wire from the tap is estimated differently once routed.
+The lead rule aims from the tree's estimate only, so it needs a correction
+or a bound that allows for that drift.
+
 Clock tree trials for the gate copies
 -------------------------------------
 

@@ -37,18 +37,18 @@ only the clock script and the global-route margins. HEAD's clock script
 | Coverage | 90% of lines and branches | 98.5% lines, 98.35% branches | r20 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); the five survivors change no port value | r20 |
 | Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2 with the network's write registers, 9% over the planned 100,000 and within the 150,000 that the check allows; 16,535 scan flip-flops | r19 synthesis |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest routed network net 198.5 um (u_fft/write_data[399]); r19 has no extracted figure yet | r14 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, three macros outside; HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r19: longest routed network net 218.9 um (net22260, scripts/network_route.py), no extracted slack yet; r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest net 198.5 um | r14 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, 36.7 to 208.3 ps routed (own clock_skew fails on three macros over 120 ps); HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
 | Timing after the tree | setup at SS, hold at FF | r19: -45.75 ps (gate-copy enables), hold +7.0 ps; HEAD's script: -7.65 ps, hold +7.8 ps | r19 |
 | Global route | no overflow, timing nearly met | r19: no overflow (18.8% used), setup -67.25 ps (TNS -0.211 ns, gate-copy enables), hold +10.0 ps at FF; HEAD's clock script on r19's placement: setup +17.80 ps, TNS 0, hold +9.5 ps, no overflow | r19 |
 | Detailed route | no router marker | r19: no marker and no antenna fault after 8 passes, 2.43 h and 37.3 GB on 8 threads, 900,521 um of wire; r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB | r19, r14 |
 | Signed-off timing | setup and hold at SS, TT, FF in func and shift | r14: setup func SS -89.5 ps (131 endpoints, 2.41 ns); hold FF -7.8 ps (32 endpoints), SS -7.8 ps (1), TT -2.4 ps (2) | r14 signoff |
-| Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early | r14 signoff, r19 |
+| Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early; r19 routed, own clock_skew: s_axis -18.0 ps, m_axis -9.2 ps from the mean (bound 43.3 ps) | r14 signoff, r19 |
 | Slew | 320 ps | r14: 34 pins over at SS, worst 402 ps | r14 signoff |
 | Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r14 signoff |
 | Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges | r19 floorplan check |
-| Utilization | 46% over the L | 46.5% placed | r19 |
-| SLVT share | at most 32% of cells | r14: 1.1% of 119,431 cells | r14 |
+| Utilization | 46% over the L | 46.5% placed, 48.1% routed | r19 |
+| SLVT share | at most 32% of cells | 1.3% of 125,147 cells | r19 |
 | Static IR drop | 3% per rail, fed at the M9 pins | r14: VDD 1.03%, VSS 1.01% (7.2 mV) at 90.4 mW on the workload at TT | r14 signoff |
 | DRC and LVS | no marker, LVS clean | r14: drc passes (258 rules, on 186 of 928 windows), lvs passes | r14 signoff |
 | Sign-off | SIGNOFF PASS | r14: SIGNOFF FAIL (23 checks pass; routing, rtl, slack, clocks and electrical fail); r19: no whole run | r14 signoff |
@@ -95,8 +95,9 @@ Open:
 * The ECO stage has not run on the block. On the test bed its router used the
   memory of a full route, so on the block it may need the 35 to 38 GB of one,
   and the final stage still reads the routed database.
-* Three SRAM leads stay under 30 ps or over 120 ps at the tree (r19), since the
-  tree's taps come in coarse steps of arrival.
+* SRAM leads: on r19's routed database three macros lead by 140 to 208 ps,
+  over the 120 ps bound (own clock_skew fails), since the rule aims from the
+  tree's estimate and the leads grew by up to 80 ps after it.
 * `make signoff` has not run end to end from a clean checkout of one commit.
   A full run takes about five hours on 8 threads, of which detailed routing is
   about 2.3, and a whole sign-off run another hour.
