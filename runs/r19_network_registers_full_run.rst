@@ -210,6 +210,45 @@ mean, and the long wire from the tap is estimated differently once routed.
 The lead rule aims from the tree's estimate only, so it needs a correction
 or a bound that allows for that drift.
 
+Sign-off timing checks
+----------------------
+
+``signoff run signoff/rupa.toml --only corners,parasitics,slack,clocks,electrical,routing -j 8``
+ran on the final database after extraction. It is no whole sign-off run, so
+r19 has no verdict. Setup at SS misses on two clock-gate enables only, both
+launched from u_fft's readout pointer::
+
+    fail setup/func/SS: -0.01448 ns (at least 0), u_fft/readout_pointer$_SDFFE_PP0P_/QN to rupa_sram_gate_9/ENA;
+         2 of 34564 endpoints miss, by 0.0192 ns in all
+    fail hold/func/FF: -0.011726 ns (at least 0), u_sig/u_demap/estimate_ring[198][5]$_DFF_P_/QN to
+         u_fft/u_butterfly/g_port[3].table_sine[5]$_DFF_P_/SI; 41 of 34564 endpoints miss, by 0.1097 ns in all
+    fail slew/func/SS: 181 pins over; worst u_fft/u_butterfly/g_port[2].u_table/_2078_/A 0.4756 ns (at most 0.32)
+
+The five worst setup paths at SS end at rupa_sram_gate_9 (-14.5 ps), the
+power stage's gate (-4.7 ps), its first copy (+2.0 ps) and two u_sig
+registers (+9.9 and +12.5 ps). No network write is among them, so every
+network write has at least +12.5 ps at SS, against -89.5 ps on 131
+endpoints in r14. The results are compared below.
+
+===========================  ==========================  ==========================
+Check                        r14 (whole run)             r19 (timing checks)
+===========================  ==========================  ==========================
+setup, func, SS              -89.5 ps, 131 endpoints     -14.5 ps, 2 endpoints
+worst network write, SS      -89.5 ps                    at least +12.5 ps
+hold, FF                     -7.8 ps, 32 endpoints       -11.7 ps, 41 endpoints
+hold, SS and TT              -7.8 ps (1), -2.4 ps (2)    -8.9 ps (1), -11.3 ps (3)
+slew, SS                     34 pins, worst 402 ps       181 pins, worst 476 ps
+===========================  ==========================  ==========================
+
+The setup misses are the gate-copy enables that HEAD's clock script removes.
+The hold misses are scan hops, which the 10 ps margin of global route left
+short after extraction, as r14's correlation predicted; they are the ECO
+stage's work. The slew misses moved from the buffer macros' write pins to
+gates inside the butterfly's twiddle tables, whose nets the repair's 20%
+margin did not reach after extraction; that cause was not read further
+within this record. The clocks and routing checks had not finished when the
+record was written.
+
 Clock tree trials for the gate copies
 -------------------------------------
 

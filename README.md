@@ -17,7 +17,7 @@ leads taken from each macro's own slacks, port registers moved to leaves near
 the mean arrival, a routing obstruction along the notch, global-route margins
 measured against sign-off and an ECO stage that routes only changed nets.
 Run r19 takes the new RTL through the flow from an empty build folder
-(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route then ended with no marker; its final views and GDS were written, but no sign-off run was made on them within this record. Every miss stands in
+(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route then ended with no marker, and sign-off's timing checks on its final database found setup at SS missing by 14.5 ps on two clock-gate enables only (r14: 89.5 ps on 131 network writes), every network write at +12.5 ps or better, hold at FF missing by 11.7 ps on 41 scan hops and 181 slew pins. No whole sign-off run was made on r19. Every miss stands in
 signoff/pending.
 
 ## Targets and results
@@ -37,14 +37,14 @@ only the clock script and the global-route margins. HEAD's clock script
 | Coverage | 90% of lines and branches | 98.5% lines, 98.35% branches | r20 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); the five survivors change no port value | r20 |
 | Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2 with the network's write registers, 9% over the planned 100,000 and within the 150,000 that the check allows; 16,535 scan flip-flops | r19 synthesis |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r19: longest routed network net 218.9 um (net22260, scripts/network_route.py), no extracted slack yet; r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest net 198.5 um | r14 signoff |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r19: every network write at +12.5 ps or better at SS after extraction (not among sign-off's five worst paths), longest routed network net 218.9 um (net22260, scripts/network_route.py); r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest net 198.5 um | r14 signoff |
 | Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, 36.7 to 208.3 ps routed (own clock_skew fails on three macros over 120 ps); HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
 | Timing after the tree | setup at SS, hold at FF | r19: -45.75 ps (gate-copy enables), hold +7.0 ps; HEAD's script: -7.65 ps, hold +7.8 ps | r19 |
 | Global route | no overflow, timing nearly met | r19: no overflow (18.8% used), setup -67.25 ps (TNS -0.211 ns, gate-copy enables), hold +10.0 ps at FF; HEAD's clock script on r19's placement: setup +17.80 ps, TNS 0, hold +9.5 ps, no overflow | r19 |
 | Detailed route | no router marker | r19: no marker and no antenna fault after 8 passes, 2.43 h and 37.3 GB on 8 threads, 900,521 um of wire; r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB | r19, r14 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | r14: setup func SS -89.5 ps (131 endpoints, 2.41 ns); hold FF -7.8 ps (32 endpoints), SS -7.8 ps (1), TT -2.4 ps (2) | r14 signoff |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | r19 (sign-off's timing checks): setup func SS -14.5 ps (2 endpoints, gate-copy enables), TT and FF pass; hold FF -11.7 ps (41), SS -8.9 ps (1), TT -11.3 ps (3), scan hops; r14: setup SS -89.5 ps (131), hold FF -7.8 ps (32) | r19, r14 signoff |
 | Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early; r19 routed, own clock_skew: s_axis -18.0 ps, m_axis -9.2 ps from the mean (bound 43.3 ps) | r14 signoff, r19 |
-| Slew | 320 ps | r14: 34 pins over at SS, worst 402 ps | r14 signoff |
+| Slew | 320 ps | r19: 181 pins over at SS, worst 476 ps, inside the butterfly's twiddle tables; r14: 34 pins, worst 402 ps, at the buffer macros' write pins | r19, r14 signoff |
 | Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r14 signoff |
 | Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges | r19 floorplan check |
 | Utilization | 46% over the L | 46.5% placed, 48.1% routed | r19 |
@@ -85,10 +85,12 @@ Closed:
 
 Open:
 
-* Timing: r14's sign-off misses (setup -89.5 ps at SS on the network writes,
-  hold -7.8 ps at FF, 34 slew pins, port skew 82.5 ps) have not been measured
-  again after extraction. r19's global route misses setup by 67.25 ps on the
-  SRAM gate copies' enables; HEAD's clock script meets it at global route.
+* Timing on r19 after extraction: setup at SS misses by 14.5 ps on two clock
+  gate enables (the gate-copy fault that HEAD's clock script removes), hold by
+  11.7 ps at FF on 41 scan hops, and 181 pins break the slew limit inside the
+  butterfly's twiddle tables. The ECO stage, meant for the hold and slew
+  misses, has not run on the block. sign-off's clocks, routing and every other
+  check have not run on r19.
 * rtl: the synthesis hook of commit 97d4859 is in r19's netlist, but the rtl
   check has not run on it. A run on the trial's global-route netlist was
   stopped, since it needed memory beside r19's detailed route.
