@@ -85,8 +85,7 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
 
 # Slew, hold and setup repair on the routed database, with extracted parasitics.
-# The stage is on trial: its detailed route failed on this block
-# (runs/r16_eco_trial.rst), so the final stage still reads the routed database.
+# Only the nets that repair changes are routed again (flow/eco.tcl).
 $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 	@echo eco >> $(RUPA_BUILD)/times.txt
 	rm -f $(RUPA_RESULTS)/5_route_eco.odb
@@ -96,10 +95,10 @@ $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 # The kit has no metal fill rules, so the fill stage copies the routed database.
 # The project's final script writes the database, DEF, netlist and parasitics
 # (flow/final.tcl says why the flow's own report is not used).
-$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
+$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/eco.odb
 	@echo final >> $(RUPA_BUILD)/times.txt
 	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/route.odb FLOW_HOME=$(FLOW_HOME) \
+	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/eco.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(RUPA_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(RUPA_ROOT)/flow/final.tcl
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
