@@ -15,6 +15,18 @@ if {[info exists ::env(RUPA_CI)] && $::env(RUPA_CI) eq "1"} {
 
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The floorplan gives each constant load a tie cell of its own, but global
+# placement then removes synthesis's buffers, and one tie cell that had fed a
+# buffer tree drove all its loads: on r19, TIELO u_fft/u_butterfly/g_port[2].
+# u_table/_1816__22 drove 145 inputs of the twiddle table at a 476 ps slew at
+# SS after extraction. Timing repair leaves constant nets alone, so the ties
+# are split again here, ahead of legalization.
+foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($variable) tie_cell tie_port
+  set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
