@@ -172,7 +172,11 @@ def clock_skew(design, block, limits):
     os.environ.setdefault("PLATFORM_DIR", str(KIT))
     design.evalTclString(f"source {ROOT / 'flow' / 'layer_rc.tcl'}")
     design.evalTclString("set_wire_rc -clock -layer M5")
-    if design.evalTclString("grt::have_routes") == "1":
+    if options.spef:
+        # A routed database is judged on its extraction
+        design.evalTclString(f"read_spef {options.spef}")
+        parasitics = f"extracted, {Path(options.spef).name}"
+    elif design.evalTclString("grt::have_routes") == "1":
         design.evalTclString("estimate_parasitics -global_routing")
         parasitics = "global-route estimate"
     elif any(net.getWire() is not None or net.getGuides() for net in block.getNets()):
@@ -277,6 +281,7 @@ def clock_skew(design, block, limits):
 parser = argparse.ArgumentParser(prog="check_physical.py")
 parser.add_argument("database", help="OpenROAD database, or a DEF read with the kit's LEFs")
 parser.add_argument("--only", default=",".join(KEYS), help="comma-separated keys")
+parser.add_argument("--spef", help="parasitics of a routed database, for clock_skew")
 parser.add_argument("--limits", default=str(ROOT / "signoff" / "rupa.limits.toml"))
 options = parser.parse_args()
 selected = options.only.split(",")

@@ -27,7 +27,7 @@ check() {
 
 check four_state_reset scripts/four_state_reset.sh
 check scan_shift       scripts/scan_shift.sh "$build/final.v"
-check physical         openroad -python -exit scripts/check_physical.py "$build/final.odb"
+check physical         openroad -python -exit scripts/check_physical.py "$build/final.odb" --spef "$build/final.spef"
 check floorplan_routed openroad -python -exit scripts/check_floorplan.py "$build/final.odb" flow/config.mk
 check network_route    openroad -python -exit scripts/network_route.py "$build/final.odb"
 
