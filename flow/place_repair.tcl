@@ -22,10 +22,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 # u_table/_1816__22 drove 145 inputs of the twiddle table at a 476 ps slew at
 # SS after extraction. Timing repair leaves constant nets alone, so the ties
 # are split again here, ahead of legalization.
-foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
-  lassign $::env($variable) tie_cell tie_port
+# The tie cells are the ones that the floorplan used (the step's environment
+# does not carry the platform's tie variables).
+set tie_separation [expr {[info exists ::env(TIE_SEPARATION)] ? $::env(TIE_SEPARATION) : 0}]
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]] && [lsearch -exact $tie_masters $master] < 0} {
+    lappend tie_masters $master
+  }
+}
+foreach master $tie_masters {
+  set tie_cell [$master getName]
+  set tie_port [lindex [lmap mterm [$master getMTerms] {
+    expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
+  }] 0]
   set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
+  repair_tie_fanout -separation $tie_separation $tie_library/$tie_cell/$tie_port
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
