@@ -1012,7 +1012,11 @@ between its write and its read slack, so that the two come out equal. The
 lead is held between 30 ps and 120 ps. Below 30 ps it no longer covers most
 of the input hold, and above 120 ps the macro's tap lies on the tree's trunk,
 whose arrival steps are too coarse to aim at. The project's clock-skew check
-holds every macro to that range.
+holds every macro to that range, on a routed database with the extraction of
+its final stage. The tree aims with placement parasitics, and the routed
+leads moved from its aim by -17 to +70 ps on r19 (u_fft.u_buf1_m0 at
+184.9 ps, u_grid.u_bank1 at 162.1 ps and u_grid.u_bank2 at 137.0 ps after
+extraction); that miss is open.
 
 Each macro takes its clock through a buffer of its own, which stands beside
 the driver of its tap, so that the tap sees one buffer input and the long
