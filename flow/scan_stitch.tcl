@@ -25,9 +25,21 @@ if {$total < $chains} {
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
-# The flip-flops are cut into 16 strips of equal count from west to east. Each
-# chain climbs the west half of its strip and comes back down the east half, so
-# both its ends lie near the south edge where the scan pins are.
+# The flip-flops are cut into 16 strips of equal count from west to east.
+# Within a strip they are grouped by the clock net at their clock pin (the
+# free clock and the gated clocks of the FFT engine, the power stage and the
+# grid banks), groups from south to north by their southernmost flip-flop.
+# Each group climbs its west half and comes back down its east half, so the
+# chain stays near the south edge where the scan pins are, and it changes
+# clock tree at most three times. Stitched by location alone, r22's chains
+# changed tree at 1,790 of 16,519 hops, and on r19 such hops between the free
+# tree and the FFT engine's gated tree were four of the five worst hold misses
+# at FF after extraction (-11.7 ps), where the global route had left 10 ps.
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 set flops [lsort -integer -index 1 $flops]
 set orders {}
 set start 0
@@ -36,10 +48,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $flops $start [expr {$start + $count - 1}]]
   set start [expr {$start + $count}]
 
-  set half   [expr {($count + 1) / 2}]
-  set rising  [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set falling [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-  lappend orders [concat $rising $falling]
+  set groups [dict create]
+  foreach flop $strip {
+    dict lappend groups [clock_of [lindex $flop 0]] $flop
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set south [lindex [lsort -integer -index 2 $members] 0 2]
+    lappend ranked [list $south $clock]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    set members [lsort -integer -index 1 [dict get $groups [lindex $entry 1]]]
+    set half    [expr {([llength $members] + 1) / 2}]
+    set rising  [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set falling [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    lappend order {*}$rising {*}$falling
+  }
+  lappend orders $order
 }
 
 # ------------------------------------------------------------------------------
@@ -77,10 +103,38 @@ proc remove_dead {net} {
   }
 }
 
+# Where a chain changes clock tree, the skew between the trees after routing
+# is not known at this point; two buffers ahead of the scan input add about
+# 25 ps at FF to that hop. They are marked dont-touch, so that buffer removal
+# ahead of timing-driven placement keeps them.
+proc scan_delay {net capture} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  lassign [$capture getLocation] x y
+  foreach stage {0 1} {
+    set name "scan_delay_${stage}_[$capture getName]"
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+  }
+  return $net
+}
+
+set delays 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net "scan_in\[$chain\]"]
+  set previous_clock ""
   foreach flop [lindex $orders $chain] {
     set inst [lindex $flop 0]
+    set clock [clock_of $inst]
+    if {$previous_clock ne "" && $clock ne $previous_clock} {
+      set previous [scan_delay $previous $inst]
+      incr delays
+    }
+    set previous_clock $clock
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
@@ -101,3 +155,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set lengths {}
 foreach order $orders { lappend lengths [llength $order] }
 utl::info FLW 922 "scan: $total flip-flops in $chains chains of [lsort -unique -integer $lengths]"
+utl::info FLW 923 "scan: $delays changes of clock tree, each behind two delay buffers"
