@@ -6,8 +6,8 @@ Every stage writes under `build/`, which a clean checkout does not have. On a
 development machine `build` is a link, made by hand and never committed, to a
 folder in a cache that survives the checkout:
 
-    mkdir -p /var/cache/rupa/r19
-    ln -s /var/cache/rupa/r19 build
+    mkdir -p /var/cache/rupa/r22
+    ln -s /var/cache/rupa/r22 build
 
 A release run and CI start from an empty `build/` of their own. Give each run
 its own folder and its own worktree (`git worktree add`), so that runs can
@@ -27,7 +27,7 @@ and is redone only when the content of its inputs changes, as stamped in
 | clock tree | `flow-cts` | cts.odb | 18 to 30 min (r19: 28) | 2.8 GB |
 | global route | `flow-grt` | grt.odb | 28 to 38 min (r19: 38) | 4.2 GB |
 | detailed route | `flow-route` | route.odb | 2.25 to 2.6 h (r19: 2.43, no marker) | 37.3 to 37.9 GB |
-| ECO repair | `flow-eco` | eco.odb | see runs/ | see runs/ |
+| ECO repair (not in the path to GDS) | `flow-eco` | eco.odb | extraction and repair about 20 min; pin access 11 min; its route was not finished (runs/r23_eco_on_r19.rst) | 30 GB at 10% of the router's first pass |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
