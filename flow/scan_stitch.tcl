@@ -104,21 +104,21 @@ proc remove_dead {net} {
 }
 
 # Where a chain changes clock tree, the skew between the trees after routing
-# is not known at this point; two buffers ahead of the scan input add about
-# 25 ps at FF to that hop. They are marked dont-touch, so that buffer removal
-# ahead of timing-driven placement keeps them.
+# is not known at this point; four inverters ahead of the scan input add about
+# 25 ps at FF to that hop. Inverters, since buffer removal ahead of
+# timing-driven placement would take buffers out again, and a dont-touch
+# buffer stopped the placement's repair_design (RSZ-3006).
 proc scan_delay {net capture} {
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
   lassign [$capture getLocation] x y
-  foreach stage {0 1} {
+  foreach stage {0 1 2 3} {
     set name "scan_delay_${stage}_[$capture getName]"
-    set buffer [odb::dbInst_create $::block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    set inverter [odb::dbInst_create $::block $master $name]
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
     set net [odb::dbNet_create $::block "${name}_net"]
-    [$buffer findITerm Y] connect $net
-    $buffer setDoNotTouch 1
+    [$inverter findITerm Y] connect $net
   }
   return $net
 }
@@ -155,4 +155,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set lengths {}
 foreach order $orders { lappend lengths [llength $order] }
 utl::info FLW 922 "scan: $total flip-flops in $chains chains of [lsort -unique -integer $lengths]"
-utl::info FLW 923 "scan: $delays changes of clock tree, each behind two delay buffers"
+utl::info FLW 923 "scan: $delays changes of clock tree, each behind four inverters"
