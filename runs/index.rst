@@ -27,6 +27,8 @@ r18  SRAM leads, port moves      clock tree    -28.58    n/a       -66.77     n/
 r19  network write registers     route         -67.25    -0.211    +10.0      0         0    n/a
 r20  resets on the write path    mutants       n/a       n/a       n/a        n/a       n/a  n/a
 r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/a       0    n/a
+r22  clean run, signoff          GDS           -4.4      n/a       -10.0      0         0    n/a
+r23  ECO on r19's database       ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -44,3 +46,6 @@ r15 and r17 report no TNS at global route. r19's WNS, TNS and hold are its
 global route's, its DRC column the router's count after detailed route.
 r18's figures are the clock tree stage's repair, slow corner for setup and fast for hold; its record also
 holds the correlation study of r14.
+r22's WNS and hold are its sign-off run's timing reports (setup at SS, hold at
+FF after extraction; the run's slack verdict had not been written), its
+overflow the global route's and its DRC column the router's count.

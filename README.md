@@ -8,50 +8,64 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Overview of r19 after the clock tree: the ten SRAM macros, the units' cells in their own colours and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r19_overview.png)
+![Overview of r22's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r22_overview.png)
 
-**Status: not signed off.** The only whole sign-off run is r14's (RTL of
-commit 3a888dd, SIGNOFF FAIL, runs/r14_first_full_signoff.rst). Its misses
-led to an RTL change of the network's write path (commit 3d24df5), SRAM clock
-leads taken from each macro's own slacks, port registers moved to leaves near
-the mean arrival, a routing obstruction along the notch, global-route margins
-measured against sign-off and an ECO stage that routes only changed nets.
-Run r19 takes the new RTL through the flow from an empty build folder
-(runs/r19_network_registers_full_run.rst). r19 reached global route with no overflow and setup at -67.25 ps on the enables of the SRAMs' own gate copies, a fault of its clock script that HEAD's script removes (+17.80 ps setup at global route on the same placement, not routed). r19's detailed route then ended with no marker, and sign-off's timing checks on its final database found setup at SS missing by 14.5 ps on two clock-gate enables only (r14: 89.5 ps on 131 network writes), every network write at +12.5 ps or better, hold at FF missing by 11.7 ps on 41 scan hops and 181 slew pins. No whole sign-off run was made on r19. Every miss stands in
-signoff/pending.
+**Status: not signed off.** r22 ran `make signoff` from an empty build
+folder (runs/r22_clean_run.rst): synthesis to GDS with no router marker,
+then one whole sign-off run, which had not ended when this README was written: 22 checks pass (among them drc, lvs, ir, power, mutants, gatesim, equiv), clocks and routing fail, and slack, electrical and rtl were still running (their timing reports were read). Its misses, each with its cause,
+stand in signoff/pending:
+
+* setup at SS by 4.4 ps on five endpoints, u_grid's update_ready into
+  u_power's entry registers;
+* hold by 10.0 ps at FF, 4.1 ps at TT and 1.5 ps at SS, on direct
+  register-to-register paths (u_sig's estimate ring, u_ingress's NCO
+  pipeline), where global route had left 9.5 ps;
+* slew at SS on 92 pins (worst 455 ps), on two high-fanout nets in
+  the butterfly's twiddle table and the power squarers, and the clock slew at
+  one power-stage register (85.1 ps at TT against 60);
+* two pending rows that no longer fail and must go (clocks' port_skew and routing's M2 spacing at the notch), which sign-off counts as fails;
+* the project's clock_skew: three SRAMs lead their registers by 120.7 to
+  146.7 ps against 30 to 120.
+
+The ECO stage that was to mend the last hold and slew misses works on the
+routed block up to its router, whose first pass needs the memory of a full
+route (runs/r23_eco_on_r19.rst), so it is not in the path to GDS.
 
 ## Targets and results
 
 Each figure names the run that made it; runs/index.rst lists the runs and
-runs/ holds a record of each, with its commit. r14's sign-off ran from commit
-413283d on the layout of commit 3a888dd. r19's synthesis, floorplan and
-placement ran with commit 23eef83, its clock tree with commit 56fc138 and its
-global and detailed route with commit 3ac0d6b; the stages in between changed
-only the clock script and the global-route margins. HEAD's clock script
-(commit abd6116) is newer than r19's and was run to the clock tree only.
+runs/ holds a record of each, with its commit. r22 ran from an empty build
+folder; its stages ran with the flow of commit 5445e53 (through detailed
+route the stage inputs equal those of commits a6ef3aa to 5445e53, and the
+run record says which commit each stage started from). Its sign-off ran
+`signoff run signoff/rupa.toml --record -j 7` at commit 5445e53 on r22's
+database. The scan-chain change of commit d222c3d is newer than r22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass, the reset run with 17 resets (commit 7fa4e46); gate-level simulation of both netlists passed 24 of 24 on r14's bench | r20, r14 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r22 signoff |
 | Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r20 |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.35% branches | r20 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); the five survivors change no port value | r20 |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2 with the network's write registers, 9% over the planned 100,000 and within the 150,000 that the check allows; 16,535 scan flip-flops | r19 synthesis |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; r19: every network write at +12.5 ps or better at SS after extraction (not among sign-off's five worst paths), longest routed network net 218.9 um (net22260, scripts/network_route.py); r14: worst slack -89.5 ps at SS (write into u_buf0_m1), longest net 198.5 um | r14 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | r19: 19.2 to 131.1 ps at the tree, 36.7 to 208.3 ps routed (own clock_skew fails on three macros over 120 ps); HEAD's script: 18.6 to 137.0 ps, gate-copy enables no longer failing | r19 |
-| Timing after the tree | setup at SS, hold at FF | r19: -45.75 ps (gate-copy enables), hold +7.0 ps; HEAD's script: -7.65 ps, hold +7.8 ps | r19 |
-| Global route | no overflow, timing nearly met | r19: no overflow (18.8% used), setup -67.25 ps (TNS -0.211 ns, gate-copy enables), hold +10.0 ps at FF; HEAD's clock script on r19's placement: setup +17.80 ps, TNS 0, hold +9.5 ps, no overflow | r19 |
-| Detailed route | no router marker | r19: no marker and no antenna fault after 8 passes, 2.43 h and 37.3 GB on 8 threads, 900,521 um of wire; r14: one M2 spacing marker at the notch edge, 2.25 h and 37.9 GB | r19, r14 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | r19 (sign-off's timing checks): setup func SS -14.5 ps (2 endpoints, gate-copy enables), TT and FF pass; hold FF -11.7 ps (41), SS -8.9 ps (1), TT -11.3 ps (3), scan hops; r14: setup SS -89.5 ps (131), hold FF -7.8 ps (32) | r19, r14 signoff |
-| Clock at the ports | port registers near the mean arrival | r14: port skew 82.5 ps at SS against 41.7 ps (reset_ingress); r19's tree: 15 of 142 port registers moved, s_axis entry registers +67 to +5 ps, eight power-stage registers 22 to 37 ps early; r19 routed, own clock_skew: s_axis -18.0 ps, m_axis -9.2 ps from the mean (bound 43.3 ps) | r14 signoff, r19 |
-| Slew | 320 ps | r19: 181 pins over at SS, worst 476 ps, inside the butterfly's twiddle tables; r14: 34 pins, worst 402 ps, at the buffer macros' write pins | r19, r14 signoff |
-| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r14 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges | r19 floorplan check |
-| Utilization | 46% over the L | 46.5% placed, 48.1% routed | r19 |
-| SLVT share | at most 32% of cells | 1.3% of 125,147 cells | r19 |
-| Static IR drop | 3% per rail, fed at the M9 pins | r14: VDD 1.03%, VSS 1.01% (7.2 mV) at 90.4 mW on the workload at TT | r14 signoff |
-| DRC and LVS | no marker, LVS clean | r14: drc passes (258 rules, on 186 of 928 windows), lvs passes | r14 signoff |
-| Sign-off | SIGNOFF PASS | r14: SIGNOFF FAIL (23 checks pass; routing, rtl, slack, clocks and electrical fail); r19: no whole run | r14 signoff |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3); r20: 98.5% lines, 98.35% branches | r22 signoff, r20 |
+| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r22 signoff |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2, 9% over the planned 100,000 and within the 150,000 that the check allows; 125,193 cells routed; 16,535 scan flip-flops in 16 chains of 1,033 and 1,034 | r22 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; no network write among sign-off's five worst setup paths at SS (worst path -4.4 ps, grid to power stage); longest routed network net 217.1 um (net22260, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r22 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | at the tree 18.6 to 137.0 ps; routed, with the final extraction, 32.1 to 146.7 ps: own clock_skew fails on u_fft.u_buf1_m1 (120.7), u_grid.u_bank0 (146.7) and u_grid.u_bank1 (134.2); r19 routed: up to 184.9 ps | r22 |
+| Timing after the tree | setup at SS, hold at FF | setup -7.65 ps (TNS -14.4 ps), hold +7.80 ps | r22 |
+| Global route | no overflow, timing nearly met | no overflow (18.8% used), setup +16.34 ps, hold +9.48 ps after 606 hold buffers, 1,088,586 um | r22 |
+| Detailed route | no router marker | no marker and no antenna fault after 5 passes, 2.21 h and 39.1 GB on 8 threads, 900,146 um of wire | r22 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS -4.4 ps (5 endpoints: u_grid/update_ready into u_power/u_entries), TT +146.5, FF +182.8 ps, shift passes; hold FF -10.0 ps, TT -4.1 ps, SS -1.5 ps in both modes, on direct register-to-register paths; r19: setup -14.5 ps, hold -11.7 ps; r14: setup -89.5 ps (131), hold -7.8 ps | r22 signoff |
+| Clock at the ports | port registers near the mean arrival | sign-off's port_skew passes; own clock_skew: s_axis -18.1 ps, m_axis -18.1 ps from the mean (bound 43.3 ps); r14: 82.5 ps against 41.7 ps | r22 signoff |
+| Clock slew | 60 ps | one register's clock pin at 85.1 ps at TT (u_power/partial_rows[108]) | r22 signoff |
+| Slew | 320 ps | 92 pins over at SS (worst 455 ps on a power squarer's compressor net driven by a MAJx2), 3 at TT and FF, and the twiddle table's 86-load net; r19: 181 pins, worst 476 ps, behind one tie cell | r22 signoff |
+| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r22 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r22 |
+| Utilization | 46% over the L | 48.1% routed | r22 |
+| SLVT share | at most 32% of cells | 1.3% of 125,193 cells | r22 |
+| Static IR drop | 3% per rail, fed at the M9 pins | ir passes (2 of 2; static, fed at the 15 M9 pin shapes of each rail); r14: VDD 1.03%, VSS 1.01% | r22 signoff |
+| Power | recorded at TT on the workload | power passes (3 of 3); SRAM power is the kit's Liberty only, so an estimate; r14: 90.4 mW | r22 signoff |
+| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, on 186 of 928 windows); lvs passes (7 of 7) | r22 signoff |
+| rtl | every register paired with the RTL | not finished in r22's run when this was written; r14: 661 of 15,272 registers unpaired or differing | r22 signoff |
+| Sign-off | SIGNOFF PASS | r22: not finished when this was written; clocks and routing fail; r14: SIGNOFF FAIL | r22 signoff |
 
 ## What is closed and what is open
 
@@ -77,6 +91,23 @@ Closed:
   views written by the project's script.
 * The ECO stage routes only the nets that repair changed (runs/r21_eco_incremental_route.rst):
   on a routed test bed it rerouted 1,558 nets in 14 minutes with no violation.
+  On the block its repair works (r23: 49 hold buffers for 525 endpoints under
+  its 10 ps margin, 1,055 changed nets guided), but its route does not fit
+  (see Open), so it is not in the path to GDS.
+* Scan chains are grouped by clock tree within each strip, with four
+  inverters at each change of tree: 29 changes in the landing placement,
+  against 1,790 on r22's placement (commit d222c3d; not yet through a
+  routed run).
+* Tie cells are split again after global placement, so that no tie drives
+  more than one input (commit d38839d, in r22): r19's 145-load tie net and
+  its 476 ps slew are gone.
+* Network writes: the write registers of commit 3d24df5 took the network
+  out of sign-off's worst paths (r19, r22), and the longest routed network
+  net is 217.1 um (r22).
+* Clock at the ports: sign-off's port_skew passes on r22, and the port
+  registers lie within 18.1 ps of the mean arrival.
+* Routing: the notch obstruction left the router with no marker after 5
+  passes (r22) and 8 passes (r19).
 * Hand-off views (`make views`) and their check, run on r14.
 * The project's own checks: four-state reset simulation (in CI), scan shift
   simulation of the final netlist, SLVT share, utilization over the L, clock
@@ -85,26 +116,31 @@ Closed:
 
 Open:
 
-* Timing on r19 after extraction: setup at SS misses by 14.5 ps on two clock
-  gate enables (the gate-copy fault that HEAD's clock script removes), hold by
-  11.7 ps at FF on 41 scan hops, and 181 pins break the slew limit inside the
-  butterfly's twiddle tables. The ECO stage, meant for the hold and slew
-  misses, has not run on the block. sign-off's clocks, routing and every other
-  check have not run on r19.
-* rtl: the synthesis hook of commit 97d4859 is in r19's netlist, but the rtl
-  check has not run on it. A run on the trial's global-route netlist was
-  stopped, since it needed memory beside r19's detailed route.
-* The ECO stage has not run on the block. On the test bed its router used the
-  memory of a full route, so on the block it may need the 35 to 38 GB of one,
-  and the final stage still reads the routed database.
-* SRAM leads: on r19's routed database three macros lead by 140 to 208 ps,
-  over the 120 ps bound (own clock_skew fails), since the rule aims from the
-  tree's estimate and the leads grew by up to 80 ps after it.
-* `make signoff` has not run end to end from a clean checkout of one commit.
-  A full run takes about five hours on 8 threads, of which detailed routing is
-  about 2.3, and a whole sign-off run another hour.
+* Timing on r22 after extraction: setup at SS by 4.4 ps on the grid to
+  power-stage handshake; hold by 10.0 ps at FF on direct register-to-register
+  paths, which global route had left at +9.5 ps, so that the estimate misses
+  hold by about 20 ps there; slew at SS on two high-fanout nets, which global
+  route's repair, with its 20% margin, saw under the limit; one register's
+  clock slew. The ECO stage would mend these on the routed database, but its
+  router does not fit beside anything else (r23), and hold must therefore be
+  met before detailed routing.
+* sign-off's rtl, slack and electrical checks of r22 had not printed their verdicts when this was written, so rtl is not judged on a netlist with the synthesis hook of commit 97d4859, and r22 has no SIGNOFF line.
+* signoff/pending still held rows for port_skew and the notch marker when r22's sign-off ran, and sign-off fails a row under which nothing fails; both rows are now removed.
+* SRAM leads: the tree aims with placement parasitics, and three macros lead
+  by 120.7 to 146.7 ps after extraction (own clock_skew fails). The ECO
+  stage's lead correction applies only where a macro's clock driver stands
+  within 20 um, which no macro of r19 met.
+* The scan-chain change of commit d222c3d (chains grouped by clock tree, four
+  inverters at each change) has passed the landing placement, the floorplan
+  and scan check and a scan-shift simulation of that placement, but no routed
+  run yet. On r22 the worst hold misses are functional paths, not scan hops.
+* `make signoff` of one commit end to end: r22's stages ran from three
+  commits whose stage inputs agree (its record), and its synthesis stamp was
+  taken with an earlier flow/flow.mk, so a later commit synthesises again. A
+  full run takes about 4.7 hours on 8 threads (detailed route 2.2), and
+  sign-off another hour.
 * The hand-off views and doc/integration.rst, section 12, are r14's.
-* The size is 109,239 cells against the planned 100,000 (r19 synthesis).
+* The size is 109,239 cells against the planned 100,000 (r22 synthesis).
 * Whether a write at a reset edge is dropped or completes is not checked: the
   buffers' contents are undefined after reset, so no port shows it (r20).
 * u_sig still holds logic for skipped windows, which the specification no
@@ -132,7 +168,7 @@ Icarus Verilog and Python 3 with NumPy.
 | `make vectors` | regenerates tests/cases from the model |
 | `make bench` | the testbench outside `signoff`, every run |
 | `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
-| `make flow-eco` | the ECO stage on trial: repair on the routed database, then routing of the changed nets |
+| `make flow-eco` | the ECO stage, not in the path to GDS: repair on the routed database, then routing of the changed nets (runs/r23_eco_on_r19.rst) |
 | `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml --record` and the project's own checks (scripts/own_checks.sh) |
 | `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, port module, SPEF, SDC; then scripts/check_views.py |
 | `make check` | `signoff` on the function checks |
