@@ -20,8 +20,8 @@ stand in signoff/pending:
 * hold by 10.0 ps at FF, 4.1 ps at TT and 1.5 ps at SS, on direct
   register-to-register paths (u_sig's estimate ring, u_ingress's NCO
   pipeline), where global route had left 9.5 ps;
-* slew at SS on 92 pins (worst 455 ps), on two high-fanout nets in
-  the butterfly's twiddle table and the power squarers, and the clock slew at
+* slew at SS on 92 pins (worst 455 ps), on the butterfly's twiddle-table net of
+  86 loads and a power squarer's compressor net, and the clock slew at
   one power-stage register (85.1 ps at TT against 60);
 * two pending rows that no longer fail and must go (clocks' port_skew and routing's M2 spacing at the notch), which sign-off counts as fails;
 * the project's clock_skew: three SRAMs lead their registers by 120.7 to
@@ -119,8 +119,8 @@ Open:
 * Timing on r22 after extraction: setup at SS by 4.4 ps on the grid to
   power-stage handshake; hold by 10.0 ps at FF on direct register-to-register
   paths, which global route had left at +9.5 ps, so that the estimate misses
-  hold by about 20 ps there; slew at SS on two high-fanout nets, which global
-  route's repair, with its 20% margin, saw under the limit; one register's
+  hold by about 20 ps there; slew at SS on two nets, which global route's repair,
+  with its 20% margin, saw under the limit; one register's
   clock slew. The ECO stage would mend these on the routed database, but its
   router does not fit beside anything else (r23), and hold must therefore be
   met before detailed routing.
