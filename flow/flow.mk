@@ -6,8 +6,10 @@ RUPA_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 RUPA_BUILD ?= $(RUPA_ROOT)/build/rupa
 FLOW_HOME  ?= /opt/orfs/flow
 
-# Thread count is fixed, so that run times and results compare between runs
-override NUM_CORES := 8
+# Thread count is fixed, so that run times and results compare between runs.
+# Twelve of the machine's fifteen cores: detailed route at eight threads took
+# 2.2 hours, and a full run with sign-off did not fit a working window.
+override NUM_CORES := 12
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
 # DFFHQx4 has no scan twin, so flip-flops are mapped to DFFHQN and swapped to SDFH.
@@ -84,11 +86,11 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 	cp $(RUPA_RESULTS)/5_route.odb $@
 	cp $(RUPA_RESULTS)/5_route.sdc $(RUPA_BUILD)/route.sdc
 
-# Slew, hold and setup repair on the routed database, with extracted parasitics.
-# Only the nets that repair changes are routed again (flow/eco.tcl). On this
-# block the router's first pass still sweeps the whole die and held 30 GB at
-# 10% of it (runs/r23_eco_on_r19.rst), which the machine cannot hold beside
-# anything else, so the final stage reads the routed database.
+# Hold, setup and slew repair on the routed database without new wires
+# (flow/eco.tcl): cells are swapped only between threshold-voltage flavours of
+# one footprint, whose pins and outlines are the same, so every route stays
+# valid. A repair that adds cells needs the router again, and on this block its
+# first pass swept the whole die at 30 GB (runs/r23_eco_on_r19.rst).
 $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 	@echo eco >> $(RUPA_BUILD)/times.txt
 	rm -f $(RUPA_RESULTS)/5_route_eco.odb
@@ -98,10 +100,10 @@ $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 # The kit has no metal fill rules, so the fill stage copies the routed database.
 # The project's final script writes the database, DEF, netlist and parasitics
 # (flow/final.tcl says why the flow's own report is not used).
-$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/route.odb
+$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/eco.odb
 	@echo final >> $(RUPA_BUILD)/times.txt
 	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/route.odb FLOW_HOME=$(FLOW_HOME) \
+	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/eco.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(RUPA_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(RUPA_ROOT)/flow/final.tcl
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
