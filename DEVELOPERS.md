@@ -27,7 +27,7 @@ and is redone only when the content of its inputs changes, as stamped in
 | clock tree | `flow-cts` | cts.odb | 18 to 30 min (r19: 28) | 2.8 GB |
 | global route | `flow-grt` | grt.odb | 28 to 38 min (r19: 38) | 4.2 GB |
 | detailed route | `flow-route` | route.odb | 2.2 to 2.6 h (r22: 2.21, no marker after 5 passes) | 37.3 to 40.0 GB |
-| ECO repair (not in the path to GDS) | `flow-eco` | eco.odb | extraction and repair about 20 min; pin access 11 min; its route was not finished (runs/r23_eco_on_r19.rst) | 30 GB at 10% of the router's first pass |
+| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps only, no router: about 25 min on r22's routed database (4 threads) | 5 GB |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
