@@ -29,6 +29,7 @@ r20  resets on the write path    mutants       n/a       n/a       n/a        n/
 r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/a       0    n/a
 r22  clean run, signoff          GDS           -4.4      n/a       -10.0      0         0    n/a
 r23  ECO on r19's database       ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
+r25  Vt-swap ECO on r22          ECO, signoff  +11.3     0         +0.34      n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -49,3 +50,6 @@ holds the correlation study of r14.
 r22's WNS and hold are its sign-off run's timing reports (setup at SS, hold at
 FF after extraction; the run's slack verdict had not been written), its
 overflow the global route's and its DRC column the router's count.
+r25's WNS and hold are sign-off's slack group on r22's routed database after
+the threshold-voltage ECO (setup at SS, hold at FF, both modes), run beside
+r24's full run.
