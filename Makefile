@@ -82,7 +82,7 @@ floorplan-check: $(RUPA_BUILD)/placed.odb
 # Sign-off: every stage to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 signoff: $(RUPA_BUILD)/final.gds
-	-$(SIGNOFF) --record -j 12 --out build/signoff/rupa | tee build/signoff.log
+	-$(SIGNOFF) --record -j 10 --out build/signoff/rupa | tee build/signoff.log
 	scripts/own_checks.sh $(RUPA_BUILD)
 	tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"
 

@@ -30,6 +30,7 @@ r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/
 r22  clean run, signoff          GDS           -4.4      n/a       -10.0      0         0    n/a
 r23  ECO on r19's database       ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
 r25  Vt-swap ECO on r22          ECO, signoff  +11.3     0         +0.34      n/a       n/a  n/a
+r26  constant logic, synthesis  synthesis     n/a       n/a       n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints

@@ -19,7 +19,7 @@ proceed side by side.
 and is redone only when the content of its inputs changes, as stamped in
 `build/rupa/STAGE.inputs` (the Makefile lists each stage's inputs).
 
-| Stage | Target | Saves | Time on 8 threads | Peak memory |
+| Stage | Target | Saves | Time (r22 on 8 threads; r24 on 12) | Peak memory |
 |---|---|---|---|---|
 | synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min (r19: 9.7) | 1.2 GB |
 | floorplan | `flow-floorplan` | floorplan.odb | 4 to 6 min | 1.3 GB |
@@ -31,7 +31,8 @@ and is redone only when the content of its inputs changes, as stamped in
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
-The thread count is fixed at 8 in flow/flow.mk, so that a run repeats exactly.
+The thread count is fixed at 12 in flow/flow.mk, so that a run repeats exactly
+(runs up to r23 used 8).
 Detailed routing needs most of the machine's memory, so only one run can route
 at a time. Judge a change at placement or global route, and route only with
 no overflow and timing nearly met.
