@@ -23,17 +23,27 @@
 # each corner by name. The database is written as 5_route_eco.odb, and a table
 # of the figures before and after goes to reports/5_route_eco.rpt.
 
-# Extraction in a session of its own, as for the flow's final report
-exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
-  [file join $::env(RUPA_ROOT) flow eco_extract.tcl] >@ stdout 2>@ stderr
+# RUPA_ECO_TRIAL=1 runs the stage on the global-route database with the
+# global route's parasitics and writes nothing, to judge it before routing.
+set trial [expr {[info exists ::env(RUPA_ECO_TRIAL)] && $::env(RUPA_ECO_TRIAL)}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source [file join $::env(RUPA_ROOT) flow layer_rc.tcl]
-set_propagated_clock [all_clocks]
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_before.spef
+if {$trial} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  source [file join $::env(RUPA_ROOT) flow layer_rc.tcl]
+  source [file join $::env(RUPA_ROOT) flow grt_margins.tcl]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} else {
+  # Extraction in a session of its own, as for the flow's final report
+  exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join $::env(RUPA_ROOT) flow eco_extract.tcl] >@ stdout 2>@ stderr
+  load_design 5_route.odb 5_route.sdc
+  source [file join $::env(RUPA_ROOT) flow layer_rc.tcl]
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_before.spef
+  }
 }
 
 # Picoseconds in the timer's units
@@ -436,10 +446,12 @@ for {set round 1} {$round <= 2} {incr round} {
 set after [figures]
 set share [slvt_share $block]
 
-if {![design_is_routed]} {
-  utl::error FLW 953 "nets left unrouted after the ECO"
+if {!$trial} {
+  if {![design_is_routed]} {
+    utl::error FLW 953 "nets left unrouted after the ECO"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
 
 set lines [list [format "%-28s %10s %10s" "" "before" "after"]]
 foreach label {"worst setup slack (ps)" "setup TNS (ps)" "worst hold slack (ps)" "hold TNS (ps)"} \
@@ -456,9 +468,13 @@ lappend lines [format "%-28s %21d" "clock buffer swaps (slower)" $swaps(clock)]
 lappend lines [format "%-28s %21d" "swaps undone" $undone]
 lappend lines [format "%-28s %21.2f" "SLVT share of cells (%)" $share]
 lappend lines "Timing of the flow's constraints (scan enable free), both corners,"
-lappend lines "on the routed database's extraction; sign-off times each mode and corner."
+if {$trial} {
+  lappend lines "on the global route's parasitics (trial, nothing written)."
+} else {
+  lappend lines "on the routed database's extraction; sign-off times each mode and corner."
+}
 
-set summary [open $::env(REPORTS_DIR)/5_route_eco.rpt w]
+set summary [open $::env(REPORTS_DIR)/5_route_eco[expr {$trial ? "_trial" : ""}].rpt w]
 puts $summary [join $lines "\n"]
 close $summary
 puts [join $lines "\n"]
