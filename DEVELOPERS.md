@@ -21,18 +21,24 @@ and is redone only when the content of its inputs changes, as stamped in
 
 | Stage | Target | Saves | Time (r22 on 8 threads; r24 on 12) | Peak memory |
 |---|---|---|---|---|
-| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min (r19: 9.7) | 1.2 GB |
-| floorplan | `flow-floorplan` | floorplan.odb | 4 to 6 min | 1.3 GB |
-| placement | `flow-place` | placed.odb | 32 to 47 min (r19: 40) | 2.5 GB |
-| clock tree | `flow-cts` | cts.odb | 18 to 30 min (r19: 28) | 2.8 GB |
-| global route | `flow-grt` | grt.odb | 28 to 38 min (r19: 38) | 4.2 GB |
-| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h (r22: 2.21, no marker after 5 passes) | 37.3 to 40.0 GB |
-| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps only, no router: about 25 min on r22's routed database (4 threads) | 5 GB |
+| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min (r24: 9.1) | 1.2 GB |
+| floorplan | `flow-floorplan` | floorplan.odb | 3 to 6 min (r24: 3.1) | 1.3 GB |
+| placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24) | 2.5 GB |
+| clock tree | `flow-cts` | cts.odb | 18 to 30 min (r24: 28) | 2.8 GB |
+| global route | `flow-grt` | grt.odb | 28 to 43 min (r24: 43) | 4.2 GB |
+| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes) | 37.3 to 40.4 GB |
+| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps only, no router: 5 min on r24 (12 threads), 25 min on r22's database (4 threads) | 3.1 GB |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
 The thread count is fixed at 12 in flow/flow.mk, so that a run repeats exactly
 (runs up to r23 used 8).
+
+The ECO stage can be judged before routing: run flow/eco.tcl through the flow's
+`run` target with `RUPA_ECO_TRIAL=1` and a results folder that holds
+5_1_grt.odb; it then times the global route's parasitics and writes only
+reports/5_route_eco_trial.rpt. Its estimate of setup on long paths is
+pessimistic (r24: -66 ps there, +22 ps after extraction).
 Detailed routing needs most of the machine's memory, so only one run can route
 at a time. Judge a change at placement or global route, and route only with
 no overflow and timing nearly met.
