@@ -147,9 +147,10 @@ ahead of the registers that exchange data with it (the resampler and the
 capture controller), at every corner.
 
 The registers at the ports lie within the port skew of section 12 of the
-mean. Inside the block the symbol-buffer and grid macros are clocked about
-60 ps ahead of the registers that talk to them. This is part of the block's
-own timing and needs nothing from the chip.
+mean. Inside the block each SRAM macro is clocked ahead of the registers
+that talk to it, by a lead chosen from its own read and write slacks (section
+12 gives the routed leads). This is part of the block's own timing and needs
+nothing from the chip.
 
 7. Timing at the ports
 ======================
@@ -199,29 +200,29 @@ section 12 gives their largest difference from the routed timing.
 7.3 Worked example
 ------------------
 
-The example takes ``m_axis_tvalid`` at SS with the r14 figures of section
+The example takes ``m_axis_tvalid`` at SS with the r24 figures of section
 12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
 the capture controller's registers one insertion delay later, as section 6
 requires. Then the following holds.
 
-1. The block's registers are clocked at the mean arrival, 411.7 ps.
-2. The Liberty arc at the 5 fF load gives the output at 682.5 ps, which is
-   682.5 - 411.7 = 270.8 ps after the mean arrival. That is inside the
+1. The block's registers are clocked at the mean arrival, 413.4 ps.
+2. The Liberty arc at the 5 fF load gives the output at 703.1 ps, which is
+   703.1 - 413.4 = 289.7 ps after the mean arrival. That is inside the
    block's budget of 508 ps.
-3. The capture controller's next edge comes at 411.7 + 833.3 = 1,245.0 ps.
-   Less the 25 ps uncertainty, the chip has 1,245.0 - 25 - 682.5 = 537.5 ps
+3. The capture controller's next edge comes at 413.4 + 833.3 = 1,246.7 ps.
+   Less the 25 ps uncertainty, the chip has 1,246.7 - 25 - 703.1 = 518.6 ps
    for its wire and its register's setup, against the 300 ps that the budget
    guarantees.
 
 An input follows the same rule. At SS the setup arc of ``s_axis_tvalid``
-(rising) is -36.4 ps, so data may reach the pin up to 36.4 ps after the clk
-pin's capturing edge, at 833.3 + 36.4 = 869.7 ps. The resampler launches at
-the mean arrival, 411.7 ps, so the budget of 330 ps brings the data at
-741.7 ps, and 869.7 - 741.7 - 25 = 103.0 ps remain. Its hold arc (rising) of
-150.4 ps asks that the data stay until 150.4 ps after the pin's edge. The
-resampler's next data can leave no earlier than 411.7 ps with the minimum
-delay of 0, so 411.7 - 150.4 - 8 = 253.3 ps remain at SS. At FF, the corner
-that decides hold, the same sum gives 262.5 - 142.3 - 8 = 112.2 ps.
+(rising) is -40.3 ps, so data may reach the pin up to 40.3 ps after the clk
+pin's capturing edge, at 833.3 + 40.3 = 873.6 ps. The resampler launches at
+the mean arrival, 413.4 ps, so the budget of 330 ps brings the data at
+743.4 ps, and 873.6 - 743.4 - 25 = 105.2 ps remain. Its hold arc (rising) of
+247.9 ps asks that the data stay until 247.9 ps after the pin's edge. The
+resampler's next data can leave no earlier than 413.4 ps with the minimum
+delay of 0, so 413.4 - 247.9 - 8 = 157.5 ps remain at SS. At FF, the corner
+that decides hold, the same sum gives 261.9 - 179.6 - 8 = 74.3 ps.
 
 8. Reset
 ========
@@ -353,59 +354,64 @@ max and min RC, because there is none.
 12. Measured figures
 ====================
 
-The figures below were measured on run r14. The timing figures come from
-``make views`` on r14's final database with sign-off's extraction, the others
-from r14's sign-off run.
+The figures below were measured on run r24. The timing figures come from
+``make views`` on r24's final database with sign-off's extraction, the others
+from r24's sign-off run and the project's own checks.
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
 +===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF FAIL, not signed off           | r14 |
+| sign-off verdict                          |        | SIGNOFF FAIL, not signed off: static   | r24 |
+|                                           |        | IR drop on VSS; slew on 48 pins of     |     |
+|                                           |        | constant nets at SS                    |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst setup slack, func                   | SS     | -89.5 ps (131 endpoints)               | r14 |
+| worst setup slack, func                   | SS     | +22.1 ps                               | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst hold slack, func                    | FF     | -7.8 ps (32 endpoints)                 | r14 |
+| worst hold slack, func and shift          | FF     | +1.7 ps                                | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay, clk pin to registers     | SS     | 411.7 ps                               | r14 |
+| insertion delay, clk pin to registers     | SS     | 413.4 ps                               | r24 |
 | (mean)                                    |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | TT     | 316.5 ps                               | r14 |
+| insertion delay                           | TT     | 316.8 ps                               | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | FF     | 262.5 ps                               | r14 |
+| insertion delay                           | FF     | 261.9 ps                               | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| added by the modelled BUFx2 driver on clk | SS, FF | 38.5 ps, 14.0 ps                       | r14 |
+| added by the modelled BUFx2 driver on clk | SS, FF | 22.5 ps, 9.2 ps                        | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| port skew, port registers about the mean  | SS     | 82.5 ps (``reset_ingress``)            | r14 |
+| port registers about the mean             | SS     | s_axis +36.4 ps, m_axis -18.9 ps       | r24 |
+|                                           |        | (sign-off's port_skew passes)          |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | SS     | 672.5 ps at 1.44 fF, 682.5 ps at 5 fF  | r14 |
-| Liberty                                   |        |                                        |     |
+| SRAM leads over their registers           | SS     | 16.6 to 159.9 ps (planned 30 to 120;   | r24 |
+|                                           |        | u_power.u_alloc and u_ingress.u_history|     |
+|                                           |        | outside)                               |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | FF     | 382.6 ps at 1.44 fF, 387.2 ps at 5 fF  | r14 |
-| Liberty                                   |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 621.5 ps, 359.5 ps                     | r14 |
-| rise, 5 fF, routed timing                 |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 852.9 ps, 535.1 ps                     | r14 |
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 703.1 ps, 402.7 ps                     | r24 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` setup, rise             | SS     | -36.4 ps                               | r14 |
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 626.0 ps, 371.8 ps                     | r24 |
+| rise, 5 fF, routed timing                 |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` hold, rise              | SS, FF | 150.4 ps, 142.3 ps                     | r14 |
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 798.6 ps, 457.2 ps                     | r24 |
+| Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tready`` hold, rise              | SS, FF | 271.1 ps, 186.1 ps                     | r14 |
+| ``s_axis_tvalid`` setup, rise             | SS     | -40.3 ps                               | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| largest difference of a Liberty output    | SS     | 29.2 ps below it on ``scan_out[14]``,  | r14 |
-| table from the routed timing at 5 fF      |        | within 14.4 ps on the stream ports     |     |
+| ``s_axis_tvalid`` hold, rise              | SS, FF | 247.9 ps, 179.6 ps                     | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| power on the workload                     | TT     | 90.4 mW (clock network 19.2, macros    | r14 |
+| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 283.0 ps, 189.9 ps                     | r24 |
++-------------------------------------------+--------+----------------------------------------+-----+
+| largest difference of a Liberty output    | SS     | 41.0 ps below it on ``scan_out[11]``,  | r24 |
+| table from the routed timing at 5 fF      |        | beyond the check's 30 ps; within       |     |
+|                                           |        | 13.7 ps on the stream ports            |     |
++-------------------------------------------+--------+----------------------------------------+-----+
+| power on the workload                     | TT     | 93.9 mW (clock network 21.6, macros    | r24 |
 |                                           |        | 38.0 from the SRAM estimates, leakage  |     |
 |                                           |        | 1.4)                                   |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| static IR drop inside the block           | TT     | VDD 1.03%, VSS 1.01% (7.2 mV)          | r14 |
+| static IR drop inside the block           | TT     | VDD 1.30% (9.1 mV), VSS 3.45%          | r24 |
+|                                           |        | (24.2 mV, over the 3%)                 |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| left to the chip of an overall 3%         | TT     | VDD 1.97% (13.8 mV), VSS 1.99%         | r14 |
-|                                           |        | (13.9 mV)                              |     |
+| left to the chip of an overall 3%         | TT     | VDD 1.70% (11.9 mV), VSS none          | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| flip-flops per scan chain                 |        | 967 to 968                             | r14 |
+| flip-flops per scan chain                 |        | 1,033 to 1,034                         | r24 |
 +-------------------------------------------+--------+----------------------------------------+-----+

@@ -29,8 +29,9 @@ r20  resets on the write path    mutants       n/a       n/a       n/a        n/
 r21  ECO on a test bed           ECO, trial    n/a       n/a       n/a        n/a       0    n/a
 r22  clean run, signoff          GDS           -4.4      n/a       -10.0      0         0    n/a
 r23  ECO on r19's database       ECO, stopped  n/a       n/a       n/a        n/a       n/a  n/a
+r24  full run, ECO, signoff      GDS           +22.1     0         +1.7       0         0    16,984
 r25  Vt-swap ECO on r22          ECO, signoff  +11.3     0         +0.34      n/a       n/a  n/a
-r26  constant logic, synthesis  synthesis     n/a       n/a       n/a        n/a       n/a  n/a
+r26  constant logic, synthesis   synthesis     n/a       n/a       n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -54,3 +55,6 @@ overflow the global route's and its DRC column the router's count.
 r25's WNS and hold are sign-off's slack group on r22's routed database after
 the threshold-voltage ECO (setup at SS, hold at FF, both modes), run beside
 r24's full run.
+r24's WNS and hold are its sign-off run's (setup at SS, hold at FF after
+extraction, both modes), its overflow the global route's, its DRC column the
+router's count and its area sign-off's cell area without macros.

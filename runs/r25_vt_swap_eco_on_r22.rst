@@ -48,8 +48,8 @@ Try    Script                                        Outcome
                                                      the extraction gave +11.3 ps. Instances with
                                                      brackets in their names were not found by the
                                                      database's name search, so only 9 hold swaps
-4      ``replace_cell`` with one library cell, cells by  kept the extraction (the pins' loads stayed as
-       the timer's objects; ports on a path skipped      read); stopped on a slack property asked of a cell
+4      ``replace_cell`` with one library cell,       kept the extraction (the pins' loads stayed as
+       cells by the timer's objects, ports skipped   read); stopped on a slack property asked of a cell
 5      guards on a cell's outputs                    ran to the end (table below)
 =====  ============================================  ===================================================
 

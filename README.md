@@ -8,64 +8,64 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Overview of r22's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r22_overview.png)
+![Overview of r24's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r24_overview.png)
 
-**Status: not signed off.** r22 ran `make signoff` from an empty build
-folder (runs/r22_clean_run.rst): synthesis to GDS with no router marker,
-then one whole sign-off run, which had not ended when this README was written: 22 checks pass (among them drc, lvs, ir, power, mutants, gatesim, equiv), clocks and routing fail, and slack, electrical and rtl were still running (their timing reports were read). Its misses, each with its cause,
-stand in signoff/pending:
+**Status: not signed off.** r24 ran `make signoff` and `make views` from an
+empty build folder (runs/r24_full_run.rst): synthesis to GDS in 3.7 hours on
+12 threads, with no router marker, the ECO stage in the path to GDS, and one
+whole sign-off run. Its verdict is SIGNOFF FAIL: 25 checks pass (among them slack, clocks, drc, lvs, mutants, gatesim, equiv and power); ir fails on one VSS rail; electrical is open on slew; and rtl failed only on its pending row, under which nothing failed any more (its seven items pass, and the row is now removed). Its misses, each with its cause, stand in
+signoff/pending:
 
-* setup at SS by 4.4 ps on five endpoints, u_grid's update_ready into
-  u_power's entry registers;
-* hold by 10.0 ps at FF, 4.1 ps at TT and 1.5 ps at SS, on direct
-  register-to-register paths (u_sig's estimate ring, u_ingress's NCO
-  pipeline), where global route had left 9.5 ps;
-* slew at SS on 92 pins (worst 455 ps), on the butterfly's twiddle-table net of
-  86 loads and a power squarer's compressor net, and the clock slew at
-  one power-stage register (85.1 ps at TT against 60);
-* two pending rows that no longer fail and must go (clocks' port_skew and routing's M2 spacing at the notch), which sign-off counts as fails;
-* the project's clock_skew: three SRAMs lead their registers by 120.7 to
-  146.7 ps against 30 to 120.
+* slew at SS on 48 pins (worst 351 ps against 320), all on nets that never
+  switch: tie-driven logic that hierarchical synthesis keeps, 6,502 cells
+  with constant outputs, 6,187 of them in u_power's squarers (r26). Yosys's
+  hierarchical optimisation removes all but 333 of them in synthesis, but
+  has not been through a routed run;
+* static IR drop of 3.45% on VSS against 3%, along the row edge under the notch's south edge, which the grid's M1 rail and M5 straps do not reach east of x 156.9 um (first seen on r24);
+* the project's clock_skew: u_ingress.u_history leads its registers by 159.9 ps and u_power.u_alloc by 16.6 ps against 30 to 120 (routed, final extraction).
 
-The ECO stage that was to mend the last hold and slew misses works on the
-routed block up to its router, whose first pass needs the memory of a full
-route (runs/r23_eco_on_r19.rst), so it is not in the path to GDS.
+Setup and hold pass in both modes at SS, TT and FF after extraction
+(setup +22.1 ps at SS, hold +1.7 ps at FF): the ECO stage swaps cells between
+threshold-voltage flavours of one footprint on the routed database and needs
+no router (runs/r25_vt_swap_eco_on_r22.rst).
 
 ## Targets and results
 
 Each figure names the run that made it; runs/index.rst lists the runs and
-runs/ holds a record of each, with its commit. r22 ran from an empty build
-folder; its stages ran with the flow of commit 5445e53 (through detailed
-route the stage inputs equal those of commits a6ef3aa to 5445e53, and the
-run record says which commit each stage started from). Its sign-off ran
-`signoff run signoff/rupa.toml --record -j 7` at commit 5445e53 on r22's
-database. The scan-chain change of commit d222c3d is newer than r22.
+runs/ holds a record of each, with its commit. r24 started at commit fbaba4c
+from an empty build folder; while it ran, the worktree moved to later
+commits that changed only the ECO stage's script, the sign-off line, the
+pending list and documents, so every stage's input stamp equals that of
+commit 36963b4, at which `make signoff` and `make views` ran (the
+record gives each move).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r22 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r24 signoff |
 | Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r20 |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3); r20: 98.5% lines, 98.35% branches | r22 signoff, r20 |
-| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r22 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,239 cells mapped at LANES 2, 9% over the planned 100,000 and within the 150,000 that the check allows; 125,193 cells routed; 16,535 scan flip-flops in 16 chains of 1,033 and 1,034 | r22 |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; no network write among sign-off's five worst setup paths at SS (worst path -4.4 ps, grid to power stage); longest routed network net 217.1 um (net22260, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r22 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | at the tree 18.6 to 137.0 ps; routed, with the final extraction, 32.1 to 146.7 ps: own clock_skew fails on u_fft.u_buf1_m1 (120.7), u_grid.u_bank0 (146.7) and u_grid.u_bank1 (134.2); r19 routed: up to 184.9 ps | r22 |
-| Timing after the tree | setup at SS, hold at FF | setup -7.65 ps (TNS -14.4 ps), hold +7.80 ps | r22 |
-| Global route | no overflow, timing nearly met | no overflow (18.8% used), setup +16.34 ps, hold +9.48 ps after 606 hold buffers, 1,088,586 um | r22 |
-| Detailed route | no router marker | no marker and no antenna fault after 5 passes, 2.21 h and 39.1 GB on 8 threads, 900,146 um of wire | r22 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS -4.4 ps (5 endpoints: u_grid/update_ready into u_power/u_entries), TT +146.5, FF +182.8 ps, shift passes; hold FF -10.0 ps, TT -4.1 ps, SS -1.5 ps in both modes, on direct register-to-register paths; r19: setup -14.5 ps, hold -11.7 ps; r14: setup -89.5 ps (131), hold -7.8 ps | r22 signoff |
-| Clock at the ports | port registers near the mean arrival | sign-off's port_skew passes; own clock_skew: s_axis -18.1 ps, m_axis -18.1 ps from the mean (bound 43.3 ps); r14: 82.5 ps against 41.7 ps | r22 signoff |
-| Clock slew | 60 ps | one register's clock pin at 85.1 ps at TT (u_power/partial_rows[108]) | r22 signoff |
-| Slew | 320 ps | 92 pins over at SS (worst 455 ps on a power squarer's compressor net driven by a MAJx2), 3 at TT and FF, and the twiddle table's 86-load net; r19: 181 pins, worst 476 ps, behind one tie cell | r22 signoff |
-| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc and constrained pass | r22 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r22 |
-| Utilization | 46% over the L | 48.1% routed | r22 |
-| SLVT share | at most 32% of cells | 1.3% of 125,193 cells | r22 |
-| Static IR drop | 3% per rail, fed at the M9 pins | ir passes (2 of 2; static, fed at the 15 M9 pin shapes of each rail); r14: VDD 1.03%, VSS 1.01% | r22 signoff |
-| Power | recorded at TT on the workload | power passes (3 of 3); SRAM power is the kit's Liberty only, so an estimate; r14: 90.4 mW | r22 signoff |
-| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, on 186 of 928 windows); lvs passes (7 of 7) | r22 signoff |
-| rtl | every register paired with the RTL | not finished in r22's run when this was written; r14: 661 of 15,272 registers unpaired or differing | r22 signoff |
-| Sign-off | SIGNOFF PASS | r22: not finished when this was written; clocks and routing fail; r14: SIGNOFF FAIL | r22 signoff |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3); r20: 98.5% lines, 98.35% branches | r24 signoff, r20 |
+| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r24 signoff |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,229 cells mapped at LANES 2, 9% over the planned 100,000 and within the 150,000 that the check allows; of these, 6,502 have constant outputs (r26), and synthesis with hierarchical optimisation maps 100,802; 125,049 cells routed; 16,535 scan flip-flops in 16 chains of 1,033 and 1,034 | r24, r26 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; no network write among sign-off's worst setup paths; longest routed network net 227.2 um (net22020, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r24 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 16.6 to 159.9 ps: own clock_skew fails on u_ingress.u_history (159.9) and u_power.u_alloc (16.6); the other eight lie within 52.7 to 110.8 ps; r22: 32.1 to 146.7 ps | r24 |
+| Timing after the tree | setup at SS, hold at FF | setup -85.99 ps (the power stage's clock-gate enable), hold +6.23 ps, 6,425 hold buffers | r24 |
+| Global route | no overflow, timing nearly met | no overflow (19.3% used), setup -66.3 ps on the same enable (the estimate scales slow-corner resistance by 1.2; +22.1 ps after extraction), hold +9.83 ps after 484 hold buffers, 1,112,441 um | r24 |
+| Detailed route | no router marker | no marker and no antenna fault after 5 passes, 1.65 h and 40.4 GB on 12 threads, 923,833 um of wire | r24 |
+| ECO | the last violations mended on the routed database | threshold-voltage swaps only, no router, 5 min: hold -10.72 to -8.55 ps on the flow's constraints (63 swaps), slew pins 87 to 48; on r22's database setup -4.45 to +11.33 ps and hold -10.02 to +0.34 ps, confirmed by sign-off (r25) | r24, r25 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +22.1 ps, TT +154.1, FF +189.9 ps; hold FF +1.7 ps, TT +4.9, SS +14.9 ps (both modes); no violating endpoint; r22: setup -4.4, hold -10.0 ps; r14: setup -89.5 ps (131), hold -7.8 ps | r24 signoff |
+| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew among them); own clock_skew: s_axis +36.4 ps, m_axis -18.9 ps from the mean (bound 43.3 ps) | r24 signoff |
+| Clock slew | 60 ps | clocks passes: no register clock pin over 60 ps in any mode or corner; r22: one at 85.1 ps | r24 signoff |
+| Slew | 320 ps | 48 pins over at SS (worst 351 ps), none at TT and FF, all on nets held constant (r26); r22: 92 pins at SS, worst 455 ps | r24 signoff |
+| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r24 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r24 |
+| Utilization | 46% over the L | 48.1% routed | r24 |
+| SLVT share | at most 32% of cells | 1.6% of 125,049 cells | r24 |
+| Static IR drop | 3% per rail, fed at the M9 pins | ir FAILS on VSS: 3.45% (24.2 mV) at rupa_sram_clock_2 (159.2, 142.6 um), on the row edge under the notch's south edge, which the grid's M1 rail and M5 straps do not reach east of x 156.9 um (46 instances above 2%); VDD 1.30%; average drop 0.2%; r22 passed | r24 signoff |
+| Power | recorded at TT on the workload | power passes (3 of 3): 93.9 mW at TT (clock network 21.6, macros 38.0 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r24 signoff |
+| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, on 186 of 928 windows); lvs passes (7 of 7) | r24 signoff |
+| rtl | every register paired with the RTL | rtl's seven items pass, with 100 of 51,598 compare points resting on 20,000 random cycles instead of a proof; the group failed only on its pending row (r14: 661 of 15,272 registers unpaired or differing), now removed | r24 signoff |
+| Hand-off views | checked against each other and sign-off | `make views` built every view from r24's database; its check passes 67 of 68 items: the SS Liberty's clock-to-output of scan_out[11] lies 41.0 ps below the timing report, beyond the check's 30 ps for the scan outputs; the SPEF files' max and min RC are one extraction, so that item is unchecked | r24 views |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: rtl (its stale pending row only), ir; open: electrical; r22: not finished; r14: SIGNOFF FAIL | r24 signoff |
 
 ## What is closed and what is open
 
@@ -83,32 +83,24 @@ Closed:
   mutants pass in `signoff`, and CI runs both.
 * Constraints by mode; flow from synthesis to GDS with the project's hooks:
   L floorplan with the notch obstruction, macros by query, pins by interface,
-  M1 to M9 grid with M9 pins, scan swap and 16 chains stitched by placement,
-  placement repair after legalization, SRAM clocks with leads from their own
-  slacks, gated branches balanced to the mean, port registers moved to leaves
-  near the mean, global-route repair with a slow-corner wire correction and
-  margins from r14's correlation (runs/r18_grt_signoff_correlation.rst), final
-  views written by the project's script.
-* The ECO stage routes only the nets that repair changed (runs/r21_eco_incremental_route.rst):
-  on a routed test bed it rerouted 1,558 nets in 14 minutes with no violation.
-  On the block its repair works (r23: 49 hold buffers for 525 endpoints under
-  its 10 ps margin, 1,055 changed nets guided), but its route does not fit
-  (see Open), so it is not in the path to GDS.
-* Scan chains are grouped by clock tree within each strip, with four
-  inverters at each change of tree: 29 changes in the landing placement,
-  against 1,790 on r22's placement (commit d222c3d; not yet through a
-  routed run).
-* Tie cells are split again after global placement, so that no tie drives
-  more than one input (commit d38839d, in r22): r19's 145-load tie net and
-  its 476 ps slew are gone.
-* Network writes: the write registers of commit 3d24df5 took the network
-  out of sign-off's worst paths (r19, r22), and the longest routed network
-  net is 217.1 um (r22).
-* Clock at the ports: sign-off's port_skew passes on r22, and the port
-  registers lie within 18.1 ps of the mean arrival.
-* Routing: the notch obstruction left the router with no marker after 5
-  passes (r22) and 8 passes (r19).
-* Hand-off views (`make views`) and their check, run on r14.
+  M1 to M9 grid with M9 pins, scan swap and 16 chains stitched by placement
+  and grouped by clock tree, placement repair after legalization, SRAM
+  clocks with leads from their own slacks, gated branches balanced to the
+  mean, port registers moved to leaves near the mean, global-route repair
+  with a slow-corner wire correction and margins from r14's correlation
+  (runs/r18_grt_signoff_correlation.rst), the ECO stage, final views
+  written by the project's script.
+* Timing: setup and hold pass sign-off in both modes and all three corners
+  on r24, through the ECO stage (threshold-voltage swaps on the routed
+  database; r25 and r24). The flow's own timer on the routed extraction
+  gave r22's sign-off figures to the hundredth (r25).
+* Network writes: no network write among sign-off's worst paths (r19, r22,
+  r24).
+* Routing: no router marker after 5 passes (r22, r24), 1.65 h on 12 threads.
+* Clock at the ports: sign-off's port_skew passes on r22 and r24, and the
+  port registers lie within own clock_skew: s_axis +36.4 ps, m_axis -18.9 ps from the mean (bound 43.3 ps) of the mean arrival.
+* Scan chains grouped by clock tree with four inverters at each change of
+  tree: 29 changes (r24).
 * The project's own checks: four-state reset simulation (in CI), scan shift
   simulation of the final netlist, SLVT share, utilization over the L, clock
   arrival at ports and macros, floorplan and scan check, routed length of the
@@ -116,31 +108,21 @@ Closed:
 
 Open:
 
-* Timing on r22 after extraction: setup at SS by 4.4 ps on the grid to
-  power-stage handshake; hold by 10.0 ps at FF on direct register-to-register
-  paths, which global route had left at +9.5 ps, so that the estimate misses
-  hold by about 20 ps there; slew at SS on two nets, which global route's repair,
-  with its 20% margin, saw under the limit; one register's
-  clock slew. The ECO stage would mend these on the routed database, but its
-  router does not fit beside anything else (r23), and hold must therefore be
-  met before detailed routing.
-* sign-off's rtl, slack and electrical checks of r22 had not printed their verdicts when this was written, so rtl is not judged on a netlist with the synthesis hook of commit 97d4859, and r22 has no SIGNOFF line.
-* signoff/pending still held rows for port_skew and the notch marker when r22's sign-off ran, and sign-off fails a row under which nothing fails; both rows are now removed.
-* SRAM leads: the tree aims with placement parasitics, and three macros lead
-  by 120.7 to 146.7 ps after extraction (own clock_skew fails). The ECO
-  stage's lead correction applies only where a macro's clock driver stands
-  within 20 um, which no macro of r19 met.
-* The scan-chain change of commit d222c3d (chains grouped by clock tree, four
-  inverters at each change) has passed the landing placement, the floorplan
-  and scan check and a scan-shift simulation of that placement, but no routed
-  run yet. On r22 the worst hold misses are functional paths, not scan hops.
-* `make signoff` of one commit end to end: r22's stages ran from three
-  commits whose stage inputs agree (its record), and its synthesis stamp was
-  taken with an earlier flow/flow.mk, so a later commit synthesises again. A
-  full run takes about 4.7 hours on 8 threads (detailed route 2.2), and
-  sign-off another hour.
-* The hand-off views and doc/integration.rst, section 12, are r14's.
-* The size is 109,239 cells against the planned 100,000 (r22 synthesis).
+* Slew at SS on 48 pins of constant nets (see Status). The synthesis
+  setting that removes their cause (r26) is not yet through a routed run.
+* Static IR drop on VSS along the row edge under the notch (3.45%, r24):
+  the grid's M1 rail along that edge stops at x 156.9 um and the M5
+  straps below it, so that edge is fed along the cells' own rail. The grid
+  script must carry the rail and a strap to that edge.
+* SRAM leads: two macros outside 30 to 120 ps after routing (own
+  clock_skew, r24); the tree aims with placement parasitics.
+* The project's own clock_skew reads final.spef, in which the nets of the
+  four-inverter scan delays carry names that the timer does not match
+  (STA-1648 and STA-1650 warnings), so those data nets go unannotated in
+  that check; the clock nets that it measures are not among them.
+* The hand-off views' clock-to-output of scan_out[11] differs from the
+  timing report by 41 ps at SS, beyond the check's 30 ps for the scan
+  outputs (r24, `make views`; 18.7 ps at FF and 26.7 ps at TT, within it).
 * Whether a write at a reset edge is dropped or completes is not checked: the
   buffers' contents are undefined after reset, so no port shows it (r20).
 * u_sig still holds logic for skipped windows, which the specification no
@@ -153,6 +135,31 @@ Open:
   register, which holds its power-up value until then. sign-off's gate-level
   runs carry no assertions, so this shows only in an RTL simulation from a
   random start.
+* The ECO stage's global-route trial reads setup on long paths pessimistically
+  (r24: -66 ps there, +22 ps after extraction), and a clock-side setup round
+  that it suggested broke hold through paths outside its guards; it was
+  dropped.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. Its figures are r24's:
+`make signoff` and `make views` ran in r24's build folder at commit 36963b4,
+whose flow, constraints, RTL and scripts this commit keeps unchanged; the
+later commits add records, documents and the pending list only.
+
+* Contents: RTL, testbench and model; constraints by mode; the flow from
+  synthesis to GDS with the ECO stage; the sign-off configuration and the
+  project's own checks; the hand-off views' scripts (`make views`) and
+  their check; specification, interface, design review and integration
+  notes; run records r01 to r26.
+* Sign-off verdict: SIGNOFF FAIL, not signed off. ir fails on VSS (3.45%
+  against 3%), electrical is open on 48 slew pins of constant nets, and the
+  rtl group failed only on a pending row that no longer had anything under
+  it (removed since). Timing, clocks, drc, lvs and the function checks pass.
+* Own checks: clock_skew fails on two SRAM leads (u_ingress.u_history
+  159.9 ps, u_power.u_alloc 16.6 ps against 30 to 120); the others pass.
+* Views: every view built by `make views` from r24's database; 67 of 68 check items pass (scan_out[11]'s clock-to-output at SS is 41.0 ps off the report, beyond 30 ps); the max and min RC of the SPEF files are unchecked, since the kit has one extraction corner
+* Open items: signoff/pending and the list above.
 
 ## Building and testing
 
@@ -167,8 +174,8 @@ Icarus Verilog and Python 3 with NumPy.
 | `make model` | the model's self-test |
 | `make vectors` | regenerates tests/cases from the model |
 | `make bench` | the testbench outside `signoff`, every run |
-| `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
-| `make flow-eco` | the ECO stage, not in the path to GDS: repair on the routed database, then routing of the changed nets (runs/r23_eco_on_r19.rst) |
+| `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, eco, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
+| `make flow-eco` | the ECO stage, in the path to GDS: hold, setup and slew repair on the routed database by threshold-voltage swaps, with no router (runs/r25_vt_swap_eco_on_r22.rst) |
 | `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml --record` and the project's own checks (scripts/own_checks.sh) |
 | `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, port module, SPEF, SDC; then scripts/check_views.py |
 | `make check` | `signoff` on the function checks |
