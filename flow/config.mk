@@ -26,6 +26,11 @@ export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_CANONICALIZE_TCL  = $(RUPA_FLOW)/synth_names.tcl
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Optimise across the kept hierarchy: r26 counted 6,502 cells with constant
+# outputs in the hierarchical netlist (6,187 in u_power's squarers), whose
+# tie-driven nets the resizer's slew repair leaves alone; with this setting a
+# trial synthesis kept 333 (runs/r26_constant_logic.rst).
+export SYNTH_OPT_HIER          = 1
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
@@ -59,6 +64,7 @@ export MACRO_PLACEMENT_TCL = $(RUPA_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(RUPA_FLOW)/pdn.tcl
+export PRE_TAPCELL_TCL     = $(RUPA_FLOW)/rows.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

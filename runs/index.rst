@@ -32,6 +32,7 @@ r23  ECO on r19's database       ECO, stopped  n/a       n/a       n/a        n/
 r24  full run, ECO, signoff      GDS           +22.1     0         +1.7       0         0    16,984
 r25  Vt-swap ECO on r22          ECO, signoff  +11.3     0         +0.34      n/a       n/a  n/a
 r26  constant logic, synthesis   synthesis     n/a       n/a       n/a        n/a       n/a  n/a
+r27  hieropt, notch row          floorplan     n/a       n/a       n/a        n/a       n/a  n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -58,3 +59,5 @@ r24's full run.
 r24's WNS and hold are its sign-off run's (setup at SS, hold at FF after
 extraction, both modes), its overflow the global route's, its DRC column the
 router's count and its area sign-off's cell area without macros.
+r27 was judged at synthesis (cell count) and floorplan (rows and supply
+wires under the notch); runs/r27_notch_row.rst.

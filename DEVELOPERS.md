@@ -21,8 +21,8 @@ and is redone only when the content of its inputs changes, as stamped in
 
 | Stage | Target | Saves | Time (r22 on 8 threads; r24 on 12) | Peak memory |
 |---|---|---|---|---|
-| synthesis | `flow-synth` | synth.v, synth.odb | 7 to 10 min (r24: 9.1) | 1.2 GB |
-| floorplan | `flow-floorplan` | floorplan.odb | 3 to 6 min (r24: 3.1) | 1.3 GB |
+| synthesis | `flow-synth` | synth.v, synth.odb | 3.6 to 10 min (r24: 9.1; r27, across the hierarchy: 3.6) | 1.2 GB |
+| floorplan | `flow-floorplan` | floorplan.odb | 1.8 to 6 min (r24: 3.1; r27: 1.8) | 1.3 GB |
 | placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24) | 2.5 GB |
 | clock tree | `flow-cts` | cts.odb | 18 to 30 min (r24: 28) | 2.8 GB |
 | global route | `flow-grt` | grt.odb | 28 to 43 min (r24: 43) | 4.2 GB |

@@ -24,6 +24,11 @@ signoff/pending:
 * static IR drop of 3.45% on VSS against 3%, along the row edge under the notch's south edge, which the grid's M1 rail and M5 straps do not reach east of x 156.9 um (first seen on r24);
 * the project's clock_skew: u_ingress.u_history leads its registers by 159.9 ps and u_power.u_alloc by 16.6 ps against 30 to 120 (routed, final extraction).
 
+The flow now carries a fix for each of the first two at the stage where
+its cause lies, checked there but not yet routed or signed off (r27,
+runs/r27_notch_row.rst): synthesis across the kept hierarchy, and a
+floorplan whose row under the notch's south edge ends at the inner corner.
+
 Setup and hold pass in both modes at SS, TT and FF after extraction
 (setup +22.1 ps at SS, hold +1.7 ps at FF): the ECO stage swaps cells between
 threshold-voltage flavours of one footprint on the routed database and needs
@@ -108,12 +113,20 @@ Closed:
 
 Open:
 
-* Slew at SS on 48 pins of constant nets (see Status). The synthesis
-  setting that removes their cause (r26) is not yet through a routed run.
+* Slew at SS on 48 pins of constant nets (see Status). Since r27 the flow
+  synthesizes across the kept hierarchy (SYNTH_OPT_HIER), which maps
+  100,802 cells against r24's 109,229 and leaves 333 constant cells in
+  r26's trial; no routed run or sign-off has read that netlist yet
+  (runs/r27_notch_row.rst).
 * Static IR drop on VSS along the row edge under the notch (3.45%, r24):
   the grid's M1 rail along that edge stops at x 156.9 um and the M5
-  straps below it, so that edge is fed along the cells' own rail. The grid
-  script must carry the rail and a strap to that edge.
+  straps below it, so that edge was fed along the cells' own rail. Since
+  r27 the floorplan shortens that row to the inner corner (flow/rows.tcl);
+  on r27's floorplan every row east of the corner has both rails crossed
+  by its net's straps. No routed run or sign-off has read it yet.
+* The flow at the current commit differs from r24's in those two settings,
+  so r24's figures below are of commit 36963b4's flow, not of the
+  current one.
 * SRAM leads: two macros outside 30 to 120 ps after routing (own
   clock_skew, r24); the tree aims with placement parasitics.
 * The project's own clock_skew reads final.spef, in which the nets of the
