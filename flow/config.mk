@@ -73,10 +73,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RUPA_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(RUPA_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(RUPA_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL          = $(RUPA_FLOW)/density_release.tcl
+export PRE_RESIZE_TCL                = $(RUPA_FLOW)/fanout.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
-export HOLD_SLACK_MARGIN             = 10
+# r28 lost up to 30 ps of hold between global route and the extraction on the
+# flow's constraints, and after the ECO stage sign-off found one scan path at
+# -0.6 ps at FF with this margin at 10 ps
+export HOLD_SLACK_MARGIN             = 15
 export SETUP_SLACK_MARGIN            = 0
 
 # r14 left 34 pins over the slew limit at SS after routing, most of them repair

@@ -106,6 +106,85 @@ set rupa_distance_cost 0.05
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Registers left on the trunk
+# ------------------------------------------------------------------------------
+# The tree builder can leave a register on a net that also feeds the next
+# level's clock buffers, far from that net's driver. On r28 two did so:
+# u_power/square_rows[0][3] hung 94 um from its level-2 buffer and reset_power
+# 49 um from its buffer, and their clock pins slewed 123 and 67 ps at TT after
+# extraction against the limit of 60 ps. Each such register moves to the net
+# below its own that feeds registers and whose driver lies nearest to it, so
+# that a short leaf wire clocks it as it clocks its neighbours. The nets below
+# are those of the same branch, behind the same clock gate.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+proc feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set trunk_moves 0
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [clock_children $net]] >= 2} {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  set below {}
+  foreach child [lrange [tree_nets $net] 1 end] {
+    if {[feeds_registers $child]} {
+      lassign [net_driver $child] pin x y
+      lappend below [list $child $x $y]
+    }
+  }
+  if {![llength $below]} {
+    utl::warn FLW 966 "[$net getName] feeds [llength $registers] registers and no net below it does"
+    continue
+  }
+  lassign [net_driver $net] pin trunk_x trunk_y
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $units}]
+    set y [expr {double($y) / $units}]
+    set best ""
+    set best_distance inf
+    foreach entry $below {
+      lassign $entry child child_x child_y
+      set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $child
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr trunk_moves
+    utl::info FLW 965 "[$inst getName]: clock moved from the trunk net [$net getName]\
+      ([format %.1f [expr {abs($trunk_x - $x) + abs($trunk_y - $y)}]] um from its driver) to [$best getName]\
+      ([format %.1f $best_distance] um)"
+  }
+}
+utl::info FLW 967 "$trunk_moves registers moved from trunk nets to leaves"
+estimate_parasitics -placement
+
 # Tap of the trees under ROOTS for a macro pin at (X, Y) whose arrival should
 # be TARGET, within REACH um. Distance costs a little on its own, so that of
 # two taps with the same arrival the nearer one wins. The own buffers of

@@ -443,6 +443,17 @@ for {set round 1} {$round <= 2} {incr round} {
 # ------------------------------------------------------------------------------
 # After
 # ------------------------------------------------------------------------------
+# The after column is timed on parasitics read afresh. On r28 the timer's state
+# after the swaps and their undoing read setup at -1,827 ps (TNS -2,675 ns),
+# while the written database, timed again in a new session on the same
+# extraction, read +31.2 ps, as sign-off did.
+if {$trial} {
+  estimate_parasitics -global_routing
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_before.spef
+  }
+}
 set after [figures]
 set share [slvt_share $block]
 
