@@ -39,7 +39,7 @@ zero-start:
 # ----------------------------------------------------------------------------
 RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk flow/synth_names.tcl constraints/flow.sdc
 RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl flow/rows.tcl
-RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
+RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
 RUPA_GRT_INPUTS       = flow/grt_margins.tcl flow/grt_report.tcl
 RUPA_ECO_INPUTS       = flow/eco.tcl flow/eco_extract.tcl

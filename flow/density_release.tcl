@@ -1,5 +1,6 @@
 # ==============================================================================
-# density_release.tcl    Lift the hub density limit before legalization
+# density_release.tcl    Lift the hub density limit and bring port buffers to
+#                        their pins before legalization
 # ==============================================================================
 
 # The detailed placer takes a partial blockage for a full one and cannot move
@@ -12,3 +13,6 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Port buffers go next to their pins before the same legalization
+source [file join $::env(RUPA_ROOT) flow port_buffers.tcl]
