@@ -33,6 +33,8 @@ r24  full run, ECO, signoff      GDS           +22.1     0         +1.7       0 
 r25  Vt-swap ECO on r22          ECO, signoff  +11.3     0         +0.34      n/a       n/a  n/a
 r26  constant logic, synthesis   synthesis     n/a       n/a       n/a        n/a       n/a  n/a
 r27  hieropt, notch row          floorplan     n/a       n/a       n/a        n/a       n/a  n/a
+r28  r27's flow, full, signoff   GDS           +31.2     0         -0.6       0         0    15,013
+r29  r28's fixes, full, signoff  GDS           +40.9     0         -6.5       0         0    15,503
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -61,3 +63,8 @@ extraction, both modes), its overflow the global route's, its DRC column the
 router's count and its area sign-off's cell area without macros.
 r27 was judged at synthesis (cell count) and floorplan (rows and supply
 wires under the notch); runs/r27_notch_row.rst.
+r28's WNS and hold are its sign-off run's (setup at SS, hold at FF after
+extraction, both modes), its overflow the global route's, its DRC column the
+router's count and its area sign-off's cell area without macros;
+runs/r28_full_run.rst. r29's columns are read the same way;
+runs/r29_full_run.rst.

@@ -186,4 +186,27 @@ share 1.4% of 105,401 cells; utilization 45.2% over the L.
 Views
 -----
 
-See the section below, written when ``make views`` had run.
+``make views -o build/rupa/final.gds`` ran after sign-off, in 10 minutes.
+Its check passes 67 of 68 items::
+
+    FAIL  lib ss   clock-to-output as the report      worst -28.48 ps at scan_out[10] late rise (tolerance 15.0 ps, scan_out 30.0 ps); beyond ['m_axis_tdata[51] late rise -16.2', 'm_axis_tdata[62] late rise -18.0', 'm_axis_tdata[63] late rise -16.2', 'm_axis_tuser[1] late rise -18.8']
+    PASS  lib ss   insertion delay as sign-off        415.1 ps with sign-off's port driver against sign-off's 415.5 ps (386.1 ps from the pin)
+    PASS  lib ff   clock-to-output as the report      worst -12.99 ps at scan_out[10] late rise (tolerance 15.0 ps, scan_out 30.0 ps); beyond []
+    PASS  lib tt   clock-to-output as the report      worst -18.49 ps at scan_out[10] late rise (tolerance 15.0 ps, scan_out 30.0 ps); beyond []
+    NOTE  spef     max and min RC differ              unchecked: sign-off's SS and FF files are one extraction, since the kit's rule file has one corner
+
+The model's clock-to-output lies below the routed timing where the wire
+between a port's buffer and its pin is long. On r28's final database the
+output buffer of m_axis_tuser[1] sits 64 um from its pin (behind another
+buffer 19 um further in), m_axis_tdata[62]'s 62 um, scan_out[10]'s 95 um,
+and s_axis_tready's, which passes, 2 um. Global placement had placed the
+buffers that the flow adds at the ports where timing pulled them. Fix at
+a33a60c: flow/port_buffers.tcl moves each port buffer to its pin before
+legalization. Tried on r28's resized placement, it moved 140 buffers; of
+seven read back after legalization, five lay within 1.5 um of their pins
+(scan_out[10], s_axis_tready, s_axis_tdata[3], scan_in[2], rst_n), and
+m_axis_tuser[1] and m_axis_tvalid 21 and 23 um away, at x 291 to 292 um,
+the nearest rows west of the power stage's macro.
+
+Insertion delay from the clk pin: 386.1 ps at SS, 296.8 ps at TT, 245.9 ps
+at FF.

@@ -2,7 +2,7 @@
 # layout_image.tcl    Layout picture of a rupa database
 # ==============================================================================
 
-# Run as: ODB=DB PNG=FILE MODE=place|route|overview [HILITE="u_fft u_power ..."]
+# Run as: ODB=DB PNG=FILE MODE=place|route|overview [HILITE="u_fft u_power ..."] [WIDTH=pixels]
 #         openroad -gui -no_init scripts/layout_image.tcl   (under xvfb-run)
 read_db $::env(ODB)
 
@@ -40,5 +40,6 @@ if {[info exists ::env(HILITE)]} {
 
 set box  [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-save_image -width 1400 -area $area $::env(PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1400}]
+save_image -width $width -area $area $::env(PNG)
 exit

@@ -19,15 +19,15 @@ proceed side by side.
 and is redone only when the content of its inputs changes, as stamped in
 `build/rupa/STAGE.inputs` (the Makefile lists each stage's inputs).
 
-| Stage | Target | Saves | Time (r22 on 8 threads; r24 on 12) | Peak memory |
+| Stage | Target | Saves | Time (r22 on 8 threads; r24 and r28 on 12) | Peak memory |
 |---|---|---|---|---|
-| synthesis | `flow-synth` | synth.v, synth.odb | 3.6 to 10 min (r24: 9.1; r27, across the hierarchy: 3.6) | 1.2 GB |
-| floorplan | `flow-floorplan` | floorplan.odb | 1.8 to 6 min (r24: 3.1; r27: 1.8) | 1.3 GB |
-| placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24) | 2.5 GB |
-| clock tree | `flow-cts` | cts.odb | 18 to 30 min (r24: 28) | 2.8 GB |
-| global route | `flow-grt` | grt.odb | 28 to 43 min (r24: 43) | 4.2 GB |
-| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes) | 37.3 to 40.4 GB |
-| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps only, no router: 5 min on r24 (12 threads), 25 min on r22's database (4 threads) | 3.1 GB |
+| synthesis | `flow-synth` | synth.v, synth.odb | 3.6 to 10 min (r24: 9.1; r27 and r28, across the hierarchy: 3.6 and 4.3) | 1.2 GB |
+| floorplan | `flow-floorplan` | floorplan.odb | 1.8 to 6 min (r24: 3.1; r27: 1.8; r28: 2.0) | 1.3 GB |
+| placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24), 16 (r28) | 2.5 GB |
+| clock tree | `flow-cts` | cts.odb | 10 to 30 min (r24: 28; r28: 10) | 2.8 GB |
+| global route | `flow-grt` | grt.odb | 12 to 43 min (r24: 43; r28: 12) | 4.2 GB |
+| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes); 43 min on 12 (r28: no marker after 7 passes) | 37.3 to 40.4 GB |
+| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps only, no router: 5 min on r24 and 2.4 min on r28 (12 threads), 25 min on r22's database (4 threads) | 3.1 GB |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
@@ -62,3 +62,12 @@ a colon there.
 Each run gets a row in runs/index.rst. A run that decided something also gets
 a record in runs/ with the tool's own lines, the cause, the fix and the
 figures before and after. Figures in the README name their run.
+
+## Layout picture
+
+The README's picture is made from a final database by scripts/layout_image.tcl
+in OpenROAD's GUI under a virtual display (Debian's xvfb package):
+
+    ODB=build/rupa/final.odb PNG=runs/images/rNN_overview.png MODE=overview WIDTH=900 \
+      HILITE="u_ingress u_sig u_fft u_power u_grid u_output u_config" \
+      xvfb-run -a openroad -gui -no_init scripts/layout_image.tcl

@@ -8,69 +8,71 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Overview of r24's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview)](runs/images/r24_overview.png)
+![Overview of r29's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r29_overview.png)
 
-**Status: not signed off.** r24 ran `make signoff` and `make views` from an
-empty build folder (runs/r24_full_run.rst): synthesis to GDS in 3.7 hours on
-12 threads, with no router marker, the ECO stage in the path to GDS, and one
-whole sign-off run. Its verdict is SIGNOFF FAIL: 25 checks pass (among them slack, clocks, drc, lvs, mutants, gatesim, equiv and power); ir fails on one VSS rail; electrical is open on slew; and rtl failed only on its pending row, under which nothing failed any more (its seven items pass, and the row is now removed). Its misses, each with its cause, stand in
-signoff/pending:
+**Status: not signed off.** r29 ran `make signoff` and `make views` from an
+empty build folder (runs/r29_full_run.rst): synthesis to GDS in 1.53 hours
+on 12 threads, with no router marker, the ECO stage in the path to GDS, and
+one whole sign-off run. Its verdict is SIGNOFF FAIL, on hold alone: 26
+checks pass, among them setup (+40.9 ps at SS), electrical (no slew pin over
+the limit), clocks, ir (0.85%), drc, lvs, rtl, equiv, gatesim, mutants and
+power, and the slack group fails on two hold endpoints. Its misses, each
+with its cause, stand in signoff/pending:
 
-* slew at SS on 48 pins (worst 351 ps against 320), all on nets that never
-  switch: tie-driven logic that hierarchical synthesis keeps, 6,502 cells
-  with constant outputs, 6,187 of them in u_power's squarers (r26). Yosys's
-  hierarchical optimisation removes all but 333 of them in synthesis, but
-  has not been through a routed run;
-* static IR drop of 3.45% on VSS against 3%, along the row edge under the notch's south edge, which the grid's M1 rail and M5 straps do not reach east of x 156.9 um (first seen on r24);
-* the project's clock_skew: u_ingress.u_history leads its registers by 159.9 ps and u_power.u_alloc by 16.6 ps against 30 to 120 (routed, final extraction).
+* hold at FF, -6.5 ps on two scan paths (QN to SI between neighbours of one
+  chain in u_sig/u_demap), in both modes: after routing the capture
+  register's leaf clock arrives 59.3 ps after the launch register's, more
+  than the flow's 15 ps hold margin at global route allowed for, and the
+  ECO stage, which only swaps threshold-voltage flavours, had nothing left
+  to slow on the launch side (r28: -0.6 ps on one such path; r24 passed);
+* the project's clock_skew: four SRAM leads outside 30 to 120 ps after
+  routing (u_fft.u_buf1_m1 144.3 ps, u_fft.u_buf1_m0 122.4, u_ingress.u_history
+  121.1, u_power.u_alloc 24.3); the tree aims each lead with placement
+  parasitics, and the long wire from a macro's own clock buffer, placed at
+  its tap, to its clock pin moves the lead once routed.
 
-The flow now carries a fix for each of the first two at the stage where
-its cause lies, checked there but not yet routed or signed off (r27,
-runs/r27_notch_row.rst): synthesis across the kept hierarchy, and a
-floorplan whose row under the notch's south edge ends at the inner corner.
-
-Setup and hold pass in both modes at SS, TT and FF after extraction
-(setup +22.1 ps at SS, hold +1.7 ps at FF): the ECO stage swaps cells between
-threshold-voltage flavours of one footprint on the routed database and needs
-no router (runs/r25_vt_swap_eco_on_r22.rst).
+r28 (runs/r28_full_run.rst), the first routed run of r27's fixes, closed
+r24's IR drop (VSS 3.45% to 0.83%) and its slew pins on constant nets; r29
+closed the three classes that r28 left besides hold: slew on one net of 89
+loads, two register clock pins on trunk nets, and the views' clock-to-output
+differences at the ports.
 
 ## Targets and results
 
 Each figure names the run that made it; runs/index.rst lists the runs and
-runs/ holds a record of each, with its commit. r24 started at commit fbaba4c
-from an empty build folder; while it ran, the worktree moved to later
-commits that changed only the ECO stage's script, the sign-off line, the
-pending list and documents, so every stage's input stamp equals that of
-commit 36963b4, at which `make signoff` and `make views` ran (the
-record gives each move).
+runs/ holds a record of each, with its commit. r29 started at commit c7e3168
+from an empty build folder; synthesis and floorplan ran there, and from
+placement on every stage ran at commit a33a60c, whose flow, constraints and
+sign-off configuration the later commits keep (they change documents, run
+records, the pending list and the picture script's width).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r24 signoff |
-| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r20 |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (3 of 3); r20: 98.5% lines, 98.35% branches | r24 signoff, r20 |
-| Mutants | 85% of 30, 70% of 20 in control | mutants passes (2 of 2); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r24 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 109,229 cells mapped at LANES 2, 9% over the planned 100,000 and within the 150,000 that the check allows; of these, 6,502 have constant outputs (r26), and synthesis with hierarchical optimisation maps 100,802; 125,049 cells routed; 16,535 scan flip-flops in 16 chains of 1,033 and 1,034 | r24, r26 |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; no network write among sign-off's worst setup paths; longest routed network net 227.2 um (net22020, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r24 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 16.6 to 159.9 ps: own clock_skew fails on u_ingress.u_history (159.9) and u_power.u_alloc (16.6); the other eight lie within 52.7 to 110.8 ps; r22: 32.1 to 146.7 ps | r24 |
-| Timing after the tree | setup at SS, hold at FF | setup -85.99 ps (the power stage's clock-gate enable), hold +6.23 ps, 6,425 hold buffers | r24 |
-| Global route | no overflow, timing nearly met | no overflow (19.3% used), setup -66.3 ps on the same enable (the estimate scales slow-corner resistance by 1.2; +22.1 ps after extraction), hold +9.83 ps after 484 hold buffers, 1,112,441 um | r24 |
-| Detailed route | no router marker | no marker and no antenna fault after 5 passes, 1.65 h and 40.4 GB on 12 threads, 923,833 um of wire | r24 |
-| ECO | the last violations mended on the routed database | threshold-voltage swaps only, no router, 5 min: hold -10.72 to -8.55 ps on the flow's constraints (63 swaps), slew pins 87 to 48; on r22's database setup -4.45 to +11.33 ps and hold -10.02 to +0.34 ps, confirmed by sign-off (r25) | r24, r25 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +22.1 ps, TT +154.1, FF +189.9 ps; hold FF +1.7 ps, TT +4.9, SS +14.9 ps (both modes); no violating endpoint; r22: setup -4.4, hold -10.0 ps; r14: setup -89.5 ps (131), hold -7.8 ps | r24 signoff |
-| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew among them); own clock_skew: s_axis +36.4 ps, m_axis -18.9 ps from the mean (bound 43.3 ps) | r24 signoff |
-| Clock slew | 60 ps | clocks passes: no register clock pin over 60 ps in any mode or corner; r22: one at 85.1 ps | r24 signoff |
-| Slew | 320 ps | 48 pins over at SS (worst 351 ps), none at TT and FF, all on nets held constant (r26); r22: 92 pins at SS, worst 455 ps | r24 signoff |
-| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r24 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r24 |
-| Utilization | 46% over the L | 48.1% routed | r24 |
-| SLVT share | at most 32% of cells | 1.6% of 125,049 cells | r24 |
-| Static IR drop | 3% per rail, fed at the M9 pins | ir FAILS on VSS: 3.45% (24.2 mV) at rupa_sram_clock_2 (159.2, 142.6 um), on the row edge under the notch's south edge, which the grid's M1 rail and M5 straps do not reach east of x 156.9 um (46 instances above 2%); VDD 1.30%; average drop 0.2%; r22 passed | r24 signoff |
-| Power | recorded at TT on the workload | power passes (3 of 3): 93.9 mW at TT (clock network 21.6, macros 38.0 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r24 signoff |
-| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, on 186 of 928 windows); lvs passes (7 of 7) | r24 signoff |
-| rtl | every register paired with the RTL | rtl's seven items pass, with 100 of 51,598 compare points resting on 20,000 random cycles instead of a proof; the group failed only on its pending row (r14: 661 of 15,272 registers unpaired or differing), now removed | r24 signoff |
-| Hand-off views | checked against each other and sign-off | `make views` built every view from r24's database; its check passes 67 of 68 items: the SS Liberty's clock-to-output of scan_out[11] lies 41.0 ps below the timing report, beyond the check's 30 ps for the scan outputs; the SPEF files' max and min RC are one extraction, so that item is unchecked | r24 views |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: rtl (its stale pending row only), ir; open: electrical; r22: not finished; r14: SIGNOFF FAIL | r24 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r29 signoff |
+| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r29 signoff, r20 |
+| Coverage | 90% of lines and branches | 98.5% of lines, 98.35% of branches | r29 signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 85% of control; the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r29 signoff |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 100,802 cells mapped at LANES 2 with synthesis across the kept hierarchy, 93,143 without buffers and ties (sign-off's size); r24's hierarchical synthesis without it mapped 109,229, 6,502 of them with constant outputs (r26); 110,893 cells routed, 6,995 of them hold buffers at the tree; 16,450 scan flip-flops in 16 chains of 1,028 and 1,029 | r29 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; no network write among sign-off's worst setup paths; longest routed network net 171.8 um (u_fft/u_network/net15262, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r29 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 24.3 to 144.3 ps: own clock_skew fails on u_fft.u_buf1_m1 (144.3), u_fft.u_buf1_m0 (122.4), u_ingress.u_history (121.1) and u_power.u_alloc (24.3); r28: two outside | r29 |
+| Timing after the tree | setup at SS, hold at FF | setup +0.03 ps, hold +12.73 ps with a 15 ps margin, 6,995 hold buffers (r28: 2,476 at 10 ps) | r29 |
+| Global route | no overflow, timing nearly met | no overflow (17.0% used), setup +27.1 ps, 178 hold buffers, 994,073 um | r29 |
+| Detailed route | no router marker | no marker and no antenna fault after 7 passes, 37 min in the router, 42 min for the stage and 38.0 GB on 12 threads, 817,655 um of wire (r24: 1.65 h) | r29 |
+| ECO | the last violations mended on the routed database | threshold-voltage swaps only, no router, 3.6 min: hold -18.34 to -6.53 ps on the flow's constraints (46 swaps), setup +40.9 ps unchanged, no slew violator | r29 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +40.9 ps, TT +174.8, FF +220.1 ps; hold SS +25.4 ps, TT +10.6 ps, FF -6.5 ps on 2 endpoints (both modes); r28: hold -0.6 ps on one; r24: setup +22.1, hold +1.7 ps | r29 signoff |
+| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 32.0 ps against 41.7); own clock_skew: s_axis +11.7 ps, m_axis +11.7 ps from the mean (bound 43.3 ps) | r29 signoff |
+| Clock slew | 60 ps | clocks passes: worst register clock pin 22.2 ps at TT; r28: two pins at 123.2 and 67.2 ps on trunk nets | r29 signoff |
+| Slew | 320 ps | electrical passes: no pin over at any corner, worst 289.7 ps at SS; r28: 16 pins at FF on one net of 89 loads; r24: 48 pins on constant nets | r29 signoff |
+| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r29 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r29 |
+| Utilization | 46% over the L | 45.9% routed | r29 |
+| SLVT share | at most 32% of cells | 1.7% of 110,893 cells | r29 |
+| Static IR drop | 3% per rail, fed at the M9 pins | ir passes: VDD 0.85% (5.9 mV), VSS 0.84% (5.9 mV), both at clock buffers near (48.9, 150 to 160 um); r24: VSS 3.45% at the notch's south edge, fixed by flow/rows.tcl (r27, r28) | r29 signoff |
+| Power | recorded at TT on the workload | power passes (3 of 3): 92.6 mW at TT (clock network 20.8, macros 37.9 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r29 signoff |
+| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 0 violations on 186 of 928 windows); lvs passes (7 of 7) | r29 signoff |
+| rtl | every register paired with the RTL | rtl's seven items pass; 68 of 16,744 registers' next states rest on 20,000 random cycles in 64 runs instead of a proof | r29 signoff |
+| Hand-off views | checked against each other and sign-off | `make views` built every view from r29's database; its check passes 68 of 68 items (the Liberty's clock-to-output within 14.9 ps of the timing report at SS); the SPEF files' max and min RC are one extraction, so that item is unchecked | r29 views |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; failed: slack (hold at FF, 2 endpoints); r28: SIGNOFF FAIL (slack, clocks, ir's stale row; electrical open); r24: SIGNOFF FAIL | r29 signoff |
 
 ## What is closed and what is open
 
@@ -95,17 +97,26 @@ Closed:
   with a slow-corner wire correction and margins from r14's correlation
   (runs/r18_grt_signoff_correlation.rst), the ECO stage, final views
   written by the project's script.
-* Timing: setup and hold pass sign-off in both modes and all three corners
-  on r24, through the ECO stage (threshold-voltage swaps on the routed
-  database; r25 and r24). The flow's own timer on the routed extraction
-  gave r22's sign-off figures to the hundredth (r25).
+* Timing: setup passes sign-off in both modes and all three corners on
+  r29 (+40.9 ps at SS), and hold at SS and TT; hold passed everywhere on
+  r24. The ECO stage swaps threshold-voltage flavours on the routed
+  database without the router (r25, r24, r28, r29).
+* Slew, clock slew and static IR drop pass sign-off on r29: a fanout bound
+  for the resizer (flow/fanout.tcl), registers moved off trunk clock nets
+  (flow/cts_repair.tcl), synthesis across the kept hierarchy and the row
+  under the notch cut at the inner corner (flow/rows.tcl).
 * Network writes: no network write among sign-off's worst paths (r19, r22,
-  r24).
-* Routing: no router marker after 5 passes (r22, r24), 1.65 h on 12 threads.
-* Clock at the ports: sign-off's port_skew passes on r22 and r24, and the
-  port registers lie within own clock_skew: s_axis +36.4 ps, m_axis -18.9 ps from the mean (bound 43.3 ps) of the mean arrival.
+  r24, r28, r29).
+* Routing: no router marker after 7 passes in 42 minutes on 12 threads
+  (r28, r29); a full run from an empty build folder takes about 1.5 hours
+  to GDS and 35 minutes of sign-off.
+* Clock at the ports: sign-off's port_skew passes on r22, r24, r28 and r29,
+  and the port registers lie within own clock_skew's bound (r29: s_axis and
+  m_axis +11.7 ps from the mean, bound 43.3 ps).
+* Hand-off views: 68 of 68 check items on r29, with the port buffers at
+  their pins (flow/port_buffers.tcl).
 * Scan chains grouped by clock tree with four inverters at each change of
-  tree: 29 changes (r24).
+  tree: 21 changes (r29).
 * The project's own checks: four-state reset simulation (in CI), scan shift
   simulation of the final netlist, SLVT share, utilization over the L, clock
   arrival at ports and macros, floorplan and scan check, routed length of the
@@ -113,29 +124,19 @@ Closed:
 
 Open:
 
-* Slew at SS on 48 pins of constant nets (see Status). Since r27 the flow
-  synthesizes across the kept hierarchy (SYNTH_OPT_HIER), which maps
-  100,802 cells against r24's 109,229 and leaves 333 constant cells in
-  r26's trial; no routed run or sign-off has read that netlist yet
-  (runs/r27_notch_row.rst).
-* Static IR drop on VSS along the row edge under the notch (3.45%, r24):
-  the grid's M1 rail along that edge stops at x 156.9 um and the M5
-  straps below it, so that edge was fed along the cells' own rail. Since
-  r27 the floorplan shortens that row to the inner corner (flow/rows.tcl);
-  on r27's floorplan every row east of the corner has both rails crossed
-  by its net's straps. No routed run or sign-off has read it yet.
-* The flow at the current commit differs from r24's in those two settings,
-  so r24's figures below are of commit 36963b4's flow, not of the
-  current one.
-* SRAM leads: two macros outside 30 to 120 ps after routing (own
-  clock_skew, r24); the tree aims with placement parasitics.
+* Hold at FF: -6.5 ps on two scan paths of u_sig/u_demap in both modes
+  (r29; see Status). The fix that remains is a hold buffer placed after
+  routing, which needs the router in the ECO stage, or a scan order that
+  does not join flip-flops whose leaves lie under different branches.
+* SRAM leads: four macros outside 30 to 120 ps after routing (own
+  clock_skew, r29); the tree aims with placement parasitics, and each
+  macro's own clock buffer sits at its tap rather than at the clock pin.
 * The project's own clock_skew reads final.spef, in which the nets of the
   four-inverter scan delays carry names that the timer does not match
   (STA-1648 and STA-1650 warnings), so those data nets go unannotated in
   that check; the clock nets that it measures are not among them.
-* The hand-off views' clock-to-output of scan_out[11] differs from the
-  timing report by 41 ps at SS, beyond the check's 30 ps for the scan
-  outputs (r24, `make views`; 18.7 ps at FF and 26.7 ps at TT, within it).
+* The hold margin of 15 ps brought 6,995 hold buffers at the clock tree
+  stage (r28: 2,476 at 10 ps) and did not keep r29's two scan paths.
 * Whether a write at a reset edge is dropped or completes is not checked: the
   buffers' contents are undefined after reset, so no port shows it (r20).
 * u_sig still holds logic for skipped windows, which the specification no
@@ -151,27 +152,33 @@ Open:
 * The ECO stage's global-route trial reads setup on long paths pessimistically
   (r24: -66 ps there, +22 ps after extraction), and a clock-side setup round
   that it suggested broke hold through paths outside its guards; it was
-  dropped.
+  dropped. On r28 the stage's own after column read setup at -1,827 ps while
+  the written database timed +31.2 ps; since r29 the column is timed on the
+  extraction read afresh.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures are r24's:
-`make signoff` and `make views` ran in r24's build folder at commit 36963b4,
-whose flow, constraints, RTL and scripts this commit keeps unchanged; the
-later commits add records, documents and the pending list only.
+Release 1.0 is the commit that carries this section. Its figures are r29's:
+`make signoff` and `make views` ran in r29's build folder with every stage
+from placement on at commit a33a60c (synthesis and floorplan at c7e3168,
+whose inputs to those stages are the same); this commit keeps that flow,
+constraints, RTL and sign-off configuration, and adds records, documents,
+the pending list and the picture.
 
 * Contents: RTL, testbench and model; constraints by mode; the flow from
   synthesis to GDS with the ECO stage; the sign-off configuration and the
   project's own checks; the hand-off views' scripts (`make views`) and
   their check; specification, interface, design review and integration
-  notes; run records r01 to r26.
-* Sign-off verdict: SIGNOFF FAIL, not signed off. ir fails on VSS (3.45%
-  against 3%), electrical is open on 48 slew pins of constant nets, and the
-  rtl group failed only on a pending row that no longer had anything under
-  it (removed since). Timing, clocks, drc, lvs and the function checks pass.
-* Own checks: clock_skew fails on two SRAM leads (u_ingress.u_history
-  159.9 ps, u_power.u_alloc 16.6 ps against 30 to 120); the others pass.
-* Views: every view built by `make views` from r24's database; 67 of 68 check items pass (scan_out[11]'s clock-to-output at SS is 41.0 ps off the report, beyond 30 ps); the max and min RC of the SPEF files are unchecked, since the kit has one extraction corner
+  notes; run records r01 to r29.
+* Sign-off verdict: SIGNOFF FAIL, not signed off. The slack group fails on
+  hold at FF (-6.5 ps, two scan paths, both modes); the other 26 groups
+  pass, among them setup, electrical, clocks, ir, drc, lvs and the
+  function checks.
+* Own checks: clock_skew fails on four SRAM leads (24.3 to 144.3 ps against
+  30 to 120); the others pass.
+* Views: every view built by `make views` from r29's database; 68 of 68
+  check items pass; the max and min RC of the SPEF files are unchecked,
+  since the kit has one extraction corner.
 * Open items: signoff/pending and the list above.
 
 ## Building and testing
