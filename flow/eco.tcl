@@ -15,10 +15,17 @@
 #          flavour faster (R to L, L to SL) where the hold slack through the
 #          cell allows it;
 #   slew   at the slow corner: the driver of a net over the slew limit goes
-#          one flavour faster where hold allows it.
+#          one flavour faster where hold allows it;
+#   leads  each SRAM's own clock buffer one flavour slower or faster where the
+#          macro's lead over its registers lies outside the specification's
+#          window (section 9.1 of the specification), before the hold rounds;
+#   clock  on a hold path that the data side cannot mend, the capture
+#          register's leaf clock buffer and the one above it one flavour
+#          faster, and the launch register's leaf and the one above it one
+#          flavour slower, guarded over every register that they clock.
 #
-# Clock-tree cells, clock gates, tie cells, macros and physical cells are never
-# touched. Each swap is undone if it does not improve the path it was made for
+# Clock gates, tie cells, macros and physical cells are never touched; clock
+# buffers only in the last two steps. Each swap is undone if it does not improve the path it was made for
 # or breaks a guard. Timing is read from the routed database's extraction, into
 # each corner by name. The database is written as 5_route_eco.odb, and a table
 # of the figures before and after goes to reports/5_route_eco.rpt.
@@ -210,21 +217,128 @@ proc path_cells {path_end} {
   list $end $cells $capture
 }
 
-# The clock buffer that drives a register's clock pin
-proc clock_driver {register} {
-  set clock_pin [get_pins -quiet $register/CLK]
-  if {$clock_pin eq ""} {
-    return ""
+# The clock buffers above a register or macro, nearest first, up to LEVELS;
+# the walk stops at a clock gate, a port or any cell that is not a buffer
+proc clock_chain {cell pin_name levels} {
+  set chain {}
+  set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+  while {$pin ne "" && [llength $chain] < $levels} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set buffer [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $buffer ref_name]]} {
+      break
+    }
+    lappend chain $buffer
+    set pin [get_pins -quiet [get_full_name $buffer]/A]
   }
-  set net [get_nets -quiet -of_objects $clock_pin]
-  if {$net eq ""} {
-    return ""
+  return $chain
+}
+
+# An inverter that the tree builder hangs on a clock net as a load alone:
+# its output drives nothing
+proc dummy_load {cell} {
+  set out [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {$out eq ""} {
+    return 1
   }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    return ""
+  set net [get_nets -quiet -of_objects $out]
+  expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}
+}
+
+# The registers that a clock buffer clocks, through buffers only; empty when
+# a clock gate, a macro or anything else hangs below it
+proc registers_below {buffer} {
+  set registers {}
+  set frontier [list $buffer]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier cell]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+      set below [get_cells -of_objects $sink]
+      set master [get_property $below ref_name]
+      if {[string match BUF* $master]} {
+        lappend frontier $below
+      } elseif {[string match SDF* $master] && [get_name $sink] eq "CLK"} {
+        lappend registers $below
+      } elseif {[regexp {^(INV|CKINV)} $master] && [dummy_load $below]} {
+        continue
+      } else {
+        utl::info FLW 987 "[get_full_name $buffer] is left: [get_full_name $sink] ($master) hangs below it"
+        return {}
+      }
+    }
   }
-  get_cells -of_objects $driver
+  return $registers
+}
+
+# Guards for a clock buffer whose registers are clocked earlier or later: an
+# earlier clock takes setup from their inputs and hold from their outputs, a
+# later one the reverse. No slack may fall below the smaller of its value now
+# and the stage's guard.
+proc clock_guards {registers direction} {
+  global ps setup_guard hold_target
+  set guards {}
+  foreach register $registers {
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
+      if {[get_name $pin] eq "CLK"} {
+        continue
+      }
+      if {$direction eq "earlier"} {
+        set slack [slack_of $pin max]
+        if {$slack < 1e29} {
+          lappend guards [list $pin max [expr {min($slack, $setup_guard * $ps)}]]
+        }
+      } else {
+        set slack [slack_of $pin min]
+        if {$slack < 1e29} {
+          lappend guards [list $pin min [expr {min($slack, $hold_target * $ps)}]]
+        }
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == output"] {
+      set kind [expr {$direction eq "earlier" ? "min" : "max"}]
+      set floor [expr {$direction eq "earlier" ? $hold_target : $setup_guard}]
+      set slack [slack_of $pin $kind]
+      if {$slack < 1e29} {
+        lappend guards [list $pin $kind [expr {min($slack, $floor * $ps)}]]
+      }
+    }
+  }
+  return $guards
+}
+
+# A clock buffer swap also keeps the design's hold TNS and worst setup
+proc try_clock_swap {buffer master endpoint guards} {
+  global ps setup_guard
+  set old [master_of $buffer]
+  set tns [total_negative_slack -min]
+  set setup [worst_slack -max]
+  set before [slack_of $endpoint min]
+  set name [get_full_name $buffer]
+  if {![try_swap $buffer $master $endpoint min $guards]} {
+    utl::info FLW 985 "$name to $master for [get_full_name $endpoint]\
+      ([format %.2f [expr {$before / $ps}]] ps): a guard or the endpoint refused it"
+    return 0
+  }
+  if {[total_negative_slack -min] < $tns
+      || [worst_slack -max] < min($setup, $setup_guard * $ps)} {
+    utl::info FLW 985 "$name to $master for [get_full_name $endpoint]: hold TNS\
+      [format %.2f [expr {$tns / $ps}]] to [format %.2f [expr {[total_negative_slack -min] / $ps}]] ps,\
+      worst setup [format %.2f [expr {[worst_slack -max] / $ps}]] ps; undone"
+    swap $buffer $old
+    incr ::undone
+    return 0
+  }
+  utl::info FLW 986 "$name to $master for [get_full_name $endpoint]:\
+    [format %.2f [expr {$before / $ps}]] to [format %.2f [expr {[slack_of $endpoint min] / $ps}]] ps"
+  return 1
 }
 
 proc figures {} {
@@ -260,13 +374,149 @@ utl::info FLW 980 "before: setup [format %.2f [expr {[lindex $before 0] / $ps}]]
   [lindex $before 5] capacitance violators"
 
 # ------------------------------------------------------------------------------
+# SRAM leads at the slow corner
+# ------------------------------------------------------------------------------
+# Each SRAM's lead over the registers on its pins is measured as the project's
+# clock_skew check measures it (late rising arrivals at the slow corner), here
+# with the constraints' late derate of 1.05 taken out. Where it lies outside the
+# window, less a margin, the macro's own clock buffer, which clocks that macro
+# alone, goes one flavour slower (lead too large) or faster (too small). The
+# swap stays if the lead moves toward the window and the design's worst setup
+# and its hold TNS and worst hold do not get worse.
+set lead_window {30.0 120.0}
+set lead_margin  5.0
+set late_derate  1.05
+
+proc is_register {cell} {
+  string match SDF* [get_property $cell ref_name]
+}
+
+# Registers that drive (upstream) or are reached from the macro's pins through
+# logic alone, by full name
+proc registers_on_macro {macro} {
+  set found [dict create]
+  foreach direction {input output} {
+    set upstream [expr {$direction eq "input"}]
+    set seen [dict create]
+    set frontier {}
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == $direction"] {
+      if {[get_name $pin] eq "clk"} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend frontier $net
+      }
+    }
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier net]
+      set net_name [get_full_name $net]
+      if {[dict exists $seen $net_name]} {
+        continue
+      }
+      dict set seen $net_name 1
+      set far [expr {$upstream ? "output" : "input"}]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $far"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[is_register $cell]} {
+          dict set found [get_full_name $cell] 1
+        } elseif {![regexp {^(ICG|DLL|fakeram|TIE)} $master]} {
+          set near [expr {$upstream ? "input" : "output"}]
+          foreach next [get_pins -quiet -of_objects $cell -filter "direction == $near"] {
+            set next_net [get_nets -quiet -of_objects $next]
+            if {$next_net ne ""} {
+              lappend frontier $next_net
+            }
+          }
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+proc late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  expr {$value / $::ps / $::late_derate}
+}
+
+array set leads_before {}
+array set leads_after {}
+set lead_swaps 0
+foreach macro [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
+  set name [get_full_name $macro]
+  set clock_pin [get_pins -quiet $name/clk]
+  set registers [registers_on_macro $macro]
+  if {$clock_pin eq "" || [llength $registers] == 0} {
+    continue
+  }
+  set times {}
+  foreach register $registers {
+    set time [late_arrival [get_pins $register/CLK]]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set clock [late_arrival $clock_pin]
+  if {$clock eq "" || [llength $times] == 0} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set lead [expr {$mean - $clock}]
+  set leads_before($name) $lead
+  set leads_after($name) $lead
+  lassign $lead_window low high
+  if {$lead > $high - $lead_margin} {
+    set direction slower
+  } elseif {$lead < $low + $lead_margin} {
+    set direction faster
+  } else {
+    continue
+  }
+  set net [get_nets -of_objects $clock_pin]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {![string match BUF* [get_property $buffer ref_name]] || ![swappable $buffer 1]} {
+    continue
+  }
+  set new [next_master [master_of $buffer] $direction]
+  if {$new eq ""} {
+    continue
+  }
+  set old [master_of $buffer]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set tns [total_negative_slack -min]
+  swap $buffer $new
+  set moved [expr {$mean - [late_arrival $clock_pin]}]
+  set toward [expr {$direction eq "slower" ? $moved < $lead : $moved > $lead}]
+  if {!$toward || [worst_slack -max] < min($setup, $setup_guard * $ps)
+      || [worst_slack -min] < $hold || [total_negative_slack -min] < $tns} {
+    swap $buffer $old
+    incr undone
+    continue
+  }
+  set leads_after($name) $moved
+  incr lead_swaps
+  utl::info FLW 984 "$name: lead [format %.1f $lead] to [format %.1f $moved] ps,\
+    [get_full_name $buffer] $old to $new"
+}
+
+# ------------------------------------------------------------------------------
 # Hold, worst over both corners
 # ------------------------------------------------------------------------------
 # On each failing path: the launch register and the data-side cells one
 # flavour slower, then the capture register in the other flavours, then the
-# launch register's clock buffer one flavour slower. The last delays every
-# register on that buffer, so it must keep the setup of all their outputs and
-# the hold of all their inputs.
+# launch register's leaf clock buffer and the one above it one flavour slower,
+# then the capture register's two one flavour faster. A clock buffer moves
+# every register below it, so it must keep the slacks that its direction takes
+# from all of them (clock_guards), the design's hold TNS and its worst setup.
 for {set round 1} {$round <= $rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max [expr {$hold_target * $ps}] \
     -group_path_count $path_count -endpoint_path_count 1]
@@ -308,30 +558,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       }
     }
+    # The launch register's clock buffers one flavour slower, then the capture
+    # register's one flavour faster, each over every register it clocks
     set launch [lindex $names 0]
-    if {$launch ne "" && [slack_of $endpoint min] < $hold_target * $ps} {
-      set buffer [clock_driver $launch]
-      if {$buffer ne "" && [swappable $buffer 1]} {
-        set new [next_master [master_of $buffer] slower]
-        if {$new ne ""} {
-          set guards {}
-          set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-          foreach sink [get_pins -of_objects $net -filter "direction == input"] {
-            set register [get_cells -of_objects $sink]
-            foreach pin [get_pins -quiet -of_objects $register -filter "direction == output"] {
-              lappend guards [list $pin max [expr {$setup_guard * $ps}]]
-            }
-            foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
-              if {[get_name $pin] eq "CLK" || [slack_of $pin min] >= 1e29} {
-                continue
-              }
-              lappend guards [list $pin min [expr {min([slack_of $pin min], $hold_target * $ps)}]]
-            }
-          }
-          if {[try_swap $buffer $new $endpoint min $guards]} {
-            incr swaps(clock)
-            incr changed
-          }
+    foreach {register direction} [list $launch later $capture earlier] {
+      if {$register eq "" || [get_cells -quiet $register] eq ""} {
+        continue
+      }
+      foreach buffer [clock_chain [get_cells $register] CLK 2] {
+        if {[slack_of $endpoint min] >= $hold_target * $ps} {
+          break
+        }
+        if {![swappable $buffer 1]} {
+          continue
+        }
+        set new [next_master [master_of $buffer] [expr {$direction eq "later" ? "slower" : "faster"}]]
+        if {$new eq ""} {
+          utl::info FLW 988 "[get_full_name $buffer] ([master_of $buffer]) has no flavour [expr {$direction eq "later" ? "slower" : "faster"}]"
+          continue
+        }
+        set registers [registers_below $buffer]
+        if {[llength $registers] == 0} {
+          continue
+        }
+        if {[try_clock_swap $buffer $new $endpoint [clock_guards $registers $direction]]} {
+          incr swaps(clock)
+          incr changed
         }
       }
     }
@@ -475,7 +727,8 @@ foreach label {"slew violators" "capacitance violators"} b [lrange $before 4 5] 
 lappend lines [format "%-28s %21d" "hold swaps (slower)" $swaps(hold)]
 lappend lines [format "%-28s %21d" "setup swaps (faster)" $swaps(setup)]
 lappend lines [format "%-28s %21d" "slew swaps (faster)" $swaps(slew)]
-lappend lines [format "%-28s %21d" "clock buffer swaps (slower)" $swaps(clock)]
+lappend lines [format "%-28s %21d" "clock buffer swaps" $swaps(clock)]
+lappend lines [format "%-28s %21d" "SRAM clock buffer swaps" $lead_swaps]
 lappend lines [format "%-28s %21d" "swaps undone" $undone]
 lappend lines [format "%-28s %21.2f" "SLVT share of cells (%)" $share]
 lappend lines "Timing of the flow's constraints (scan enable free), both corners,"
@@ -484,6 +737,14 @@ if {$trial} {
 } else {
   lappend lines "on the routed database's extraction; sign-off times each mode and corner."
 }
+
+lappend lines ""
+lappend lines [format "%-28s %10s %10s" "SRAM lead over its registers" "before" "after"]
+foreach name [lsort [array names leads_before]] {
+  lappend lines [format "%-28s %10.1f %10.1f" $name $leads_before($name) $leads_after($name)]
+}
+lappend lines "Leads in ps at the slow corner, late derate taken out; after the lead step,"
+lappend lines "timed on the parasitics as read before it."
 
 set summary [open $::env(REPORTS_DIR)/5_route_eco[expr {$trial ? "_trial" : ""}].rpt w]
 puts $summary [join $lines "\n"]
