@@ -1016,7 +1016,13 @@ holds every macro to that range, on a routed database with the extraction of
 its final stage. The tree aims with placement parasitics, and the routed
 leads moved from its aim by -17 to +70 ps on r19 (u_fft.u_buf1_m0 at
 184.9 ps, u_grid.u_bank1 at 162.1 ps and u_grid.u_bank2 at 137.0 ps after
-extraction); that miss is open.
+extraction) and by -15 to +75 ps on r29. The ECO stage on the routed
+database therefore measures each lead again on the extraction and moves a
+macro's own clock buffer one threshold-voltage flavour slower where the lead
+is above 115 ps, or faster where it is below 35 ps, if the design's worst
+setup, worst hold and hold TNS do not get worse. One flavour moves a lead
+by 6 to 11 ps at SS, so a lead more than about 10 ps outside the range
+stays outside; the miss on u_fft.u_buf1_m1 is open (signoff/pending).
 
 Each macro takes its clock through a buffer of its own, which stands beside
 the driver of its tap, so that the tap sees one buffer input and the long

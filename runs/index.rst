@@ -35,6 +35,7 @@ r26  constant logic, synthesis   synthesis     n/a       n/a       n/a        n/
 r27  hieropt, notch row          floorplan     n/a       n/a       n/a        n/a       n/a  n/a
 r28  r27's flow, full, signoff   GDS           +31.2     0         -0.6       0         0    15,013
 r29  r28's fixes, full, signoff  GDS           +40.9     0         -6.5       0         0    15,503
+r30  clock-side ECO, signoff    GDS           +40.9     0         +3.1       0         0    15,503
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -68,3 +69,7 @@ extraction, both modes), its overflow the global route's, its DRC column the
 router's count and its area sign-off's cell area without macros;
 runs/r28_full_run.rst. r29's columns are read the same way;
 runs/r29_full_run.rst.
+r30's columns are read as r29's: setup at SS and hold at FF from its sign-off
+run (SIGNOFF PASS), overflow from the global route, DRC from the router;
+runs/r30_full_run.rst, which also holds the ECO stage's trial on r29's routed
+database.

@@ -7,9 +7,9 @@ rupa,core_area_um2,89484.3
 rupa,die_area_um2,90782.8
 rupa,excepted_endpoints,0
 rupa,exceptions,2
-rupa,hold_slack_ns,-0.006529
+rupa,hold_slack_ns,0.003091
 rupa,period_ns,0.8333
-rupa,power_mw,92.5807
+rupa,power_mw,92.5935
 rupa,setup_slack_ns,0.040914
 rupa,symbol_cycles_over_butterfly_work,84
 rupa,synth_cells,100802
