@@ -1013,7 +1013,10 @@ lead is held between 30 ps and 120 ps. Below 30 ps it no longer covers most
 of the input hold, and above 120 ps the macro's tap lies on the tree's trunk,
 whose arrival steps are too coarse to aim at. The project's clock-skew check
 holds every macro to that range, on a routed database with the extraction of
-its final stage. The tree aims with placement parasitics, and the routed
+its final stage. The tree aims 15 ps inside the range, between 45 ps and
+105 ps, since its estimate settles within 15 ps of the aim and routing moves
+a lead further (below); up to r30 the tree aimed at the range's ends, and
+u_fft.u_buf1_m1, aimed at 120 ps, came out at 134.8 ps. The tree aims with placement parasitics, and the routed
 leads moved from its aim by -17 to +70 ps on r19 (u_fft.u_buf1_m0 at
 184.9 ps, u_grid.u_bank1 at 162.1 ps and u_grid.u_bank2 at 137.0 ps after
 extraction) and by -15 to +75 ps on r29. The ECO stage on the routed
@@ -1024,11 +1027,15 @@ setup, worst hold and hold TNS do not get worse. One flavour moves a lead
 by 6 to 11 ps at SS, so a lead more than about 10 ps outside the range
 stays outside; the miss on u_fft.u_buf1_m1 is open (signoff/pending).
 
-Each macro takes its clock through a buffer of its own, which stands beside
-the driver of its tap, so that the tap sees one buffer input and the long
-wire is driven by the macro's buffer. A macro behind a clock gate has a copy
-of that gate at the macro, with a second buffer between the copy and the
-macro. The enable path into the copy has the cycle less the time by which
+Each macro takes its clock through a buffer of its own at its clock pin,
+fed by a second buffer that stands beside the driver of its tap, so that the
+tap sees one buffer input and the long wire runs between the two buffers. A
+macro behind a clock gate has a copy of that gate at the macro, between the
+feed and its own buffer. Up to r30 a macro without a gate had one buffer, at
+the tap, which drove the long wire into the clock pin; those leads grew by up
+to 52.7 ps from the tree's estimate once routed (u_fft.u_buf1_m1 on r28, 155
+um of wire and 186 ps of slew at its pin at SS), while the macros with a
+buffer at the pin moved by -13.7 to +10.5 ps (r28, r29). The enable path into the copy has the cycle less the time by which
 the copy's clock pin leads the registers, 150 to 260 ps in r19's trial, where
 a copy beside an early tap lost more than 300 ps and missed by 67 ps.
 

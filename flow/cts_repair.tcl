@@ -341,14 +341,22 @@ foreach entry $rupa_macro_clocks {
   lappend rupa_macros [list $inst $roots $x $y $registers]
 }
 
-# Each macro gets a clock buffer of its own, so that the tap sees one buffer
-# input. The buffer and wire delay is not known ahead, so each round corrects
-# the target by the error of the round before, and the best tap wins.
+# Each macro gets a clock buffer of its own at its clock pin, fed from the tap
+# by a second buffer that stands beside the tap's driver, so that the tap sees
+# one buffer input and the long wire runs between two buffers. The buffer and
+# wire delay is not known ahead, so each round corrects the target by the
+# error of the round before, and the best tap wins.
 #
-# A macro behind a clock gate gets a copy of the gate of its own ahead of the
-# buffer, fed from the ungated tree by a second buffer. On the gate's own tree
-# no tap came early enough: the grid banks led their registers by 5 to 16 ps
-# only.
+# Up to r30 a macro without a clock gate took its clock from one buffer at the
+# tap, which drove the long wire into the macro's clock pin. Those leads grew by
+# up to 52.7 ps from the tree's estimate once routed and extracted (u_buf1_m1,
+# 155 um of wire, 186 ps of slew at its pin at SS on r28), while the macros
+# with a gate copy and a buffer at the pin moved by -13.7 to +10.5 ps (r28,
+# r29).
+#
+# A macro behind a clock gate gets a copy of the gate of its own between the
+# feed and its buffer. On the gate's own tree no tap came early enough: the
+# grid banks led their registers by 5 to 16 ps only.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set clock_root    [$block findNet clk]
 array set correction {}
@@ -367,7 +375,6 @@ foreach macro $rupa_macros {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  set macro_input($name) [$buffer findITerm A]
 
   set gate ""
   foreach iterm [[lindex $roots 0] getITerms] {
@@ -375,6 +382,13 @@ foreach macro $rupa_macros {
       set gate [$iterm getInst]
     }
   }
+  set feed     [odb::dbInst_create $block $buffer_master rupa_sram_feed_$index]
+  set feed_net [odb::dbNet_create $block rupa_sram_feed_net_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation [expr {round(($x - 9.0) * $units)}] [expr {round($y * $units)}]
+  $feed setPlacementStatus PLACED
+  set macro_input($name) [$feed findITerm A]
   if {$gate ne ""} {
     set copy     [odb::dbInst_create $block [$gate getMaster] rupa_sram_gate_$index]
     set gate_net [odb::dbNet_create $block rupa_sram_gated_$index]
@@ -384,30 +398,24 @@ foreach macro $rupa_macros {
     }
     [$copy findITerm GCLK] connect $gate_net
     [$buffer findITerm A] connect $gate_net
+    [$copy findITerm CLK] connect $feed_net
     $copy setLocation [expr {round(($x - 6.0) * $units)}] [expr {round($y * $units)}]
     $copy setPlacementStatus PLACED
-
-    set feed     [odb::dbInst_create $block $buffer_master rupa_sram_feed_$index]
-    set feed_net [odb::dbNet_create $block rupa_sram_feed_net_$index]
-    $feed_net setSigType CLOCK
-    [$feed findITerm Y] connect $feed_net
-    [$copy findITerm CLK] connect $feed_net
-    $feed setLocation [expr {round(($x - 9.0) * $units)}] [expr {round($y * $units)}]
-    $feed setPlacementStatus PLACED
-    set macro_input($name) [$feed findITerm A]
     lset rupa_macros $index 1 [list $clock_root]
     lappend gated $name
+  } else {
+    [$buffer findITerm A] connect $feed_net
   }
-  set correction($name) [expr {$gate ne "" ? 55.0 : 25.0}]
+  set correction($name) [expr {$gate ne "" ? 55.0 : 40.0}]
   incr index
 }
 if {[llength $gated]} {
   utl::info FLW 954 "own gate copies for [join $gated {, }]"
 }
 
-# The buffer that takes a macro's clock from the tap stands beside the tap's
-# driver and drives the long wire to the macro, or to its gate copy, which
-# stays at the macro with a buffer of its own. Hung by a long wire on the tap
+# The feed buffer that takes a macro's clock from the tap stands beside the
+# tap's driver and drives the long wire to the macro's own buffer, or to its
+# gate copy, both of which stay at the macro. Hung by a long wire on the tap
 # itself, the banks of r18 slowed the trunk nets, and within 60 um of the
 # macros r19 found no tap early enough. A gate copy beside an early tap left
 # its enable 67 ps short at r19's global route, and a copy that drove its
@@ -519,8 +527,12 @@ hang_macros
 # read paths. Each macro's lead moves by half the difference between its worst
 # write and read slacks at the slow corner, so that the two come out equal. It
 # stays within 30 ps, below which the lead no longer covers the macros' 50 ps
-# input hold, and 120 ps.
-set rupa_lead_range {30.0 120.0}
+# input hold, and 120 ps, and is aimed 15 ps inside that range: the tree's
+# estimate settles within 15 ps of the aim, and routing moved the leads of
+# macros with a buffer at their clock pin by -13.7 to +10.5 ps (r28, r29), so
+# that an aim at either end of the range, as u_buf1_m1's at 120 ps in r29,
+# left the routed lead outside it.
+set rupa_lead_range {45.0 105.0}
 set moved 0
 foreach macro $rupa_macros {
   set name [[lindex $macro 0] getName]

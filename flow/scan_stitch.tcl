@@ -108,11 +108,15 @@ proc remove_dead {net} {
 # 25 ps at FF to that hop. Inverters, since buffer removal ahead of
 # timing-driven placement would take buffers out again, and a dont-touch
 # buffer stopped the placement's repair_design (RSZ-3006).
-proc scan_delay {net capture} {
+#
+# The inverters and their nets are numbered by change of tree. Names that
+# carried the register's hierarchical name, with its dividers, did not match
+# the parasitics in OpenROAD (STA-1648, STA-1650 on r30's 83 nets).
+proc scan_delay {net capture index} {
   set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
   lassign [$capture getLocation] x y
   foreach stage {0 1 2 3} {
-    set name "scan_delay_${stage}_[$capture getName]"
+    set name "scan_delay_${index}_${stage}"
     set inverter [odb::dbInst_create $::block $master $name]
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
@@ -124,6 +128,7 @@ proc scan_delay {net capture} {
 }
 
 set delays 0
+set open_outputs 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [port_net "scan_in\[$chain\]"]
   set previous_clock ""
@@ -131,14 +136,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inst [lindex $flop 0]
     set clock [clock_of $inst]
     if {$previous_clock ne "" && $clock ne $previous_clock} {
-      set previous [scan_delay $previous $inst]
+      set previous [scan_delay $previous $inst $delays]
       incr delays
     }
     set previous_clock $clock
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      $output connect [odb::dbNet_create $block "scan_chain${chain}_q[incr open_outputs]"]
     }
     set previous [$output getNet]
   }
