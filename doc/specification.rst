@@ -1014,8 +1014,10 @@ of the input hold, and above 120 ps the macro's tap lies on the tree's trunk,
 whose arrival steps are too coarse to aim at. The project's clock-skew check
 holds every macro to that range, on a routed database with the extraction of
 its final stage. The tree aims 15 ps inside the range, between 45 ps and
-105 ps, since its estimate settles within 15 ps of the aim and routing moves
-a lead further (below); up to r30 the tree aimed at the range's ends, and
+105 ps, since its taps' arrivals come in steps and routing moves a lead
+further (below). Once a macro hangs on its tap, its own buffer and its feed
+take the pair of threshold-voltage flavours that brings the lead nearest to
+its aim; up to r30 the tree aimed at the range's ends, and
 u_fft.u_buf1_m1, aimed at 120 ps, came out at 134.8 ps. The tree aims with placement parasitics, and the routed
 leads moved from its aim by -17 to +70 ps on r19 (u_fft.u_buf1_m0 at
 184.9 ps, u_grid.u_bank1 at 162.1 ps and u_grid.u_bank2 at 137.0 ps after

@@ -554,6 +554,63 @@ foreach macro $rupa_macros {
 if {$moved} {
   hang_macros
 }
+
+# ------------------------------------------------------------------------------
+# Flavours of each macro's two buffers
+# ------------------------------------------------------------------------------
+# The taps' arrivals come in steps, so the best tap can leave a lead 15 to 20 ps
+# from its aim (r31's first tree: u_ingress/u_history 24.3 ps against 45, with
+# the range's lower end at 30). The macro's own buffer and its feed then take
+# the pair of threshold-voltage flavours, of the same footprint, that brings
+# the lead nearest to its aim; a flavour moves a lead by about 5 to 10 ps.
+proc tune_macros {} {
+  global rupa_macros macro_input lead
+  set db [ord::get_db]
+  foreach macro $rupa_macros {
+    lassign $macro inst roots x y registers
+    set name  [$inst getName]
+    set feed  [$macro_input($name) getInst]
+    set own {}
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend own [$iterm getInst]
+      }
+    }
+    if {[llength $own] != 1} {
+      utl::warn FLW 942 "$name: no single driver on its clock pin, flavours left"
+      continue
+    }
+    set arrival [rise_arrival [get_pins $name/clk]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set start [expr {$registers - $arrival}]
+    set best_error [expr {abs($start - $lead($name))}]
+    set best [list [[$own getMaster] getName] [[$feed getMaster] getName]]
+    foreach own_flavour {L R SL} {
+      foreach feed_flavour {L R SL} {
+        $own  swapMaster [$db findMaster BUFx12_ASAP7_75t_$own_flavour]
+        $feed swapMaster [$db findMaster BUFx12_ASAP7_75t_$feed_flavour]
+        set arrival [rise_arrival [get_pins $name/clk]]
+        if {$arrival eq ""} {
+          continue
+        }
+        set error [expr {abs($registers - $arrival - $lead($name))}]
+        if {$error < $best_error - 0.5} {
+          set best_error $error
+          set best [list BUFx12_ASAP7_75t_$own_flavour BUFx12_ASAP7_75t_$feed_flavour]
+        }
+      }
+    }
+    $own  swapMaster [$db findMaster [lindex $best 0]]
+    $feed swapMaster [$db findMaster [lindex $best 1]]
+    set lead_now [expr {$registers - [rise_arrival [get_pins $name/clk]]}]
+    utl::info FLW 969 "$name: own clock buffer [lindex $best 0], feed [lindex $best 1],\
+      lead [format %.1f $start] -> [format %.1f $lead_now] ps (aim $lead($name))"
+  }
+}
+tune_macros
+estimate_parasitics -placement
 foreach macro $rupa_macros {
   set name [[lindex $macro 0] getName]
   lassign [macro_slacks $name] read write
