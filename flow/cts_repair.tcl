@@ -562,7 +562,11 @@ if {$moved} {
 # from its aim (r31's first tree: u_ingress/u_history 24.3 ps against 45, with
 # the range's lower end at 30). The macro's own buffer and its feed then take
 # the pair of threshold-voltage flavours, of the same footprint, that brings
-# the lead nearest to its aim; a flavour moves a lead by about 5 to 10 ps.
+# the lead nearest to its aim; a flavour moves a lead by about 5 to 10 ps. A
+# swap drops the parasitics of the nets on the swapped cell, so each pair is
+# timed after a new estimate (r31's second tree, which timed the pairs without
+# one, read leads 2 to 76 ps off), and only macros more than 5 ps from their
+# aim are tried.
 proc tune_macros {} {
   global rupa_macros macro_input lead
   set db [ord::get_db]
@@ -586,24 +590,34 @@ proc tune_macros {} {
     }
     set start [expr {$registers - $arrival}]
     set best_error [expr {abs($start - $lead($name))}]
+    if {$best_error <= 5.0} {
+      continue
+    }
     set best [list [[$own getMaster] getName] [[$feed getMaster] getName]]
     foreach own_flavour {L R SL} {
       foreach feed_flavour {L R SL} {
-        $own  swapMaster [$db findMaster BUFx12_ASAP7_75t_$own_flavour]
-        $feed swapMaster [$db findMaster BUFx12_ASAP7_75t_$feed_flavour]
-        set arrival [rise_arrival [get_pins $name/clk]]
+        set pair [list BUFx12_ASAP7_75t_$own_flavour BUFx12_ASAP7_75t_$feed_flavour]
+        if {$pair eq [list [[$own getMaster] getName] [[$feed getMaster] getName]]} {
+          set arrival [rise_arrival [get_pins $name/clk]]
+        } else {
+          $own  swapMaster [$db findMaster [lindex $pair 0]]
+          $feed swapMaster [$db findMaster [lindex $pair 1]]
+          estimate_parasitics -placement
+          set arrival [rise_arrival [get_pins $name/clk]]
+        }
         if {$arrival eq ""} {
           continue
         }
         set error [expr {abs($registers - $arrival - $lead($name))}]
         if {$error < $best_error - 0.5} {
           set best_error $error
-          set best [list BUFx12_ASAP7_75t_$own_flavour BUFx12_ASAP7_75t_$feed_flavour]
+          set best $pair
         }
       }
     }
     $own  swapMaster [$db findMaster [lindex $best 0]]
     $feed swapMaster [$db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
     set lead_now [expr {$registers - [rise_arrival [get_pins $name/clk]]}]
     utl::info FLW 969 "$name: own clock buffer [lindex $best 0], feed [lindex $best 1],\
       lead [format %.1f $start] -> [format %.1f $lead_now] ps (aim $lead($name))"
