@@ -45,12 +45,26 @@ if {$trial} {
   # Extraction in a session of its own, as for the flow's final report
   exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
     [file join $::env(RUPA_ROOT) flow eco_extract.tcl] >@ stdout 2>@ stderr
-  load_design 5_route.odb 5_route.sdc
+  #
+  # The constraints are read after the extraction, so that the port budgets
+  # count from the register nearest the mean clock arrival of the routed
+  # database at both corners, as sign-off's count at each. 5_route.sdc keeps
+  # the register chosen at the clock tree with placement parasitics, whose
+  # routed arrival at FF lay about 3 ps from sign-off's: r31's first ECO stage
+  # left s_axis_tuser[0] into u_ingress/port_entry[32] at +3 ps or more in its
+  # own view, and sign-off timed it at -0.04 ps. The design is therefore read
+  # as load_design reads it, without the saved SDC.
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_route.odb
   source [file join $::env(RUPA_ROOT) flow layer_rc.tcl]
-  set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco_before.spef
   }
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  utl::info FLW 989 "port budgets from [lindex [array names ::clock_arrival::chosen] 0]"
 }
 
 # Picoseconds in the timer's units
