@@ -200,29 +200,30 @@ section 12 gives their largest difference from the routed timing.
 7.3 Worked example
 ------------------
 
-The example takes ``m_axis_tvalid`` at SS with the r30 figures of section
+The example takes ``m_axis_tvalid`` at SS with the r31 figures of section
 12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
 the capture controller's registers one insertion delay later, as section 6
 requires. Then the following holds.
 
-1. The block's registers are clocked at the mean arrival, 387.0 ps.
-2. The Liberty arc at the 5 fF load gives the output at 658.6 ps, which is
-   658.6 - 387.0 = 271.6 ps after the mean arrival. That is inside the
+1. The block's registers are clocked at the mean arrival, 389.7 ps.
+2. The Liberty arc at the 5 fF load gives the output at 668.6 ps, which is
+   668.6 - 389.7 = 278.9 ps after the mean arrival. That is inside the
    block's budget of 508 ps.
-3. The capture controller's next edge comes at 387.0 + 833.3 = 1,220.3 ps.
-   Less the 25 ps uncertainty, the chip has 1,220.3 - 25 - 658.6 = 536.7 ps
+3. The capture controller's next edge comes at 389.7 + 833.3 = 1,223.0 ps.
+   Less the 25 ps uncertainty, the chip has 1,223.0 - 25 - 668.6 = 529.4 ps
    for its wire and its register's setup, against the 300 ps that the budget
    guarantees.
 
 An input follows the same rule. At SS the setup arc of ``s_axis_tvalid``
-(rising) is -38.7 ps, so data may reach the pin up to 38.7 ps after the clk
-pin's capturing edge, at 833.3 + 38.7 = 872.0 ps. The resampler launches at
-the mean arrival, 387.0 ps, so the budget of 330 ps brings the data at
-717.0 ps, and 872.0 - 717.0 - 25 = 130.0 ps remain. Its hold arc (rising) of
-144.2 ps asks that the data stay until 144.2 ps after the pin's edge. The
-resampler's next data can leave no earlier than 387.0 ps with the minimum
-delay of 0, so 387.0 - 144.2 - 8 = 234.8 ps remain at SS. At FF, the corner
-that decides hold, the same sum gives 246.4 - 124.9 - 8 = 113.5 ps.
+(rising) is -126.7 ps, so data may reach the pin up to 126.7 ps after the
+clk pin's capturing edge, at 833.3 + 126.7 = 960.0 ps. The resampler
+launches at the mean arrival, 389.7 ps, so the budget of 330 ps brings the
+data at 719.7 ps, and 960.0 - 719.7 - 25 = 215.3 ps remain. Its hold arc
+(rising) of 198.2 ps asks that the data stay until 198.2 ps after the pin's
+edge. The resampler's next data can leave no earlier than 389.7 ps with the
+minimum delay of 0, so 389.7 - 198.2 - 8 = 183.5 ps remain at SS. At FF,
+the corner that decides hold, the same sum gives 248.6 - 143.3 - 8 =
+97.3 ps.
 
 8. Reset
 ========
@@ -354,62 +355,61 @@ max and min RC, because there is none.
 12. Measured figures
 ====================
 
-The figures below were measured on run r30. The timing figures come from
-``make views`` on r30's final database with sign-off's extraction, the others
-from r30's sign-off run and the project's own checks.
+The figures below were measured on run r31. The timing figures come from
+``make views`` on r31's final database with sign-off's extraction, the others
+from r31's sign-off run and the project's own checks.
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
 +===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF PASS (27 groups pass)          | r30 |
+| sign-off verdict                          |        | SIGNOFF PASS (27 groups pass)          | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst setup slack, func                   | SS     | +40.9 ps                               | r30 |
+| worst setup slack, func                   | SS     | +30.2 ps                               | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst hold slack, func and shift          | FF     | +3.1 ps (SS +20.7 ps, TT +10.6 ps)     | r30 |
+| worst hold slack, func and shift          | FF     | +3.0 ps (SS +19.5 ps, TT +14.1 ps)     | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay, clk pin to registers     | SS     | 387.0 ps                               | r30 |
+| insertion delay, clk pin to registers     | SS     | 389.7 ps                               | r31 |
 | (mean)                                    |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | TT     | 297.4 ps                               | r30 |
+| insertion delay                           | TT     | 299.7 ps                               | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | FF     | 246.4 ps                               | r30 |
+| insertion delay                           | FF     | 248.6 ps                               | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| added by the modelled BUFx2 driver on clk | SS, FF | 28.0 ps, 11.1 ps                       | r30 |
+| added by the modelled BUFx2 driver on clk | SS, FF | 28.2 ps, 11.1 ps                       | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| port registers about the mean             | SS     | s_axis +11.6 ps, m_axis +11.6 ps       | r30 |
+| port registers about the mean             | SS     | s_axis -15.7 ps, m_axis +13.2 ps       | r31 |
 |                                           |        | (sign-off's port_skew passes)          |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| SRAM leads over their registers           | SS     | 30.3 to 134.8 ps (planned 30 to 120;   | r30 |
-|                                           |        | u_fft.u_buf1_m1 outside)               |     |
+| SRAM leads over their registers           | SS     | 44.9 to 106.0 ps (planned 30 to 120)   | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 658.6 ps, 383.9 ps                     | r30 |
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 668.6 ps, 386.6 ps                     | r31 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 618.1 ps, 364.5 ps                     | r30 |
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.9 ps, 362.8 ps                     | r31 |
 | rise, 5 fF, routed timing                 |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 693.2 ps, 426.0 ps                     | r30 |
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 766.4 ps, 447.5 ps                     | r31 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` setup, rise             | SS     | -38.7 ps                               | r30 |
+| ``s_axis_tvalid`` setup, rise             | SS     | -126.7 ps                              | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` hold, rise              | SS, FF | 144.2 ps, 124.9 ps                     | r30 |
+| ``s_axis_tvalid`` hold, rise              | SS, FF | 198.2 ps, 143.3 ps                     | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 229.3 ps, 156.9 ps                     | r30 |
+| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.6 ps, 163.3 ps                     | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r30 |
+| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r31 |
 | table from the routed timing at 5 fF      |        | ``m_axis_tdata[45]``, within the       |     |
 |                                           |        | check's 15 ps; scan outputs within 30  |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| power on the workload                     | TT     | 92.6 mW (clock network 20.9, macros    | r30 |
-|                                           |        | 37.9 from the SRAM estimates, leakage  |     |
-|                                           |        | 1.4)                                   |     |
+| power on the workload                     | TT     | 92.5 mW (r30's split: clock network    | r31 |
+|                                           |        | 20.9, macros 37.9 from the SRAM        |     |
+|                                           |        | estimates, leakage 1.4)                |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| static IR drop inside the block           | TT     | VDD 0.85% (5.9 mV), VSS 0.84%          | r30 |
-|                                           |        | (5.9 mV)                               |     |
+| static IR drop inside the block           | TT     | VDD 1.09% (7.6 mV), VSS 0.82%          | r31 |
+|                                           |        | (5.7 mV)                               |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| left to the chip of an overall 3%         | TT     | VDD 2.15% (15.1 mV), VSS 2.16%         | r30 |
-|                                           |        | (15.1 mV)                              |     |
+| left to the chip of an overall 3%         | TT     | VDD 1.91% (13.4 mV), VSS 2.18%         | r31 |
+|                                           |        | (15.3 mV)                              |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r30 |
+| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r31 |
 +-------------------------------------------+--------+----------------------------------------+-----+

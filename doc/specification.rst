@@ -1027,7 +1027,11 @@ macro's own clock buffer one threshold-voltage flavour slower where the lead
 is above 115 ps, or faster where it is below 35 ps, if the design's worst
 setup, worst hold and hold TNS do not get worse. One flavour moves a lead
 by 6 to 11 ps at SS, so a lead more than about 10 ps outside the range
-stays outside; the miss on u_fft.u_buf1_m1 is open (signoff/pending).
+stays outside. With a buffer at every macro's clock pin, the aim inside the
+range and the flavour step at the tree, r31's routed leads moved by -15.4
+to +14.3 ps from the tree's estimate and lay within 44.9 to 106.0 ps after
+the ECO stage, which moved one of them (u_grid.u_bank0, 116.0 to 106.0
+ps).
 
 Each macro takes its clock through a buffer of its own at its clock pin,
 fed by a second buffer that stands beside the driver of its tap, so that the

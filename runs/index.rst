@@ -36,6 +36,7 @@ r27  hieropt, notch row          floorplan     n/a       n/a       n/a        n/
 r28  r27's flow, full, signoff   GDS           +31.2     0         -0.6       0         0    15,013
 r29  r28's fixes, full, signoff  GDS           +40.9     0         -6.5       0         0    15,503
 r30  clock-side ECO, signoff    GDS           +40.9     0         +3.1       0         0    15,503
+r31  SRAM buffers at the pin    GDS           +30.2     0         +3.0       0         0    15,451
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -73,3 +74,6 @@ r30's columns are read as r29's: setup at SS and hold at FF from its sign-off
 run (SIGNOFF PASS), overflow from the global route, DRC from the router;
 runs/r30_full_run.rst, which also holds the ECO stage's trial on r29's routed
 database.
+r31's columns are read as r30's, from its second sign-off run (SIGNOFF
+PASS, with every own check passing); its first sign-off missed hold by
+0.04 ps at FF on one input port path; runs/r31_full_run.rst.

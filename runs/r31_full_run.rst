@@ -66,6 +66,9 @@ Changes
   footprint) and keeps the pair whose lead lies nearest to the aim
   (FLW-0969).
 
+* Commit a96c501, ECO stage: the constraints are read after the routed
+  extraction (below, First sign-off).
+
 Specification 9.1 states the structure, the aim and the flavour step.
 
 The first two trees
@@ -89,10 +92,12 @@ Full run
 
 ``make signoff`` ran in a worktree of its own with its build folder in the
 cache, on 12 threads. Synthesis, floorplan and placement ran at bb774bd;
-the tree ran three times (bb774bd, c32787a, 436c71e; above), and every
-later stage at 436c71e, which differs from bb774bd in flow/cts_repair.tcl
-and the specification alone, so that no earlier stage was redone (content
-stamps). ``make views -o build/rupa/final.gds`` followed in the same build
+the tree ran three times (bb774bd, c32787a, 436c71e; above), global and
+detailed route at 436c71e, which differs from bb774bd in
+flow/cts_repair.tcl and the specification alone, so that no earlier stage
+was redone (content stamps), and the ECO stage, the final stage, GDS,
+sign-off and the own checks twice: at 436c71e, and at a96c501, which
+changes flow/eco.tcl alone (below). ``make views -o build/rupa/final.gds`` followed in the same build
 folder.
 
 =================  ==========  ===========  ==================================================
@@ -108,12 +113,15 @@ global route       818 s       4.0 GB       no overflow (17.08% used), setup +24
                                             +10.09 ps, 51 hold buffers, 995,796 um
 detailed route     3,656 s     38.9 GB      no marker after 7 passes (30,331, 3,327, 1,934,
                                             47, 8, 8, 0), 54.6 min in the router; 818,822 um
-ECO                239 s       4.0 GB       hold -12.32 to +3.02 ps, setup +30.22 ps kept
-                                            (table below)
-final, GDS         see below   1.0 GB
+ECO                239 s       4.0 GB       first pass at 436c71e: hold -12.32 to +3.02 ps,
+                                            setup +30.22 ps kept (table below); the
+                                            second, at a96c501, took 278 s
+final, GDS         94 s        1.0 GB       (a96c501's second pass: 16 s, 55 s and 23 s)
 =================  ==========  ===========  ==================================================
 
-The first tree at bb774bd took 631 s. The router's first two passes took
+From synthesis to GDS 7,439 s (2.07 h) on 12 threads, counting the stages
+that the final database came from (the ECO stage and what follows at
+a96c501, 372 s). The first tree at bb774bd took 631 s. The router's first two passes took
 20.4 and 18.6 minutes (r30's seven passes took 37.7 minutes together); the
 passes converged as r30's did, and no marker was left.
 
@@ -170,3 +178,164 @@ ps, inside the range before the ECO stage. u_fft.u_buf1_m1, at the cause of
 r30's miss, moved by -3.8 ps (r29: +27.5). The ECO stage's lead step, whose
 window is the range less 5 ps, moved u_grid.u_bank0's own buffer one
 flavour slower (116.0 to 106.0 ps).
+
+First sign-off: hold on one input port
+--------------------------------------
+
+``signoff run signoff/rupa.toml --record -j 10`` on the first final
+database (ECO stage of 436c71e; 2,372 s)::
+
+    SIGNOFF FAIL rupa (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  slack        34 of 36 items passed, 433 s
+            fail hold/func/FF: -4.3e-05 ns (at least 0), s_axis_tuser[0] to u_ingress/port_entry[32]$_DFFE_PP_/D; 1 of 34436 endpoints miss, by 4.3e-05 ns in all
+            fail hold/shift/FF: -4.3e-05 ns (at least 0), s_axis_tuser[0] to u_ingress/port_entry[32]$_DFFE_PP_/D; 1 of 34436 endpoints miss, by 4.3e-05 ns in all
+
+Every other group passed, among them electrical, clocks, ir, drc, lvs,
+rtl, gatesim and mutants; setup +30.2 ps at SS (u_fft/second_token[2] into
+u_fft/u_network/second_chain[0][253]), +179.3 ps at TT, +218.4 ps at FF;
+hold +16.3 ps at SS and +8.4 ps at TT. The project's own checks passed, 5
+of 5, clock_skew among them (the leads above; port registers s_axis -15.7
+ps and m_axis +13.2 ps from the mean, bound 43.3 ps).
+
+Cause. The input budgets count from the register nearest the mean clock
+arrival (specification, the port budgets). Sign-off chooses that register
+in each corner's session: u_fft/macro_address[0][3] at FF. The ECO stage
+loaded 5_route.sdc, which keeps the register that the clock tree chose with
+placement parasitics, u_power/partial_rows[367]; its routed arrival at FF
+lay about 3 ps from sign-off's reference, so the stage timed this path
+above its hold target of 3 ps and left it. The capture register hangs on
+clknet_leaf_216, 34.7 ps after sign-off's reference at FF.
+
+Fix (commit a96c501). The ECO stage reads the design without the saved SDC,
+reads the extraction into both corners and then reads the flow's
+constraints, so that the reference is the register nearest the routed mean
+at both corners (FLW-0989: u_fft/u_network/readout_word[0][15]). Tried on
+a copy of the routed database in a build folder of its own (4 threads), the
+stage timed the path at -0.39 ps, against sign-off's -0.04 ps, and
+mended it by the capture side's clock buffers (FLW-0986:
+clkbuf_leaf_216_clk_regs and clkbuf_7_82__f_clk_regs to SLVT, -0.39 to
++3.46 ps); its after column read setup +30.22 ps and hold +3.02 ps. The
+routed database was kept, and ``make signoff`` at a96c501 redid the ECO
+stage, the final stage, the GDS and sign-off (content stamps).
+
+Second ECO stage and sign-off
+-----------------------------
+
+``make signoff`` at a96c501 in the same build folder redid the ECO stage
+(278 s), the final stage (16 s plus 55 s) and the GDS (23 s); the routed
+database and every earlier stage were kept. The ECO stage's table::
+
+                                     before      after
+    worst setup slack (ps)            30.22      30.22
+    setup TNS (ps)                     0.00       0.00
+    worst hold slack (ps)            -12.32       3.02
+    hold TNS (ps)                    -41.39       0.00
+    slew violators                        0          0
+    capacitance violators                 0          0
+    hold swaps (slower)                             12
+    setup swaps (faster)                             0
+    slew swaps (faster)                              0
+    clock buffer swaps                               6
+    SRAM clock buffer swaps                          1
+    swaps undone                                     5
+    SLVT share of cells (%)                       1.30
+
+``signoff run signoff/rupa.toml --record -j 10`` (2,861 s, rtl last)::
+
+    SIGNOFF PASS rupa: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ==============================  ==============================
+Item                       r30                             r31
+=========================  ==============================  ==============================
+setup, worst (SS)          +40.9 ps (u_grid/u_bank0 read)  +30.2 ps (u_fft/second_token[2]
+                                                           into u_fft/u_network/
+                                                           second_chain[0][253])
+setup at TT, FF            +174.3 ps, +219.7 ps            +179.1 ps, +218.4 ps
+hold, worst (FF)           +3.1 ps, both modes             +3.0 ps (u_fft/u_network/
+                                                           write_group[1][321] to
+                                                           write_data[417]), both modes
+hold at SS, TT             +20.7 ps, +10.6 ps              +19.5 ps, +14.1 ps
+slew at SS                 0 pins over, worst 289.7 ps     0 pins over, worst 317.0 ps
+                                                           (u_fft/u_network/
+                                                           write_data[125]/D)
+clock pin slew at TT       22.2 ps                         29.0 ps
+port_skew at SS            32.1 ps (at most 41.7)          34.6 ps
+static IR drop             VDD 0.85%, VSS 0.84%            VDD 1.09% (at rupa_sram_feed_6),
+                                                           VSS 0.82%
+power at TT                92.6 mW                         92.5 mW
+coverage                   98.5%, 98.35%                   98.5%, 98.35%
+mutants                    93.3%, 85%                      93.3%, 85%
+verdict                    SIGNOFF PASS                    SIGNOFF PASS
+=========================  ==============================  ==============================
+
+The other groups pass: bench 15 of 15, gatesim 24 of 24, equiv, rtl (70
+of 51,349 compare points on 20,000 random cycles instead of a proof), drc
+(258 rules on 186 of 928 windows), lvs, routing, ir, power, electrical,
+clocks, size, structure, placement, macros, grid, crossings, parasitics,
+corners, sdc, constrained, exceptions and goals.
+
+Own checks
+----------
+
+``scripts/own_checks.sh``: 5 passed, 0 failed. four_state_reset,
+scan_shift (16 chains, 0 failed), floorplan_routed and network_route
+(longest routed network net 176.1 um, u_fft/u_network/net15262) pass;
+physical passes with clock_skew::
+
+    clock_skew          PASS  global skew 123.6 ps, insertion 426.1 ps (extracted, final.spef)
+
+    Macro                              Clock Registers  Their mean      Lead   (ps)
+    u_fft.u_buf0_m0                    379.0       522       427.9     +48.8
+    u_fft.u_buf0_m1                    386.7       522       431.6     +44.9
+    u_fft.u_buf1_m0                    362.9       522       433.2     +70.3
+    u_fft.u_buf1_m1                    331.8       522       432.0    +100.2
+    u_grid.u_bank0                     322.1       322       428.1    +106.0
+    u_grid.u_bank1                     336.7       328       428.2     +91.5
+    u_grid.u_bank2                     331.3       322       428.1     +96.8
+    u_grid.u_bank3                     340.9       328       428.2     +87.3
+    u_ingress.u_history                373.0       330       423.2     +50.2
+    u_power.u_alloc                    370.3        82       424.3     +54.1
+
+Port registers: s_axis -15.7 ps and m_axis +13.2 ps from the mean (bound
+43.3 ps). SLVT 1.6% of 110,148 cells; utilization 45.8% over the L.
+``make signoff`` ended with success. signoff/pending's clock_skew row,
+which both runs read and which excuses nothing in sign-off, is removed
+after the run.
+
+Views
+-----
+
+``make views -o build/rupa/final.gds`` ran after sign-off in the same
+build folder, in 10 minutes (one openroad session a corner). Its check
+passes 68 of 68 items; the max and min RC of the SPEF files stay unchecked,
+since sign-off's SS and FF files are one extraction (the kit's rule file
+has one corner)::
+
+    PASS  lib ss   clock-to-output as the report      worst +14.91 ps at m_axis_tdata[45] late rise (tolerance 15.0 ps, scan_out 30.0 ps); beyond []
+    PASS  lib ss   insertion delay as sign-off        417.9 ps with sign-off's port driver against sign-off's 418.3 ps (389.7 ps from the pin)
+    PASS  lib ff   insertion delay as sign-off        259.7 ps with sign-off's port driver against sign-off's 259.9 ps (248.6 ps from the pin)
+    PASS  lib tt   insertion delay as sign-off        316.7 ps with sign-off's port driver against sign-off's 317.0 ps (299.7 ps from the pin)
+    PASS  netlist  masters and connections as the odb 380887 pin connections; 0 masters and 0 instances differ []
+
+Against r30 the stream ports' arcs moved: s_axis_tvalid's setup at SS
+from -38.7 to -126.7 ps and its hold from 144.2 to 198.2 ps (FF: 124.9 to
+143.3 ps), s_axis_tready's clock-to-output at SS from 693.2 to 766.4 ps,
+m_axis_tvalid's from 658.6 to 668.6 ps; the insertion delay grew by 2.7
+ps at SS and 2.2 ps at FF. The s_axis port registers sit 15.7 ps before the
+mean in r31 and 11.6 ps after it in r30, which accounts for part of the
+inputs' move; the rest was not traced path by path. Every arc stays inside
+the port budgets, which sign-off's slack group judges. The integration
+notes' figures and worked example are r31's.
+
+Verdict
+-------
+
+r31 is signed off: SIGNOFF PASS with every sign-off group passing and
+every one of the project's own checks passing, so that ``make signoff``
+ended with success, from an empty build folder through the ECO stage, GDS
+and views. Its worktree moved twice before the stages that each move
+changed (the clock tree and the ECO stage), as recorded above; the first
+tree, the first ECO stage and the first sign-off that those moves replaced
+are recorded here, failed ones included. The worst setup slack, +30.2 ps at
+SS, is 10.7 ps below r30's, and the worst slew at SS, 317.0 ps, leaves 3
+ps to its limit; both pass.
