@@ -14,8 +14,8 @@
 #   setup  at the slow corner: cells on a failing path's data side go one
 #          flavour faster (R to L, L to SL) where the hold slack through the
 #          cell allows it;
-#   slew   at the slow corner: the driver of a net over the slew limit goes
-#          one flavour faster where hold allows it;
+#   slew   at the slow corner: the driver of a net within 20 ps of the slew
+#          limit goes one flavour faster where hold allows it;
 #   leads  each SRAM's own clock buffer one flavour slower or faster where the
 #          macro's lead over its registers lies outside the specification's
 #          window (section 9.1 of the specification), before the hold rounds;
@@ -238,7 +238,7 @@ proc clock_chain {cell pin_name levels} {
   set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
   while {$pin ne "" && [llength $chain] < $levels} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
       break
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -263,7 +263,7 @@ proc dummy_load {cell} {
     return 1
   }
   set net [get_nets -quiet -of_objects $out]
-  expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}
+  expr {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0}
 }
 
 # The registers that a clock buffer clocks, through buffers only; empty when
@@ -273,7 +273,10 @@ proc registers_below {buffer} {
   set frontier [list $buffer]
   while {[llength $frontier]} {
     set frontier [lassign $frontier cell]
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {$net in {"" NULL}} {
+      continue
+    }
     foreach sink [get_pins -of_objects $net -filter "direction == input"] {
       set below [get_cells -of_objects $sink]
       set master [get_property $below ref_name]
@@ -328,12 +331,34 @@ proc clock_guards {registers direction} {
   return $guards
 }
 
+# Worst slack and negative slack total of the design, counted over the path
+# ends that the timer enumerates. Its worst_slack and total_negative_slack,
+# read between swaps, went stale: on r31's database worst_slack -max read
+# -1,839 ps after a clock buffer swap, where report_checks on the same state
+# gave +30.22 ps, the figure that a fresh extraction and sign-off gave too.
+proc design_worst {kind} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+proc design_tns {kind} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max 0 \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + min(0.0, [get_property $path_end slack])}]
+  }
+  return $total
+}
+
 # A clock buffer swap also keeps the design's hold TNS and worst setup
 proc try_clock_swap {buffer master endpoint guards} {
   global ps setup_guard
   set old [master_of $buffer]
-  set tns [total_negative_slack -min]
-  set setup [worst_slack -max]
+  set tns [design_tns min]
+  set setup [design_worst max]
   set before [slack_of $endpoint min]
   set name [get_full_name $buffer]
   if {![try_swap $buffer $master $endpoint min $guards]} {
@@ -341,11 +366,12 @@ proc try_clock_swap {buffer master endpoint guards} {
       ([format %.2f [expr {$before / $ps}]] ps): a guard or the endpoint refused it"
     return 0
   }
-  if {[total_negative_slack -min] < $tns
-      || [worst_slack -max] < min($setup, $setup_guard * $ps)} {
+  set tns_now [design_tns min]
+  set setup_now [design_worst max]
+  if {$tns_now < $tns || $setup_now < min($setup, $setup_guard * $ps)} {
     utl::info FLW 985 "$name to $master for [get_full_name $endpoint]: hold TNS\
-      [format %.2f [expr {$tns / $ps}]] to [format %.2f [expr {[total_negative_slack -min] / $ps}]] ps,\
-      worst setup [format %.2f [expr {[worst_slack -max] / $ps}]] ps; undone"
+      [format %.2f [expr {$tns / $ps}]] to [format %.2f [expr {$tns_now / $ps}]] ps,\
+      worst setup [format %.2f [expr {$setup_now / $ps}]] ps; undone"
     swap $buffer $old
     incr ::undone
     return 0
@@ -418,7 +444,7 @@ proc registers_on_macro {macro} {
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
+      if {$net ni {"" NULL}} {
         lappend frontier $net
       }
     }
@@ -439,7 +465,7 @@ proc registers_on_macro {macro} {
           set near [expr {$upstream ? "input" : "output"}]
           foreach next [get_pins -quiet -of_objects $cell -filter "direction == $near"] {
             set next_net [get_nets -quiet -of_objects $next]
-            if {$next_net ne ""} {
+            if {$next_net ni {"" NULL}} {
               lappend frontier $next_net
             }
           }
@@ -504,14 +530,14 @@ foreach macro [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
     continue
   }
   set old [master_of $buffer]
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  set tns [total_negative_slack -min]
+  set setup [design_worst max]
+  set hold [design_worst min]
+  set tns [design_tns min]
   swap $buffer $new
   set moved [expr {$mean - [late_arrival $clock_pin]}]
   set toward [expr {$direction eq "slower" ? $moved < $lead : $moved > $lead}]
-  if {!$toward || [worst_slack -max] < min($setup, $setup_guard * $ps)
-      || [worst_slack -min] < $hold || [total_negative_slack -min] < $tns} {
+  if {!$toward || [design_worst max] < min($setup, $setup_guard * $ps)
+      || [design_worst min] < $hold || [design_tns min] < $tns} {
     swap $buffer $old
     incr undone
     continue
@@ -664,7 +690,7 @@ proc slew_drivers {} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -677,6 +703,13 @@ proc slew_drivers {} {
   return $drivers
 }
 
+# The library's limit is 320 ps. Drivers are repaired to 20 ps inside it, so
+# that the routed block keeps a margin at every corner (r31 left 317.0 ps at SS
+# on u_fft/u_network/write_data[125]/D), and the limit is put back after.
+set slew_limit  320.0
+set slew_margin  20.0
+set_max_transition [expr {($slew_limit - $slew_margin) * $ps}] [current_design]
+set slew_near [sta::max_slew_violation_count]
 for {set round 1} {$round <= 2} {incr round} {
   set drivers [slew_drivers]
   set changed 0
@@ -705,6 +738,8 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 }
+set slew_near_after [sta::max_slew_violation_count]
+set_max_transition [expr {$slew_limit * $ps}] [current_design]
 
 # ------------------------------------------------------------------------------
 # After
@@ -738,6 +773,7 @@ foreach label {"worst setup slack (ps)" "setup TNS (ps)" "worst hold slack (ps)"
 foreach label {"slew violators" "capacitance violators"} b [lrange $before 4 5] a [lrange $after 4 5] {
   lappend lines [format "%-28s %10d %10d" $label $b $a]
 }
+lappend lines [format "%-28s %10d %10d" "pins within $slew_margin ps of slew" $slew_near $slew_near_after]
 lappend lines [format "%-28s %21d" "hold swaps (slower)" $swaps(hold)]
 lappend lines [format "%-28s %21d" "setup swaps (faster)" $swaps(setup)]
 lappend lines [format "%-28s %21d" "slew swaps (faster)" $swaps(slew)]
