@@ -200,7 +200,7 @@ section 12 gives their largest difference from the routed timing.
 7.3 Worked example
 ------------------
 
-The example takes ``m_axis_tvalid`` at SS with the r31 figures of section
+The example takes ``m_axis_tvalid`` at SS with the r32 figures of section
 12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
 the capture controller's registers one insertion delay later, as section 6
 requires. Then the following holds.
@@ -355,61 +355,61 @@ max and min RC, because there is none.
 12. Measured figures
 ====================
 
-The figures below were measured on run r31. The timing figures come from
-``make views`` on r31's final database with sign-off's extraction, the others
-from r31's sign-off run and the project's own checks.
+The figures below were measured on run r32. The timing figures come from
+``make views`` on r32's final database with sign-off's extraction, the others
+from r32's sign-off run and the project's own checks.
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
 +===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF PASS (27 groups pass)          | r31 |
+| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass)          | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst setup slack, func                   | SS     | +30.2 ps                               | r31 |
+| worst setup slack, func                   | SS     | +30.2 ps                               | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst hold slack, func and shift          | FF     | +3.0 ps (SS +19.5 ps, TT +14.1 ps)     | r31 |
+| worst hold slack, func and shift          | FF     | +3.0 ps (SS +19.5 ps, TT +14.1 ps)     | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay, clk pin to registers     | SS     | 389.7 ps                               | r31 |
+| insertion delay, clk pin to registers     | SS     | 389.7 ps                               | r32 |
 | (mean)                                    |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | TT     | 299.7 ps                               | r31 |
+| insertion delay                           | TT     | 299.7 ps                               | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | FF     | 248.6 ps                               | r31 |
+| insertion delay                           | FF     | 248.6 ps                               | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| added by the modelled BUFx2 driver on clk | SS, FF | 28.2 ps, 11.1 ps                       | r31 |
+| added by the modelled BUFx2 driver on clk | SS, FF | 28.2 ps, 11.1 ps                       | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| port registers about the mean             | SS     | s_axis -15.7 ps, m_axis +13.2 ps       | r31 |
+| port registers about the mean             | SS     | s_axis -15.7 ps, m_axis +13.2 ps       | r32 |
 |                                           |        | (sign-off's port_skew passes)          |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| SRAM leads over their registers           | SS     | 44.9 to 106.0 ps (planned 30 to 120)   | r31 |
+| SRAM leads over their registers           | SS     | 44.9 to 106.0 ps (planned 30 to 120)   | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 668.6 ps, 386.6 ps                     | r31 |
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 668.6 ps, 386.6 ps                     | r32 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.9 ps, 362.8 ps                     | r31 |
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.9 ps, 362.8 ps                     | r32 |
 | rise, 5 fF, routed timing                 |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 766.4 ps, 447.5 ps                     | r31 |
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 766.4 ps, 447.5 ps                     | r32 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` setup, rise             | SS     | -126.7 ps                              | r31 |
+| ``s_axis_tvalid`` setup, rise             | SS     | -126.7 ps                              | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` hold, rise              | SS, FF | 198.2 ps, 143.3 ps                     | r31 |
+| ``s_axis_tvalid`` hold, rise              | SS, FF | 198.2 ps, 143.3 ps                     | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.6 ps, 163.3 ps                     | r31 |
+| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.6 ps, 163.3 ps                     | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r31 |
+| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r32 |
 | table from the routed timing at 5 fF      |        | ``m_axis_tdata[45]``, within the       |     |
 |                                           |        | check's 15 ps; scan outputs within 30  |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| power on the workload                     | TT     | 92.5 mW (r30's split: clock network    | r31 |
+| power on the workload                     | TT     | 92.5 mW (r30's split: clock network    | r32 |
 |                                           |        | 20.9, macros 37.9 from the SRAM        |     |
 |                                           |        | estimates, leakage 1.4)                |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| static IR drop inside the block           | TT     | VDD 1.09% (7.6 mV), VSS 0.82%          | r31 |
+| static IR drop inside the block           | TT     | VDD 1.09% (7.6 mV), VSS 0.82%          | r32 |
 |                                           |        | (5.7 mV)                               |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| left to the chip of an overall 3%         | TT     | VDD 1.91% (13.4 mV), VSS 2.18%         | r31 |
+| left to the chip of an overall 3%         | TT     | VDD 1.91% (13.4 mV), VSS 2.18%         | r32 |
 |                                           |        | (15.3 mV)                              |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r31 |
+| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r32 |
 +-------------------------------------------+--------+----------------------------------------+-----+

@@ -1028,7 +1028,7 @@ is above 115 ps, or faster where it is below 35 ps, if the design's worst
 setup, worst hold and hold TNS do not get worse. One flavour moves a lead
 by 6 to 11 ps at SS, so a lead more than about 10 ps outside the range
 stays outside. With a buffer at every macro's clock pin, the aim inside the
-range and the flavour step at the tree, r31's routed leads moved by -15.4
+range and the flavour step at the tree, r31's and r32's routed leads moved by -15.4
 to +14.3 ps from the tree's estimate and lay within 44.9 to 106.0 ps after
 the ECO stage, which moved one of them (u_grid.u_bank0, 116.0 to 106.0
 ps).

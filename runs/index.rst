@@ -37,6 +37,7 @@ r28  r27's flow, full, signoff   GDS           +31.2     0         -0.6       0 
 r29  r28's fixes, full, signoff  GDS           +40.9     0         -6.5       0         0    15,503
 r30  clock-side ECO, signoff    GDS           +40.9     0         +3.1       0         0    15,503
 r31  SRAM buffers at the pin    GDS           +30.2     0         +3.0       0         0    15,451
+r32  release run, one commit   GDS           +30.2     0         +3.0       0         0    15,451
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -77,3 +78,6 @@ database.
 r31's columns are read as r30's, from its second sign-off run (SIGNOFF
 PASS, with every own check passing); its first sign-off missed hold by
 0.04 ps at FF on one input port path; runs/r31_full_run.rst.
+r32 ran ``make signoff`` and ``make views`` from a clean checkout of one
+commit (5bd5a5b) with an empty build folder; its columns are read as r31's,
+which it repeats exactly; runs/r32_release_run.rst.

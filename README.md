@@ -8,69 +8,65 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Overview of r31's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r31_overview.png)
+![Overview of r32's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r32_overview.png)
 
 **Status: signed off, SIGNOFF PASS, with every one of the project's own
-checks passing.** r31 ran `make signoff` and `make views` from an empty
-build folder (runs/r31_full_run.rst): synthesis to GDS with no router
-marker and the ECO stage in the path to GDS, one whole sign-off run whose
-verdict is `SIGNOFF PASS rupa: 27 passed` (setup +30.2 ps at SS, hold
-+3.0 ps at FF, in both modes and all three corners; electrical, clocks, ir,
-drc, lvs, rtl, equiv, gatesim, mutants, coverage and power among them), and
-the project's own checks, 5 of 5, so that `make signoff` ends with success.
+checks passing.** r32 ran `make signoff` and `make views` from a clean
+checkout of one commit, 5bd5a5b, with an empty build folder
+(runs/r32_release_run.rst): synthesis to GDS with no router marker and
+the ECO stage in the path to GDS, one whole sign-off run whose verdict is
+`SIGNOFF PASS rupa: 28 passed` (setup +30.2 ps at SS, hold +3.0 ps at FF,
+in both modes and all three corners; lock, electrical, clocks, ir, drc,
+lvs, rtl, equiv, gatesim, mutants, coverage and power among them), the
+project's own checks, 5 of 5, so that `make signoff` ends with success,
+and the hand-off views, whose check passes 68 of 68 items.
 
-r31 closed the last own check, clock_skew, which r30 missed on one SRAM
-lead (u_fft.u_buf1_m1, 134.8 ps against 30 to 120 ps). Every SRAM now takes
-its clock from a buffer of its own at its clock pin, fed by a buffer beside
-its tap, so that no macro is driven across the long wire; the tree aims
-each lead 15 ps inside the range and tunes the two buffers' flavours to the
-aim. The routed leads lie within 44.9 to 106.0 ps. On the way, r31's first
-sign-off missed hold at FF by 0.04 ps on one input port path, because the
-ECO stage timed the port budgets from a reference register chosen before
-routing; the stage now reads the constraints after the routed extraction,
-and the second sign-off passed.
+r32 repeats r31 exactly: the final netlist and every view are byte for
+byte r31's, and the router's passes, the ECO stage's swaps and every
+sign-off figure are the same. r31 had closed the last own check,
+clock_skew, by giving every SRAM its own clock buffer at its clock pin,
+fed by a buffer beside its tap (runs/r31_full_run.rst), but its stages
+ran at three commits. The one change to the flow since then is in the ECO
+stage's guards, which read the design's worst setup from the enumerated
+path ends, since the timer's cached worst slack went stale between swaps
+on r31's database (-1,839 ps read where the path report gave +30.22 ps).
 
 ## Targets and results
 
 Each figure names the run that made it; runs/index.rst lists the runs and
-runs/ holds a record of each, with its commit. r31 started from an empty
-build folder: synthesis, floorplan and placement ran at commit bb774bd, the
-clock tree and global and detailed route at 436c71e, and the ECO stage,
-final stage, GDS, sign-off, own checks and views at a96c501. Each move changed
-only the clock tree script or the ECO script (and the specification), and
-the stages from the changed one on were redone (content stamps); r31's
-record gives the first trees, the first ECO stage and the first sign-off
-that the moves replaced. The later commits keep a96c501's
-flow, RTL, constraints and sign-off configuration, and change documents,
-run records, the pending list and the picture.
+runs/ holds a record of each, with its commit. r32's figures come from one
+clean checkout of commit 5bd5a5b, from synthesis through sign-off, own
+checks and views. The later commits change documents, run records and the
+picture, and keep 5bd5a5b's RTL, bench, flow, constraints and sign-off
+configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r31 signoff |
-| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r31 signoff, r20 |
-| Coverage | 90% of lines and branches | 98.5% of lines (3,236 of 3,285), 98.35% of branches (1,669 of 1,697) | r31 signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all (28 of 30, 2 proved equivalent, 1 set aside), 85% of control (17 of 20); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r31 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 100,802 cells mapped at LANES 2 with synthesis across the kept hierarchy, 93,143 without buffers and ties (sign-off's size, r30); r24's hierarchical synthesis without it mapped 109,229, 6,502 of them with constant outputs (r26); 110,148 cells routed, 6,391 of them hold buffers at the tree; 16,450 scan flip-flops in 16 chains of 1,028 and 1,029 | r31 |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst network slack after extraction +30.2 ps at SS (u_fft/second_token[2] into u_fft/u_network/second_chain[0][253], the block's worst setup path); longest routed network net 176.1 um (u_fft/u_network/net15262, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r31 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 44.9 to 106.0 ps: own clock_skew passes; routing moved the leads by -15.4 to +14.3 ps from the tree's estimate (r29: up to +75.4); r30: 30.3 to 134.8 ps, u_fft.u_buf1_m1 outside | r31 |
-| Timing after the tree | setup at SS, hold at FF | setup +0.69 ps, hold +12.99 ps with a 15 ps margin, 6,391 hold buffers (r30: 6,995) | r31 |
-| Global route | no overflow, timing nearly met | no overflow (17.08% used), setup +24.5 ps, hold +10.1 ps, 51 hold buffers, 995,796 um | r31 |
-| Detailed route | no router marker | no marker after 7 passes, 54.6 min in the router and 38.9 GB on 12 threads, 818,822 um of wire (r30: 37.7 min) | r31 |
-| ECO | the last violations mended on the routed database | threshold-voltage swaps only, no router: hold -12.32 to +3.02 ps on the flow's constraints (12 data-side, 6 clock buffer and 1 SRAM clock buffer swaps), setup +30.22 ps unchanged, no slew violator | r31 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +30.2 ps, TT +179.1, FF +218.4 ps; hold SS +19.5 ps, TT +14.1 ps, FF +3.0 ps (both modes); r31's first sign-off: hold -0.04 ps at FF on one input port path | r31 signoff |
-| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 34.6 ps at SS against 41.7); own clock_skew: s_axis -15.7 ps, m_axis +13.2 ps from the mean (bound 43.3 ps) | r31 signoff |
-| Clock slew | 60 ps | clocks passes: worst register clock pin 29.0 ps at TT (r30: 22.2); r28: two pins at 123.2 and 67.2 ps on trunk nets | r31 signoff |
-| Slew | 320 ps | electrical passes (13 of 13): no pin over at any corner, worst 317.0 ps at SS on u_fft/u_network/write_data[125]/D (r30: 289.7 ps) | r31 signoff |
-| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r31 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r31 |
-| Utilization | 46% over the L | 45.8% routed | r31 |
-| SLVT share | at most 32% of cells | 1.6% of 110,148 cells | r31 |
-| Static IR drop | 3% per rail, fed at the M9 pins | ir passes: VDD 1.09% (7.6 mV, at (198.9, 85.6 um)), VSS 0.82% (5.7 mV, at (48.3, 175.0 um)); r24: VSS 3.45% at the notch's south edge, fixed by flow/rows.tcl (r27, r28) | r31 signoff |
-| Power | recorded at TT on the workload | power passes (3 of 3): 92.5 mW at TT (r30's split: clock network 20.9, macros 37.9 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r31 signoff, r30 |
-| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 258 rules on 186 of 928 windows; the GDS holds every wire, via, pin and cell of the database); lvs passes (7 of 7) | r31 signoff |
-| rtl | every register paired with the RTL | rtl's seven items pass; 70 of 51,349 compare points rest on 20,000 random cycles instead of a proof | r31 signoff |
-| Hand-off views | checked against each other and sign-off | `make views` built every view from r31's database; its check passes 68 of 68 items (the Liberty's clock-to-output within 14.9 ps of the timing report at SS, insertion delay within 0.4 ps of sign-off's); the SPEF files' max and min RC are one extraction, so that item is unchecked | r31 views |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; own checks 5 of 5; r31's first sign-off: SIGNOFF FAIL (hold, -0.04 ps); r30: SIGNOFF PASS with own clock_skew open | r31 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r32 signoff |
+| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r32 signoff, r20 |
+| Coverage | 90% of lines and branches | 98.5% of lines (3,236 of 3,285), 98.35% of branches (1,669 of 1,697) | r32 signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all (28 of 30, 2 proved equivalent, 1 set aside), 85% of control (17 of 20); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r32 signoff |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 100,802 cells mapped at LANES 2 with synthesis across the kept hierarchy, 93,143 without buffers and ties (sign-off's size, r30); r24's hierarchical synthesis without it mapped 109,229, 6,502 of them with constant outputs (r26); 110,148 cells routed, 6,391 of them hold buffers at the tree; 16,450 scan flip-flops in 16 chains of 1,028 and 1,029 | r32 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst network slack after extraction +30.2 ps at SS (u_fft/second_token[2] into u_fft/u_network/second_chain[0][253], the block's worst setup path); longest routed network net 176.1 um (u_fft/u_network/net15262, scripts/network_route.py); r14: -89.5 ps on 131 network writes | r32 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 44.9 to 106.0 ps: own clock_skew passes; routing moved the leads by -15.4 to +14.3 ps from the tree's estimate (r29: up to +75.4); r30: 30.3 to 134.8 ps, u_fft.u_buf1_m1 outside | r32 |
+| Timing after the tree | setup at SS, hold at FF | setup +0.69 ps, hold +12.99 ps with a 15 ps margin, 6,391 hold buffers (r30: 6,995) | r32 |
+| Global route | no overflow, timing nearly met | no overflow (17.08% used), setup +24.5 ps, hold +10.1 ps, 51 hold buffers, 995,796 um | r32 |
+| Detailed route | no router marker | no marker after 7 passes, 35.2 min in the router and 38.0 GB on 12 threads, 818,822 um of wire (r31: the same passes in 54.6 min, on a shared machine) | r32 |
+| ECO | the last violations mended on the routed database | threshold-voltage swaps only, no router: hold -12.32 to +3.02 ps on the flow's constraints (12 data-side, 6 clock buffer and 1 SRAM clock buffer swaps), setup +30.22 ps unchanged, no slew violator, one pin within the stage's 20 ps slew margin | r32 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +30.2 ps, TT +179.1, FF +218.4 ps; hold SS +19.5 ps, TT +14.1 ps, FF +3.0 ps (both modes); r31's first sign-off: hold -0.04 ps at FF on one input port path | r32 signoff |
+| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 34.6 ps at SS against 41.7); own clock_skew: s_axis -15.7 ps, m_axis +13.2 ps from the mean (bound 43.3 ps) | r32 signoff |
+| Clock slew | 60 ps | clocks passes: worst register clock pin 29.0 ps at TT (r30: 22.2); r28: two pins at 123.2 and 67.2 ps on trunk nets | r32 signoff |
+| Slew | 320 ps | electrical passes (13 of 13): no pin over at any corner, worst 317.0 ps at SS on u_fft/u_network/write_data[125]/D (r30: 289.7 ps); the ECO stage's 20 ps margin is not kept at that pin, whose 152 um wire sets its slew | r32 signoff |
+| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r32 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r32 |
+| Utilization | 46% over the L | 45.8% routed | r32 |
+| SLVT share | at most 32% of cells | 1.6% of 110,148 cells | r32 |
+| Static IR drop | 3% per rail, fed at the M9 pins | ir passes: VDD 1.09% (7.6 mV, at (198.9, 85.6 um)), VSS 0.82% (5.7 mV, at (48.3, 175.0 um)); r24: VSS 3.45% at the notch's south edge, fixed by flow/rows.tcl (r27, r28) | r32 signoff |
+| Power | recorded at TT on the workload | power passes (3 of 3): 92.5 mW at TT (r30's split: clock network 20.9, macros 37.9 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r32 signoff, r30 |
+| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 258 rules on 186 of 928 windows; the GDS holds every wire, via, pin and cell of the database); lvs passes (7 of 7) | r32 signoff |
+| rtl | every register paired with the RTL | rtl's seven items pass; 70 of 51,349 compare points rest on 20,000 random cycles instead of a proof | r32 signoff |
+| Hand-off views | checked against each other and sign-off | `make views` built every view from r32's database; its check passes 68 of 68 items (the Liberty's clock-to-output within 14.9 ps of the timing report at SS, insertion delay within 0.4 ps of sign-off's); the SPEF files' max and min RC are one extraction, so that item is unchecked | r32 views |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, lock among them; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks 5 of 5; r31: the same figures, with lock not applicable in a worktree without the locked files; r31's first sign-off: SIGNOFF FAIL (hold, -0.04 ps); r30: SIGNOFF PASS with own clock_skew open | r32 signoff |
 
 ## What is closed and what is open
 
@@ -97,29 +93,35 @@ Closed:
   (runs/r18_grt_signoff_correlation.rst), the ECO stage, final views
   written by the project's script.
 * Timing: setup and hold pass sign-off in both modes and all three corners
-  on r31 (setup +30.2 ps at SS, hold +3.0 ps at FF) and r30. The ECO stage
+  on r32 and r31 (setup +30.2 ps at SS, hold +3.0 ps at FF) and r30. The ECO stage
   swaps threshold-voltage flavours on the routed database without the
   router, data cells and, since r30, clock buffers under guards over every
-  register they clock (r25, r24, r28, r29, r30, r31); since r31 it reads
+  register they clock (r25, r24, r28, r29, r30, r31, r32); since r31 it reads
   the constraints after the routed extraction, so that its port budgets
-  count from the routed mean arrival as sign-off's do.
+  count from the routed mean arrival as sign-off's do, and since r32 its
+  guards read the design's worst setup and hold TNS from the enumerated
+  path ends.
 * SRAM clock leads: every lead within the specification's 30 to 120 ps on
-  the routed database (r31: 44.9 to 106.0 ps), own clock_skew passes.
-  Attempts on this item: r17, r18, r19, r22, r23, r24, r28, r29, r30, r31.
-* Slew, clock slew and static IR drop pass sign-off on r29, r30 and r31: a fanout bound
+  the routed database (r31 and r32: 44.9 to 106.0 ps), own clock_skew
+  passes. Attempts on this item: r17, r18, r19, r22, r23, r24, r28, r29,
+  r30, r31.
+* Slew, clock slew and static IR drop pass sign-off on r29, r30, r31 and r32: a fanout bound
   for the resizer (flow/fanout.tcl), registers moved off trunk clock nets
   (flow/cts_repair.tcl), synthesis across the kept hierarchy and the row
   under the notch cut at the inner corner (flow/rows.tcl).
 * Network writes: no network write among sign-off's worst paths (r19, r22,
-  r24, r28, r29, r30); on r31 the block's worst setup path is a network
+  r24, r28, r29, r30); on r31 and r32 the block's worst setup path is a network
   path at +30.2 ps (u_fft/second_token[2] into the second chain).
-* Routing: no router marker after 7 passes in 38 to 55 minutes on 12
-  threads (r28, r29, r30, r31); a full run from an empty build folder takes
-  1.4 to 2.1 hours to GDS and 28 to 48 minutes of sign-off.
-* Clock at the ports: sign-off's port_skew passes on r22, r24, r28, r29, r30
-  and r31, and the port registers lie within own clock_skew's bound (r31:
+* Routing: no router marker after 7 passes in 35 to 55 minutes on 12
+  threads (r28, r29, r30, r31, r32); a full run from an empty build folder
+  takes 1.4 to 2.1 hours to GDS (r32: 1.5) and 25 to 48 minutes of
+  sign-off (r32: 25).
+* Reproduction: r32, from a clean checkout of one commit, gave r31's final
+  netlist and views byte for byte and every one of its sign-off figures.
+* Clock at the ports: sign-off's port_skew passes on r22, r24, r28, r29, r30,
+  r31 and r32, and the port registers lie within own clock_skew's bound (r32:
   s_axis -15.7 ps and m_axis +13.2 ps from the mean, bound 43.3 ps).
-* Hand-off views: 68 of 68 check items on r29, r30 and r31, with the port
+* Hand-off views: 68 of 68 check items on r29, r30, r31 and r32, with the port
   buffers at their pins (flow/port_buffers.tcl).
 * Scan chains grouped by clock tree with four inverters at each change of
   tree: 21 changes (r29, r30, r31); since r31 the inverters are numbered,
@@ -133,21 +135,23 @@ Closed:
 Open (nothing stands in signoff/pending; the weaknesses below are listed
 as found):
 
-* The ECO stage's timer state goes stale after some clock buffer swaps: in
-  its trial on r29's database and in r30 the design's worst setup read
-  -1,824.95 ps in the session, and in r31 -1,848.22 ps after two swaps on
-  the FFT's engine clock tree, which were undone (in r30 the swap was taken
-  again in the next round). The cause is not found. Its after column, timed on the extraction read afresh, equals
-  sign-off's; a guard that read such a stale slack could refuse a good swap or keep
-  a bad one, which only the after column and sign-off would show.
+* The timer's cached worst setup slack goes stale between the ECO stage's
+  swaps (r31's database: -1,839 ps after the first clock buffer swap, where
+  report_checks gave +30.22 ps). Since r32 the stage's guards count from the
+  enumerated path ends, which read right at every swap; the timer's
+  internal cause was not traced.
 * The hold margin of 15 ps brought 6,391 hold buffers at the clock tree
   stage in r31 (r30: 6,995; r28: 2,476 at 10 ps); hold after routing rests
   on the ECO stage's swaps (r31: +3.0 ps at FF, on a network path, after 6
   clock buffer swaps), with no hold buffer added after routing.
 * The worst slew at SS, 317.0 ps against 320 ps on
-  u_fft/u_network/write_data[125]/D (r31; r30: 289.7 ps), leaves 3 ps.
+  u_fft/u_network/write_data[125]/D (r31, r32; r30: 289.7 ps), leaves 3 ps.
+  A BUFx3 (place11909) drives about 152 um of wire to the pin, global
+  route estimated 244.8 ps there, and a faster flavour does not bring it
+  inside the ECO stage's 20 ps margin. A buffer on that wire before routing
+  would, and no run has made one.
 * The clock tree's flavour step re-estimates the placement parasitics for
-  each of nine pairs on each macro off its aim: r31's tree took 1,115 s,
+  each of nine pairs on each macro off its aim: r31's tree took 1,115 s (r32: 947 s),
   against 631 s for its first tree without the step.
 * Whether a write at a reset edge is dropped or completes is not checked: the
   buffers' contents are undefined after reset, so no port shows it (r20).
@@ -172,30 +176,33 @@ as found):
 
 ## Releases
 
-### 1.1
+### 1.2
 
-Release 1.1 is the commit that carries this section. Its figures are r31's:
-`make signoff` and `make views` ran in r31's build folder from an empty
-start, with the stages at the commits named under Targets and results
-(bb774bd through placement, 436c71e for the tree and routing, a96c501
-from the ECO stage on); this commit keeps a96c501's flow, RTL, constraints
-and sign-off configuration, and adds records, documents, the pending list
-without its last row, and the picture.
+Release 1.2 is the commit that carries this section. Its figures are r32's,
+from one clean checkout of commit 5bd5a5b with an empty build folder, in
+which `make signoff` and `make views` ran end to end. This commit keeps
+5bd5a5b's RTL, bench, flow, constraints and sign-off configuration, and
+adds the run record, the documents' figures and the picture.
 
 * Contents: RTL, testbench and model; constraints by mode; the flow from
   synthesis to GDS with the ECO stage; the sign-off configuration and the
   project's own checks; the hand-off views' scripts (`make views`) and
   their check; specification, interface, design review and integration
-  notes; run records r01 to r31.
-* Sign-off verdict: SIGNOFF PASS rupa: 27 passed; not applicable: lock,
-  frozen, antenna, rebuilt, levels, faults, record.
+  notes; run records r01 to r32.
+* Sign-off verdict: SIGNOFF PASS rupa: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record.
 * Own checks: 5 of 5 pass (four_state_reset, scan_shift, physical with
   clock_skew, floorplan_routed, network_route), so `make signoff` ends with
   success.
-* Views: every view built by `make views` from r31's database; 68 of 68
+* Views: every view built by `make views` from r32's database; 68 of 68
   check items pass; the max and min RC of the SPEF files are unchecked,
   since the kit has one extraction corner.
 * Open items: none in signoff/pending; the weaknesses listed above.
+
+### 1.1
+
+Release 1.1 (commit 6709bb6) carried r31's figures, whose stages ran at
+three commits (bb774bd, 436c71e, a96c501). r32 repeats them from one commit.
 
 ### 1.0
 
