@@ -41,7 +41,7 @@ RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk flow/sy
 RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl flow/rows.tcl
 RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
-RUPA_GRT_INPUTS       = flow/grt_margins.tcl flow/grt_report.tcl
+RUPA_GRT_INPUTS       = flow/grt_prepare.tcl flow/grt_margins.tcl flow/grt_report.tcl
 RUPA_ECO_INPUTS       = flow/eco.tcl flow/eco_extract.tcl
 
 $(RUPA_BUILD)/synth.inputs: FORCE

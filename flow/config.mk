@@ -107,5 +107,5 @@ export TNS_END_PERCENT        = 30
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL  = $(RUPA_FLOW)/grt_margins.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(RUPA_FLOW)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RUPA_FLOW)/grt_report.tcl

@@ -72,7 +72,10 @@ set ps [sta::time_sta_ui 1e-12]
 
 # Targets and guards, in ps. A hold swap needs this much setup slack through
 # the cell after it; a setup or slew swap needs this much hold slack.
-set hold_target   3.0
+# Hold is repaired to 8 ps, not to zero, because a chip's flat timing reads
+# hold inside a block a few ps worse than the block's own sign-off does, and
+# r32 ended with three network paths between +3.0 and +3.2 ps at FF.
+set hold_target   8.0
 set setup_target  3.0
 set setup_guard  40.0
 set hold_guard   12.0
