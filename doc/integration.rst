@@ -200,30 +200,30 @@ section 12 gives their largest difference from the routed timing.
 7.3 Worked example
 ------------------
 
-The example takes ``m_axis_tvalid`` at SS with the r32 figures of section
+The example takes ``m_axis_tvalid`` at SS with the r33 figures of section
 12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
 the capture controller's registers one insertion delay later, as section 6
 requires. Then the following holds.
 
-1. The block's registers are clocked at the mean arrival, 389.7 ps.
-2. The Liberty arc at the 5 fF load gives the output at 668.6 ps, which is
-   668.6 - 389.7 = 278.9 ps after the mean arrival. That is inside the
+1. The block's registers are clocked at the mean arrival, 390.3 ps.
+2. The Liberty arc at the 5 fF load gives the output at 666.0 ps, which is
+   666.0 - 390.3 = 275.7 ps after the mean arrival. That is inside the
    block's budget of 508 ps.
-3. The capture controller's next edge comes at 389.7 + 833.3 = 1,223.0 ps.
-   Less the 25 ps uncertainty, the chip has 1,223.0 - 25 - 668.6 = 529.4 ps
+3. The capture controller's next edge comes at 390.3 + 833.3 = 1,223.6 ps.
+   Less the 25 ps uncertainty, the chip has 1,223.6 - 25 - 666.0 = 532.6 ps
    for its wire and its register's setup, against the 300 ps that the budget
    guarantees.
 
 An input follows the same rule. At SS the setup arc of ``s_axis_tvalid``
-(rising) is -126.7 ps, so data may reach the pin up to 126.7 ps after the
-clk pin's capturing edge, at 833.3 + 126.7 = 960.0 ps. The resampler
-launches at the mean arrival, 389.7 ps, so the budget of 330 ps brings the
-data at 719.7 ps, and 960.0 - 719.7 - 25 = 215.3 ps remain. Its hold arc
-(rising) of 198.2 ps asks that the data stay until 198.2 ps after the pin's
-edge. The resampler's next data can leave no earlier than 389.7 ps with the
-minimum delay of 0, so 389.7 - 198.2 - 8 = 183.5 ps remain at SS. At FF,
-the corner that decides hold, the same sum gives 248.6 - 143.3 - 8 =
-97.3 ps.
+(rising) is -123.4 ps, so data may reach the pin up to 123.4 ps after the
+clk pin's capturing edge, at 833.3 + 123.4 = 956.7 ps. The resampler
+launches at the mean arrival, 390.3 ps, so the budget of 330 ps brings the
+data at 720.3 ps, and 956.7 - 720.3 - 25 = 211.4 ps remain. Its hold arc
+(rising) of 194.8 ps asks that the data stay until 194.8 ps after the pin's
+edge. The resampler's next data can leave no earlier than 390.3 ps with the
+minimum delay of 0, so 390.3 - 194.8 - 8 = 187.5 ps remain at SS. At FF,
+the corner that decides hold, the same sum gives 249.1 - 140.2 - 8 =
+100.9 ps.
 
 8. Reset
 ========
@@ -355,61 +355,61 @@ max and min RC, because there is none.
 12. Measured figures
 ====================
 
-The figures below were measured on run r32. The timing figures come from
-``make views`` on r32's final database with sign-off's extraction, the others
-from r32's sign-off run and the project's own checks.
+The figures below were measured on run r33. The timing figures come from
+``make views`` on r33's final database with sign-off's extraction, the others
+from r33's sign-off run and the project's own checks.
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
 +===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass)          | r32 |
+| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass)          | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst setup slack, func                   | SS     | +30.2 ps                               | r32 |
+| worst setup slack, func                   | SS     | +39.3 ps                               | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| worst hold slack, func and shift          | FF     | +3.0 ps (SS +19.5 ps, TT +14.1 ps)     | r32 |
+| worst hold slack, func and shift          | FF     | +8.1 ps (SS +22.8 ps, TT +13.7 ps)     | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay, clk pin to registers     | SS     | 389.7 ps                               | r32 |
+| insertion delay, clk pin to registers     | SS     | 390.3 ps                               | r33 |
 | (mean)                                    |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | TT     | 299.7 ps                               | r32 |
+| insertion delay                           | TT     | 300.3 ps                               | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | FF     | 248.6 ps                               | r32 |
+| insertion delay                           | FF     | 249.1 ps                               | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| added by the modelled BUFx2 driver on clk | SS, FF | 28.2 ps, 11.1 ps                       | r32 |
+| added by the modelled BUFx2 driver on clk | SS, FF | 27.7 ps, 11.0 ps                       | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| port registers about the mean             | SS     | s_axis -15.7 ps, m_axis +13.2 ps       | r32 |
+| port registers about the mean             | SS     | s_axis -18.3 ps, m_axis +11.0 ps       | r33 |
 |                                           |        | (sign-off's port_skew passes)          |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| SRAM leads over their registers           | SS     | 44.9 to 106.0 ps (planned 30 to 120)   | r32 |
+| SRAM leads over their registers           | SS     | 48.7 to 108.2 ps (planned 30 to 120)   | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 668.6 ps, 386.6 ps                     | r32 |
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 666.0 ps, 385.1 ps                     | r33 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.9 ps, 362.8 ps                     | r32 |
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.0 ps, 361.9 ps                     | r33 |
 | rise, 5 fF, routed timing                 |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 766.4 ps, 447.5 ps                     | r32 |
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 768.9 ps, 448.3 ps                     | r33 |
 | Liberty at 5 fF                           |        |                                        |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` setup, rise             | SS     | -126.7 ps                              | r32 |
+| ``s_axis_tvalid`` setup, rise             | SS     | -123.4 ps                              | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` hold, rise              | SS, FF | 198.2 ps, 143.3 ps                     | r32 |
+| ``s_axis_tvalid`` hold, rise              | SS, FF | 194.8 ps, 140.2 ps                     | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.6 ps, 163.3 ps                     | r32 |
+| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.0 ps, 162.8 ps                     | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r32 |
+| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r33 |
 | table from the routed timing at 5 fF      |        | ``m_axis_tdata[45]``, within the       |     |
 |                                           |        | check's 15 ps; scan outputs within 30  |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| power on the workload                     | TT     | 92.5 mW (r30's split: clock network    | r32 |
-|                                           |        | 20.9, macros 37.9 from the SRAM        |     |
-|                                           |        | estimates, leakage 1.4)                |     |
+| power on the workload                     | TT     | 92.6 mW (clock network 20.8, macros    | r33 |
+|                                           |        | 37.8 from the SRAM estimates, leakage  |     |
+|                                           |        | 1.4)                                   |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| static IR drop inside the block           | TT     | VDD 1.09% (7.6 mV), VSS 0.82%          | r32 |
+| static IR drop inside the block           | TT     | VDD 1.16% (8.1 mV), VSS 0.81%          | r33 |
 |                                           |        | (5.7 mV)                               |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| left to the chip of an overall 3%         | TT     | VDD 1.91% (13.4 mV), VSS 2.18%         | r32 |
+| left to the chip of an overall 3%         | TT     | VDD 1.84% (12.9 mV), VSS 2.19%         | r33 |
 |                                           |        | (15.3 mV)                              |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
-| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r32 |
+| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+

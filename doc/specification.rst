@@ -1031,7 +1031,8 @@ stays outside. With a buffer at every macro's clock pin, the aim inside the
 range and the flavour step at the tree, r31's and r32's routed leads moved by -15.4
 to +14.3 ps from the tree's estimate and lay within 44.9 to 106.0 ps after
 the ECO stage, which moved one of them (u_grid.u_bank0, 116.0 to 106.0
-ps).
+ps). r33, with the same tree, lay within 48.7 to 108.2 ps after the ECO
+stage, which moved the same macro (118.2 to 108.2 ps).
 
 Each macro takes its clock through a buffer of its own at its clock pin,
 fed by a second buffer that stands beside the driver of its tap, so that the

@@ -38,6 +38,7 @@ r29  r28's fixes, full, signoff  GDS           +40.9     0         -6.5       0 
 r30  clock-side ECO, signoff    GDS           +40.9     0         +3.1       0         0    15,503
 r31  SRAM buffers at the pin    GDS           +30.2     0         +3.0       0         0    15,451
 r32  release run, one commit   GDS           +30.2     0         +3.0       0         0    15,451
+r33  repeaters, 8 ps hold      GDS           +39.3     0         +8.1       0         0    15,508
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -81,3 +82,7 @@ PASS, with every own check passing); its first sign-off missed hold by
 r32 ran ``make signoff`` and ``make views`` from a clean checkout of one
 commit (5bd5a5b) with an empty build folder; its columns are read as r31's,
 which it repeats exactly; runs/r32_release_run.rst.
+r33 ran ``make signoff`` and ``make views`` from a clean checkout of one
+commit (f3ba7d5) with an empty build folder, with long-wire repeaters before
+global route and the ECO stage's hold target at 8 ps; its columns are read
+as r32's; runs/r33_repeaters_hold_target.rst.
