@@ -50,7 +50,7 @@ no overflow and timing nearly met.
 
 | Command | Use |
 |---|---|
-| `make test` | what CI runs, about 16 minutes on a quiet machine (26 beside a full run) |
+| `make test` | what CI runs, 16 to 19 minutes on a quiet machine (26 beside a full run) |
 | `make signoff` | every stage, `signoff run signoff/rupa.toml` and the project's own checks |
 | `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
 | `signoff run signoff/rupa.toml --record` | a whole run that renews runs/signoff.csv, to be committed |
