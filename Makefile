@@ -43,6 +43,7 @@ RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/port_buffers.t
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
 RUPA_GRT_INPUTS       = flow/grt_prepare.tcl flow/grt_margins.tcl flow/grt_report.tcl
 RUPA_ECO_INPUTS       = flow/eco.tcl flow/eco_extract.tcl
+RUPA_ECO_BUFFER_INPUTS = flow/eco_buffer.tcl flow/eco_timing.tcl flow/eco_extract.tcl
 
 $(RUPA_BUILD)/synth.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_SYNTH_INPUTS)
@@ -56,6 +57,8 @@ $(RUPA_BUILD)/grt.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_GRT_INPUTS)
 $(RUPA_BUILD)/eco.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_ECO_INPUTS)
+$(RUPA_BUILD)/eco_buffer.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_ECO_BUFFER_INPUTS)
 
 $(RUPA_BUILD)/synth.v:       $(RUPA_BUILD)/synth.inputs
 $(RUPA_BUILD)/floorplan.odb: $(RUPA_BUILD)/floorplan.inputs
@@ -63,6 +66,7 @@ $(RUPA_BUILD)/placed.odb:    $(RUPA_BUILD)/place.inputs
 $(RUPA_BUILD)/cts.odb:       $(RUPA_BUILD)/cts.inputs
 $(RUPA_BUILD)/grt.odb:       $(RUPA_BUILD)/grt.inputs
 $(RUPA_BUILD)/eco.odb:       $(RUPA_BUILD)/eco.inputs
+$(RUPA_BUILD)/eco_buffer.odb: $(RUPA_BUILD)/eco_buffer.inputs
 
 FORCE:
 
@@ -81,8 +85,9 @@ floorplan-check: $(RUPA_BUILD)/placed.odb
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
+# The release bars apply, so that an open item fails the run.
 signoff: $(RUPA_BUILD)/final.gds
-	-$(SIGNOFF) --record -j 10 --out build/signoff/rupa | tee build/signoff.log
+	-$(SIGNOFF) --record --release -j 10 --out build/signoff/rupa | tee build/signoff.log
 	scripts/own_checks.sh $(RUPA_BUILD)
 	tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"
 

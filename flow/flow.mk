@@ -43,7 +43,7 @@ RUPA_RESULTS = $(RUPA_BUILD)/orfs/results/asap7/rupa/base
 # whenever a source is touched.
 RUPA_STAGE   = /usr/bin/time -f '%e s  %M kB' -a -o $(RUPA_BUILD)/times.txt
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-eco-buffer flow-final flow-gds flow-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -89,21 +89,30 @@ $(RUPA_BUILD)/route.odb: $(RUPA_BUILD)/grt.odb
 # Hold, setup and slew repair on the routed database without new wires
 # (flow/eco.tcl): cells are swapped only between threshold-voltage flavours of
 # one footprint, whose pins and outlines are the same, so every route stays
-# valid. A repair that adds cells needs the router again, and on this block its
-# first pass swept the whole die at 30 GB (runs/r23_eco_on_r19.rst).
+# valid. What the swaps leave under the hold target goes to the buffer stage
+# below, which needs the router and most of the machine's memory (r34: 41.6 GB).
 $(RUPA_BUILD)/eco.odb: $(RUPA_BUILD)/route.odb
 	@echo eco >> $(RUPA_BUILD)/times.txt
 	rm -f $(RUPA_RESULTS)/5_route_eco.odb
 	$(RUPA_STAGE) $(RUPA_ORFS) run RUN_SCRIPT=$(RUPA_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RUPA_RESULTS)/5_route_eco.odb $@
 
+# Hold buffers where the swaps left a hold path under the target, and routing
+# of the changed nets only (flow/eco_buffer.tcl). With no such path the
+# database is written unchanged and the router is not run.
+$(RUPA_BUILD)/eco_buffer.odb: $(RUPA_BUILD)/eco.odb
+	@echo eco_buffer >> $(RUPA_BUILD)/times.txt
+	rm -f $(RUPA_RESULTS)/5_route_eco_buffer.odb
+	$(RUPA_STAGE) $(RUPA_ORFS) run RUN_SCRIPT=$(RUPA_ROOT)/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=5_5_eco_buffer
+	cp $(RUPA_RESULTS)/5_route_eco_buffer.odb $@
+
 # The kit has no metal fill rules, so the fill stage copies the routed database.
 # The project's final script writes the database, DEF, netlist and parasitics
 # (flow/final.tcl says why the flow's own report is not used).
-$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/eco.odb
+$(RUPA_BUILD)/final.odb: $(RUPA_BUILD)/eco_buffer.odb
 	@echo final >> $(RUPA_BUILD)/times.txt
 	$(RUPA_STAGE) $(RUPA_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/eco.odb FLOW_HOME=$(FLOW_HOME) \
+	cd $(RUPA_BUILD) && RUPA_RESULTS=$(RUPA_RESULTS) RUPA_FINAL_INPUT=$(RUPA_BUILD)/eco_buffer.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(RUPA_STAGE) openroad -exit -no_init -threads $(NUM_CORES) $(RUPA_ROOT)/flow/final.tcl
 	cp $(RUPA_RESULTS)/6_final.odb $@
 	cp $(RUPA_RESULTS)/6_final.sdc $(RUPA_BUILD)/final.sdc
@@ -123,6 +132,7 @@ flow-cts:       $(RUPA_BUILD)/cts.odb
 flow-grt:       $(RUPA_BUILD)/grt.odb
 flow-route:     $(RUPA_BUILD)/route.odb
 flow-eco:       $(RUPA_BUILD)/eco.odb
+flow-eco-buffer: $(RUPA_BUILD)/eco_buffer.odb
 flow-final:     $(RUPA_BUILD)/final.odb
 flow-gds:       $(RUPA_BUILD)/final.gds
 
