@@ -39,6 +39,7 @@ r30  clock-side ECO, signoff    GDS           +40.9     0         +3.1       0  
 r31  SRAM buffers at the pin    GDS           +30.2     0         +3.0       0         0    15,451
 r32  release run, one commit   GDS           +30.2     0         +3.0       0         0    15,451
 r33  repeaters, 8 ps hold      GDS           +39.3     0         +8.1       0         0    15,508
+r34  hold buffers on r31       ECO, signoff  +30.0     0         +8.2       n/a       0    n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -86,3 +87,8 @@ r33 ran ``make signoff`` and ``make views`` from a clean checkout of one
 commit (f3ba7d5) with an empty build folder, with long-wire repeaters before
 global route and the ECO stage's hold target at 8 ps; its columns are read
 as r32's; runs/r33_repeaters_hold_target.rst.
+r34 ran the hold-buffer ECO stage (flow/eco_buffer.tcl) on r31's routed
+database after the swap stage of f3ba7d5: one hold buffer, two nets routed
+again with no router violation; its WNS and hold are sign-off's timing group
+on the result (setup at SS, hold at FF, both modes), its DRC column sign-off's
+routing group; runs/r34_hold_buffer_eco.rst.

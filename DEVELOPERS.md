@@ -28,6 +28,7 @@ and is redone only when the content of its inputs changes, as stamped in
 | global route | `flow-grt` | grt.odb | 12 to 43 min (r24: 43; r28: 12; r31: 13.6; r32: 10.9; r33: 11.2 with the long-wire repeaters) | 4.2 GB |
 | detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes); 38 to 43 min on 12 (r28, r29, r30: no marker after 7 passes), 61 min (r31: 7 passes, machine shared), 39 min (r32: 7 passes), 39 min (r33: 5 passes) | 37.3 to 40.4 GB |
 | ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps of data cells and clock buffers, no router: 5 min on r24, 2.4 min on r28, 3.6 min on r30, 4.6 min on r31, 3.2 min on r32, 3.5 min on r33 (12 threads), 25 min on r22's database (4 threads) | 4.0 GB |
+| ECO hold buffers | `flow-eco-buffer` | eco_buffer.odb | extraction and timing; only where the swaps left a hold path under 8 ps: hold buffers, then the changed nets alone through the incremental global route and the detailed router. With nothing under the target: 2.1 min on r33's database, which it writes back byte for byte; with one buffer: 20.6 min on r31's (r34), 10 of them in the router's whole-die pass | 3.0 GB; 41.6 GB when the router runs, so nothing else may run beside it |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
@@ -42,8 +43,13 @@ pessimistic (r24: -66 ps there, +22 ps after extraction). A change to the
 stage alone can also be tried on a finished run's routed database: copy
 5_route.odb and 5_route.sdc into the results folder of a scratch build and
 run the stage there through the same `run` target (runs/r30_full_run.rst).
-Detailed routing needs most of the machine's memory, so only one run can route
-at a time. Judge a change at placement or global route, and route only with
+The buffer stage can be tried the same way on a finished run's swapped
+database: copy 5_route_eco.odb and 5_route.sdc into a scratch results folder
+and run flow/eco_buffer.tcl through the `run` target;
+`RUPA_ECO_BUFFER_INPUT=5_route.odb` points it at a database that the swaps
+have not touched (runs/r34_hold_buffer_eco.rst).
+Detailed routing, and the buffer stage whenever it routes, needs most of the
+machine's memory, so only one run can route at a time. Judge a change at placement or global route, and route only with
 no overflow and timing nearly met.
 
 ## Checks
@@ -51,7 +57,7 @@ no overflow and timing nearly met.
 | Command | Use |
 |---|---|
 | `make test` | what CI runs, 16 to 19 minutes on a quiet machine (26 beside a full run) |
-| `make signoff` | every stage, `signoff run signoff/rupa.toml` and the project's own checks |
+| `make signoff` | every stage, `signoff run signoff/rupa.toml --record --release` and the project's own checks; the release bars fail any open item, so a run with a pending row ends in failure |
 | `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
 | `signoff run signoff/rupa.toml --record` | a whole run that renews runs/signoff.csv, to be committed |
 | `make views` | hand-off views in build/views from the final database and sign-off's parasitics, checked by scripts/check_views.py; `-o build/rupa/final.gds` keeps make from redoing the stages of a finished run |
