@@ -9,7 +9,7 @@ include flow/flow.mk
 SIGNOFF = signoff run signoff/rupa.toml
 STAMP   = python3 scripts/stamp.py
 
-.PHONY: test ci model vectors bench zero-start check early floorplan-check signoff views FORCE
+.PHONY: test ci model vectors bench zero-start check early floorplan-check signoff record views FORCE
 
 test: ci
 
@@ -85,11 +85,16 @@ floorplan-check: $(RUPA_BUILD)/placed.odb
 # ----------------------------------------------------------------------------
 # Sign-off: every stage to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
-# The release bars apply, so that an open item fails the run.
+# The release bars apply: an open item fails the run, and the main figures
+# must lie within 2% of the committed record, runs/signoff.csv. After a change
+# that moves them, `make record` writes the record in a run of its own.
 signoff: $(RUPA_BUILD)/final.gds
-	-$(SIGNOFF) --record --release -j 10 --out build/signoff/rupa | tee build/signoff.log
+	-$(SIGNOFF) --release -j 10 --out build/signoff/rupa | tee build/signoff.log
 	scripts/own_checks.sh $(RUPA_BUILD)
 	tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"
+
+record: $(RUPA_BUILD)/final.gds
+	$(SIGNOFF) --record -j 10 --out build/signoff/rupa | tee build/signoff.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract LEF, Liberty, netlist, SPEF and SDC

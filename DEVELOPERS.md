@@ -57,9 +57,9 @@ no overflow and timing nearly met.
 | Command | Use |
 |---|---|
 | `make test` | what CI runs, 16 to 19 minutes on a quiet machine (26 beside a full run) |
-| `make signoff` | every stage, `signoff run signoff/rupa.toml --record --release` and the project's own checks; the release bars fail any open item, so a run with a pending row ends in failure |
+| `make signoff` | every stage, `signoff run signoff/rupa.toml --release` and the project's own checks; the release bars fail any open item, so a run with a pending row ends in failure, and compare the main figures with the committed record (runs/signoff.csv, within 2%) |
 | `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
-| `signoff run signoff/rupa.toml --record` | a whole run that renews runs/signoff.csv, to be committed |
+| `make record` | a whole sign-off run with `--record`, which renews runs/signoff.csv, to be committed; the tool refuses `--record` together with `--release` |
 | `make views` | hand-off views in build/views from the final database and sign-off's parasitics, checked by scripts/check_views.py; `-o build/rupa/final.gds` keeps make from redoing the stages of a finished run |
 
 A failing `signoff` item that is not yet fixed stands in signoff/pending with

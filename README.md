@@ -241,7 +241,7 @@ Icarus Verilog and Python 3 with NumPy.
 | `make flow-synth` ... `flow-gds` | flow stages (synth, floorplan, place, cts, grt, route, eco, eco-buffer, final, gds); each saves its database in build/rupa/ and is redone only when its inputs' content changes |
 | `make flow-eco` | the ECO stage, in the path to GDS: SRAM leads, hold, setup and slew repair on the routed database by threshold-voltage swaps of data cells and clock buffers, with no router (runs/r25_vt_swap_eco_on_r22.rst, runs/r30_full_run.rst) |
 | `make flow-eco-buffer` | the ECO stage's second step, in the path to GDS: hold buffers where the swaps left a path under the 8 ps target, and the changed nets alone routed again; with no such path the database passes unchanged and the router is not run (runs/r34_hold_buffer_eco.rst) |
-| `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml --record --release` (the release bars: an open item fails) and the project's own checks (scripts/own_checks.sh) |
+| `make signoff` | every stage to GDS, `signoff run signoff/rupa.toml --release` (the release bars: an open item fails, and the main figures must lie within 2% of the committed record, runs/signoff.csv) and the project's own checks (scripts/own_checks.sh) |
 | `make views` | hand-off views in build/views: GDS, abstract LEF, Liberty at SS, TT and FF (one session each), netlist, port module, SPEF, SDC; then scripts/check_views.py |
 | `make check` | `signoff` on the function checks |
 | `make early` | `signoff --early` on the placed database |
