@@ -18,8 +18,9 @@ The block is a flat ASAP7 hard macro with one clock, one synchronous reset
 and 16 scan chains. It has no other clock domain and no asynchronous input.
 
 Figures that a run measured are collected in section 12, each with the run
-that measured it. The hand-off views of section 11 come from the same run.
-That run did not pass sign-off, and section 12 gives its misses.
+that measured it. The hand-off views of section 11 come from the released
+run, r35, which passed sign-off at the release bars (SIGNOFF PASS) and
+repeated run r33's database and figures.
 
 2. Outline
 ==========
@@ -357,12 +358,17 @@ max and min RC, because there is none.
 
 The figures below were measured on run r33. The timing figures come from
 ``make views`` on r33's final database with sign-off's extraction, the others
-from r33's sign-off run and the project's own checks.
+from r33's sign-off run and the project's own checks. Run r35, whose views
+are the released ones, repeated r33: its final netlist and extraction equal
+r33's, every item of its sign-off reads as r33's, and its views equal r33's
+but for the date stamps of the GDS and SPEF files, so each figure below is
+r35's too.
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
 +===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass)          | r33 |
+| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass; r35 at   | r33 |
+|                                           |        | the release bars: 29, record included) |     |
 +-------------------------------------------+--------+----------------------------------------+-----+
 | worst setup slack, func                   | SS     | +39.3 ps                               | r33 |
 +-------------------------------------------+--------+----------------------------------------+-----+

@@ -40,6 +40,7 @@ r31  SRAM buffers at the pin    GDS           +30.2     0         +3.0       0  
 r32  release run, one commit   GDS           +30.2     0         +3.0       0         0    15,451
 r33  repeaters, 8 ps hold      GDS           +39.3     0         +8.1       0         0    15,508
 r34  hold buffers on r31       ECO, signoff  +30.0     0         +8.2       n/a       0    n/a
+r35  release run, buffer step  GDS           +39.3     0         +8.1       0         0    15,508
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -92,3 +93,8 @@ database after the swap stage of f3ba7d5: one hold buffer, two nets routed
 again with no router violation; its WNS and hold are sign-off's timing group
 on the result (setup at SS, hold at FF, both modes), its DRC column sign-off's
 routing group; runs/r34_hold_buffer_eco.rst.
+r35 ran the flow from a clean checkout of 5c10ffc with an empty build folder
+(the ECO stage's buffer step in the path, with nothing to mend), and
+sign-off at the release bars, the own checks and the views from 7b37141 on
+that database; its columns are read as r33's, which it repeats exactly;
+runs/r35_release_run.rst.
