@@ -144,5 +144,26 @@ machine's memory when it runs alone. It is in the path to GDS from commit
 when it inserts anything is a whole-die router pass: about 20 minutes and
 41.6 GB on 12 threads, whatever the number of buffers.
 
-Not tried: the router's -no_pin_access option, fewer router threads to lower
-the peak, and the rerouting branch for a net without an access point.
+Fewer threads
+-------------
+
+The stage ran again on the same input with 6 threads instead of 12 (after
+r35's sign-off, beside a CI run), to see whether the router's peak follows
+the thread count:
+
+==========================  ==============  ==============
+Figure                      12 threads      6 threads
+==========================  ==============  ==============
+router's first pass         9 min 45 s      19 min 42 s
+router's peak memory        40.7 GB         38.3 GB
+whole stage, peak memory    41.6 GB         39.2 GB
+whole stage, time           1,239 s         2,094 s
+written database            the same file, byte for byte
+==========================  ==============  ==============
+
+Halving the threads saves 2.4 GB and doubles the router's time, so the
+memory is the router's whole-die state and not its workers'. The flow keeps
+12 threads.
+
+Not tried: the router's -no_pin_access option, and the rerouting branch for
+a net without an access point.

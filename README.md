@@ -177,8 +177,9 @@ as found):
   router stops for want of an access point has not run, and so has not been
   seen to work. When the step routes, its router pass needs 41.6 GB and
   about 10 minutes whatever the number of nets, so it cannot run beside
-  another routing or sign-off run; fewer router threads, which might lower
-  the peak, were not tried. In r35 the step found nothing to mend and ran
+  another routing or sign-off run; at 6 threads instead of 12 the peak
+  fell only to 39.2 GB and the router took twice as long, with the same
+  database (r34). In r35 the step found nothing to mend and ran
   no router, so the released database's hold rests on swaps alone.
 * The long-wire repeaters were judged on one clock tree database (r32's)
   and one routed run (r33, repeated by r35). The resizer notes that a limit under 151 um
