@@ -48,8 +48,9 @@ r35's (flow at commit 5c10ffc from an empty build folder, sign-off, own
 checks and views at 7b37141). r35 measured every sign-off figure equal to
 r33's (commit f3ba7d5), so rows that name r33 for a stage's figures hold
 for r35 too; where the two differ (run times), both are given. The later
-commits change documents, run records and the picture, and keep 5c10ffc's
-RTL, bench, flow, constraints and sign-off configuration.
+commits change documents and run records, and keep 7b37141's RTL, bench,
+flow, Makefile, constraints and sign-off configuration; 7b37141 keeps
+5c10ffc's but for the Makefile's sign-off lines.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
