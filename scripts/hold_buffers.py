@@ -5,7 +5,7 @@
 """openroad -python -exit scripts/hold_buffers.py DATABASE
 
 Lists the buffers that the resizer's hold repair inserted (instances named
-hold<N>), their cell masters and area, and the pins at the end of each chain
+hold<N>, inside a module's hierarchy or at the top), their cell masters and area, and the pins at the end of each chain
 of them, by kind: the scan input of a scan flip-flop, a flip-flop's data
 input, an SRAM macro pin, an output port, or another pin. Exits 1 when the
 database cannot be read.
@@ -29,11 +29,11 @@ if block is None:
     sys.exit(f"hold_buffers: no block in {sys.argv[1]}")
 
 dbu = block.getDbUnitsPerMicron()
-hold_name = re.compile(r"^hold\d+$")
+hold_name = re.compile(r"(^|/)hold\d+$")
 
 
 def is_hold(inst):
-    return hold_name.match(inst.getName()) is not None
+    return hold_name.search(inst.getName()) is not None
 
 
 def output_net(inst):
@@ -54,7 +54,15 @@ def kind_of(iterm):
         return "scan input (SI)" if pin == "SI" else f"scan flip-flop {pin}"
     if name.startswith("DFF"):
         return f"flip-flop {pin}"
-    return "other cell"
+    family = re.sub(r"_ASAP7_75t_\w+$", "", name)
+    # An inverter or buffer of the scan path (the chains invert at SDFH's QN)
+    if family.startswith(("INV", "BUF")):
+        net = output_net(inst)
+        sinks = [sink for sink in net.getITerms() if sink.isInputSignal()] if net else []
+        if sinks and all(sink.getMTerm().getName() == "SI"
+                         and sink.getInst().getMaster().getName().startswith("SDF") for sink in sinks):
+            return f"scan input (SI) through {family}"
+    return "other cell: " + family
 
 
 holds = [inst for inst in block.getInsts() if is_hold(inst)]
