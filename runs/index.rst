@@ -41,6 +41,7 @@ r32  release run, one commit   GDS           +30.2     0         +3.0       0   
 r33  repeaters, 8 ps hold      GDS           +39.3     0         +8.1       0         0    15,508
 r34  hold buffers on r31       ECO, signoff  +30.0     0         +8.2       n/a       0    n/a
 r35  release run, buffer step  GDS           +39.3     0         +8.1       0         0    15,508
+r36  one commit, new machine   GDS           +39.3     0         +8.1       0         0    15,508
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -98,3 +99,7 @@ r35 ran the flow from a clean checkout of 5c10ffc with an empty build folder
 sign-off at the release bars, the own checks and the views from 7b37141 on
 that database; its columns are read as r33's, which it repeats exactly;
 runs/r35_release_run.rst.
+r36 ran ``make signoff`` and ``make views`` from a clean checkout of one
+commit (10ef204) with an empty build folder, on a machine that had replaced
+the one of r33 to r35; its columns are read as r35's, which it repeats
+exactly; runs/r36_release_run.rst.

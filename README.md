@@ -8,14 +8,13 @@ points, and sums tone power per station and time bin into a grid that is read ou
 on an AXI4-Stream output after each burst. It is one flat ASAP7 block, `rupa`, with
 one clock of 1.2 GHz and ten SRAM macros.
 
-![Overview of r33's routed database, which r35 repeats: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r33_overview.png)
+![Overview of r33's routed database, which r35 and r36 repeat: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r33_overview.png)
 
 **Status: signed off, SIGNOFF PASS at the release bars, with every one of
-the project's own checks passing.** r35 ran the flow from a clean checkout
-of commit 5c10ffc with an empty build folder, and `make signoff` of commit
-7b37141, which changes only documents and the Makefile's sign-off lines, ran
-sign-off and the own checks on that database, then `make views`
-(runs/r35_release_run.rst): synthesis to GDS with no router marker and both
+the project's own checks passing.** r36 ran `make signoff` and then
+`make views` from a clean checkout of one commit, 10ef204, with an empty
+build folder, on a machine that had replaced the one of the earlier runs
+(runs/r36_release_run.rst): synthesis to GDS with no router marker and both
 ECO steps in the path to GDS, one whole sign-off run at the release bars
 whose verdict is `SIGNOFF PASS rupa: 29 passed` (setup +39.3 ps at SS, hold
 +8.1 ps at FF, in both modes and all three corners; lock, record,
@@ -23,13 +22,16 @@ electrical, clocks, ir, drc, lvs, rtl, equiv, gatesim, mutants, coverage and
 power among them), the project's own checks, 5 of 5, and the hand-off
 views, whose check passes 68 of 68 items.
 
-r35 repeats r33 (commit f3ba7d5, the same way from one commit) exactly: the
-same databases from floorplan to the clock tree, the same final netlist,
-extraction and sign-off items, and sign-off's record group finds every
-recorded figure equal to r33's. What r35 adds is a second ECO step,
-flow/eco_buffer.tcl: where the threshold-voltage swaps leave a hold path
-under the 8 ps target, it inserts hold buffers and routes only the changed
-nets. On r35 the swaps reached the target, so the step wrote the database
+r36 repeats r33 (commit f3ba7d5) and r35 (flow at 5c10ffc, sign-off at
+7b37141) exactly: every figure that the stages print, the ECO stage's whole
+table and every sign-off item are the same, and sign-off's record group,
+written by r33 on the old machine, finds every recorded figure equal. So
+the committed files rebuild the released block on a new machine; r36's
+record lists the SHA-256 of its databases and views, so that a later run
+can be compared byte for byte. Since r35 a second ECO step,
+flow/eco_buffer.tcl, inserts hold buffers where the threshold-voltage swaps
+leave a hold path under the 8 ps target and routes only the changed nets.
+On r35 and r36 the swaps reached the target, so the step wrote the database
 unchanged; on r31's routed database (r34) it mended the one path that the
 swaps could not, +3.46 to +8.16 ps, with one buffer and two nets routed
 again in 20.6 minutes, and sign-off's timing and routing groups passed on
@@ -44,41 +46,42 @@ against 320 ps, and the ECO stage's 8 ps hold target took hold at FF from
 
 Each figure names the run that made it; runs/index.rst lists the runs and
 runs/ holds a record of each, with its commit. The release figures are
-r35's (flow at commit 5c10ffc from an empty build folder, sign-off, own
-checks and views at 7b37141). r35 measured every sign-off figure equal to
-r33's (commit f3ba7d5), so rows that name r33 for a stage's figures hold
-for r35 too; where the two differ (run times), both are given. The later
-commits change documents and run records, and keep 7b37141's RTL, bench,
-flow, Makefile, constraints and sign-off configuration; 7b37141 keeps
-5c10ffc's but for the Makefile's sign-off lines.
+r36's (flow, sign-off, own checks and views from one clean checkout of
+commit 10ef204 with an empty build folder). r36 measured every figure
+equal to r33's (commit f3ba7d5) and r35's, so rows that name r33 for a
+stage's figures hold for r36 too; where they differ (run times), each is
+given. The later commits add run records, documents and two trial scripts
+(scripts/trial_seed.sh, scripts/hold_buffers.py), which no stage, sign-off
+group or own check reads, and keep 10ef204's RTL, bench, flow, Makefile,
+constraints and sign-off configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r35 signoff |
-| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r35 signoff, r20 |
-| Coverage | 90% of lines and branches | 98.5% of lines (3,236 of 3,285), 98.35% of branches (1,669 of 1,697) | r35 signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all (28 of 30, 2 proved equivalent, 1 set aside), 85% of control (17 of 20); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r35 signoff |
-| Size | 100,000 cells (synthesis may hold 1.5 times) | 100,802 cells mapped at LANES 2 with synthesis across the kept hierarchy, 93,143 without buffers and ties (sign-off's size, r30); r24's hierarchical synthesis without it mapped 109,229, 6,502 of them with constant outputs (r26); 110,466 cells routed, 6,391 of them hold buffers at the tree and 391 long-wire repeaters; 16,450 scan flip-flops in 16 chains of 1,028 and 1,029 | r33, r35 |
-| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst network slack after extraction +39.3 ps at SS (u_fft/u_network/readout_half into u_sig/u_demap/tone[7], the block's worst setup path; the worst path into the network's write registers +40.8 ps, u_fft/pass[0] into u_fft/u_network/write_group[0][78]); longest routed network net 173.9 um (u_fft/u_network/net15262, scripts/network_route.py); r32: +30.2 ps and 176.1 um; r14: -89.5 ps on 131 network writes | r35 signoff |
-| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 48.7 to 108.2 ps: own clock_skew passes (r32: 44.9 to 106.0 ps, routing moved the leads by -15.4 to +14.3 ps from the tree's estimate; r29: up to +75.4); r30: 30.3 to 134.8 ps, u_fft.u_buf1_m1 outside | r33, r35 |
-| Timing after the tree | setup at SS, hold at FF | setup +0.69 ps, hold +12.99 ps with a 15 ps margin, 6,391 hold buffers (r30: 6,995); r33's tree is r32's | r33, r35 |
-| Global route | no overflow, timing nearly met | 391 repeaters on 351 wires over 120 um first; no overflow (17.08% used), setup +24.2 ps, hold +10.1 ps, 37 hold buffers, 996,838 um; nets over 100 um with a sink slew over 200 ps: 7 (r32: 48) | r33, r35 |
-| Detailed route | no router marker | no marker after 5 passes, 34.6 min in the router's passes and 37.8 GB on 12 threads (r35: the same passes in 39.5 min, 38.6 GB), 819,019 um of wire (r32: 7 passes in 35.1 min) | r33, r35 |
-| ECO | the last violations mended on the routed database | first step, threshold-voltage swaps, no router, hold target 8 ps: hold -4.47 to +8.10 ps on the flow's constraints (32 data-side, 2 clock buffer and 1 SRAM clock buffer swaps), setup +39.29 ps unchanged, no slew violator and no pin within the stage's 20 ps slew margin (r33 and r35 alike; r32: hold -12.32 to +3.02 ps with a 3 ps target); second step, hold buffers with routing of the changed nets where the swaps leave a path under 8 ps: none on r35, database unchanged, no router run; on r31's swapped database (r34) +3.46 to +8.16 ps with one buffer, two nets routed again, no router violation, 20.6 min and 41.6 GB | r33, r35, r34 |
-| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +39.3 ps, TT +138.4, FF +190.0 ps; hold SS +22.8 ps, TT +13.7 ps, FF +8.1 ps (both modes); r32: setup +30.2 ps at SS, hold +3.0 ps at FF; r31's first sign-off: hold -0.04 ps at FF on one input port path | r35 signoff |
-| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 30.7 ps at SS against 41.7); own clock_skew: s_axis -18.3 ps, m_axis +11.0 ps from the mean (bound 43.3 ps) | r35 signoff |
-| Clock slew | 60 ps | clocks passes: worst register clock pin 32.4 ps at TT (r32: 29.0); r28: two pins at 123.2 and 67.2 ps on trunk nets | r35 signoff |
-| Slew | 320 ps | electrical passes (13 of 13): no pin over at any corner, worst 291.2 ps at SS on u_fft/u_network/_24720_/Y, inside the ECO stage's 20 ps margin; r32: 317.0 ps at u_fft/u_network/write_data[125]/D, at the end of a 152 um wire without a repeater | r35 signoff |
-| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r35 signoff |
-| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r33, r35 |
-| Utilization | 46% over the L | 45.9% routed | r33, r35 |
-| SLVT share | at most 32% of cells | 1.6% of 110,466 cells | r33, r35 |
-| Static IR drop | 3% per rail, fed at the M9 pins | ir passes: VDD 1.16% (8.1 mV, at (198.9, 85.6 um)), VSS 0.81% (5.7 mV, at (48.3, 175.0 um)); r24: VSS 3.45% at the notch's south edge, fixed by flow/rows.tcl (r27, r28) | r35 signoff |
-| Power | recorded at TT on the workload | power passes (3 of 3): 92.6 mW at TT (clock network 20.8, macros 37.8 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r35 signoff |
-| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 258 rules on 186 of 928 windows; the GDS holds every wire, via, pin and cell of the database); lvs passes (7 of 7) | r35 signoff |
-| rtl | every register paired with the RTL | rtl's seven items pass; 71 of 51,349 compare points rest on 20,000 random cycles instead of a proof (r32: 70) | r35 signoff |
-| Hand-off views | checked against each other and sign-off | `make views` built every view from r35's database, equal to r33's views but for the date stamps of the GDS and the SPEF files; its check passes 68 of 68 items (the Liberty's clock-to-output within 14.9 ps of the timing report at SS, insertion delay within 0.4 ps of sign-off's); the SPEF files' max and min RC are one extraction, so that item is unchecked | r35 views |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars: 29 passed, lock and record among them (every recorded figure equal to r33's); not applicable: frozen, antenna, rebuilt, levels, faults; own checks 5 of 5; r33: SIGNOFF PASS, 28 passed (record not applicable in its --record run); r32 and r31: SIGNOFF PASS with hold +3.0 ps at FF; r31's first sign-off: SIGNOFF FAIL (hold, -0.04 ps); r30: SIGNOFF PASS with own clock_skew open | r35 signoff |
+| Function | bit-exact against the model | 12 of 12 bench runs pass (sign-off's bench, 15 of 15 items); gate-level simulation of both netlists 24 of 24 | r36 signoff |
+| Throughput | 24,600/LANES + 1,000 cycles per 4096-point symbol, LANES 2 to 4 | LANES 2: 12,384 cycles (84 over the butterfly work; bound 1,050) | r36 signoff, r20 |
+| Coverage | 90% of lines and branches | 98.5% of lines (3,236 of 3,285), 98.35% of branches (1,669 of 1,697) | r36 signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all (28 of 30, 2 proved equivalent, 1 set aside), 85% of control (17 of 20); the five survivors are r20's (20, 28, 91, 98, 109), which change no port value | r36 signoff |
+| Size | 100,000 cells (synthesis may hold 1.5 times) | 100,802 cells mapped at LANES 2 with synthesis across the kept hierarchy, 93,143 without buffers and ties (sign-off's size, r30); r24's hierarchical synthesis without it mapped 109,229, 6,502 of them with constant outputs (r26); 110,466 cells routed, 6,391 of them hold buffers at the tree and 391 long-wire repeaters; 16,450 scan flip-flops in 16 chains of 1,028 and 1,029 | r33, r36 |
+| Network | one cycle each way, no exception; worst slack and longest routed net recorded | no exception in any mode; worst network slack after extraction +39.3 ps at SS (u_fft/u_network/readout_half into u_sig/u_demap/tone[7], the block's worst setup path; the worst path into the network's write registers +40.8 ps, u_fft/pass[0] into u_fft/u_network/write_group[0][78]); longest routed network net 173.9 um (u_fft/u_network/net15262, scripts/network_route.py); r32: +30.2 ps and 176.1 um; r14: -89.5 ps on 131 network writes | r36 signoff |
+| Clock tree | SRAM leads from each macro's slacks, 30 to 120 ps (specification 9.1) | routed, with the final extraction, 48.7 to 108.2 ps: own clock_skew passes (r32: 44.9 to 106.0 ps, routing moved the leads by -15.4 to +14.3 ps from the tree's estimate; r29: up to +75.4); r30: 30.3 to 134.8 ps, u_fft.u_buf1_m1 outside | r33, r36 |
+| Timing after the tree | setup at SS, hold at FF | setup +0.69 ps, hold +12.99 ps with a 15 ps margin, 6,391 hold buffers (r30: 6,995); r33's tree is r32's | r33, r36 |
+| Global route | no overflow, timing nearly met | 391 repeaters on 351 wires over 120 um first; no overflow (17.08% used), setup +24.2 ps, hold +10.1 ps, 37 hold buffers, 996,838 um; nets over 100 um with a sink slew over 200 ps: 7 (r32: 48) | r33, r36 |
+| Detailed route | no router marker | no marker after 5 passes, 34.6 min in the router's passes and 37.8 GB on 12 threads (r35: the same passes in 39.5 min, 38.6 GB; r36: 34.6 min, 37.4 GB in the router's log), 819,019 um of wire (r32: 7 passes in 35.1 min) | r33, r36 |
+| ECO | the last violations mended on the routed database | first step, threshold-voltage swaps, no router, hold target 8 ps: hold -4.47 to +8.10 ps on the flow's constraints (32 data-side, 2 clock buffer and 1 SRAM clock buffer swaps), setup +39.29 ps unchanged, no slew violator and no pin within the stage's 20 ps slew margin (r33, r35 and r36 alike; r32: hold -12.32 to +3.02 ps with a 3 ps target); second step, hold buffers with routing of the changed nets where the swaps leave a path under 8 ps: none on r35 and r36, database unchanged, no router run; on r31's swapped database (r34) +3.46 to +8.16 ps with one buffer, two nets routed again, no router violation, 20.6 min and 41.6 GB | r33, r36, r34 |
+| Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +39.3 ps, TT +138.4, FF +190.0 ps; hold SS +22.8 ps, TT +13.7 ps, FF +8.1 ps (both modes); r32: setup +30.2 ps at SS, hold +3.0 ps at FF; r31's first sign-off: hold -0.04 ps at FF on one input port path | r36 signoff |
+| Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 30.7 ps at SS against 41.7); own clock_skew: s_axis -18.3 ps, m_axis +11.0 ps from the mean (bound 43.3 ps) | r36 signoff |
+| Clock slew | 60 ps | clocks passes: worst register clock pin 32.4 ps at TT (r32: 29.0); r28: two pins at 123.2 and 67.2 ps on trunk nets | r36 signoff |
+| Slew | 320 ps | electrical passes (13 of 13): no pin over at any corner, worst 291.2 ps at SS on u_fft/u_network/_24720_/Y, inside the ECO stage's 20 ps margin; r32: 317.0 ps at u_fft/u_network/write_data[125]/D, at the end of a 152 um wire without a repeater | r36 signoff |
+| Port budgets | s_axis 330 ps, m_axis 300 ps, others half a period | in the SDC from the mean clock arrival; sdc (20 of 20), constrained (19 of 19) and exceptions (3 of 3) pass | r36 signoff |
+| Outline | L, bounding box about 1.1:1, NE quarter notched | fixed: 316.008 x 287.28 um (90,783 um2), notch 158.004 x 143.64 um, L 68,087 um2; routing obstruction along the notch's inner edges; floorplan check passes on the routed database | r33, r36 |
+| Utilization | 46% over the L | 45.9% routed | r33, r36 |
+| SLVT share | at most 32% of cells | 1.6% of 110,466 cells | r33, r36 |
+| Static IR drop | 3% per rail, fed at the M9 pins | ir passes: VDD 1.16% (8.1 mV, at (198.9, 85.6 um)), VSS 0.81% (5.7 mV, at (48.3, 175.0 um)); r24: VSS 3.45% at the notch's south edge, fixed by flow/rows.tcl (r27, r28) | r36 signoff |
+| Power | recorded at TT on the workload | power passes (3 of 3): 92.6 mW at TT (clock network 20.8, macros 37.8 from the SRAM estimates, leakage 1.4); SRAM power is the kit's Liberty only, so an estimate | r36 signoff |
+| DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 258 rules on 186 of 928 windows; the GDS holds every wire, via, pin and cell of the database); lvs passes (7 of 7) | r36 signoff |
+| rtl | every register paired with the RTL | rtl's seven items pass; 71 of 51,349 compare points rest on 20,000 random cycles instead of a proof (r32: 70) | r36 signoff |
+| Hand-off views | checked against each other and sign-off | `make views` built every view from r36's database (r35's equalled r33's but for the date stamps of the GDS and the SPEF files); its check passes 68 of 68 items (the Liberty's clock-to-output within 14.9 ps of the timing report at SS, insertion delay within 0.4 ps of sign-off's); the SPEF files' max and min RC are one extraction, so that item is unchecked | r36 views |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars: 29 passed, lock and record among them (every recorded figure equal to r33's, which the old machine wrote); not applicable: frozen, antenna, rebuilt, levels, faults; own checks 5 of 5; r33: SIGNOFF PASS, 28 passed (record not applicable in its --record run); r32 and r31: SIGNOFF PASS with hold +3.0 ps at FF; r31's first sign-off: SIGNOFF FAIL (hold, -0.04 ps); r30: SIGNOFF PASS with own clock_skew open | r36 signoff |
 
 ## What is closed and what is open
 
@@ -107,7 +110,7 @@ Closed:
   with routing of the changed nets only, r34), final views written by the
   project's script.
 * Timing: setup and hold pass sign-off in both modes and all three corners
-  on r35 and r33 (setup +39.3 ps at SS, hold +8.1 ps at FF), r32, r31
+  on r36, r35 and r33 (setup +39.3 ps at SS, hold +8.1 ps at FF), r32, r31
   (+30.2 and +3.0 ps) and r30. The ECO stage swaps threshold-voltage flavours on the
   routed database without the router, data cells and, since r30, clock
   buffers under guards over every register they clock (r25, r24, r28 to
@@ -129,7 +132,7 @@ Closed:
   the routed database (r33: 48.7 to 108.2 ps; r31 and r32: 44.9 to 106.0 ps), own clock_skew
   passes. Attempts on this item: r17, r18, r19, r22, r23, r24, r28, r29,
   r30, r31.
-* Slew, clock slew and static IR drop pass sign-off on r29 to r35: a fanout bound
+* Slew, clock slew and static IR drop pass sign-off on r29 to r36: a fanout bound
   for the resizer (flow/fanout.tcl), registers moved off trunk clock nets
   (flow/cts_repair.tcl), synthesis across the kept hierarchy and the row
   under the notch cut at the inner corner (flow/rows.tcl). Since r33 a
@@ -140,18 +143,19 @@ Closed:
   path at +30.2 ps (u_fft/second_token[2] into the second chain), on r33 the
   network's readout at +39.3 ps.
 * Routing: no router marker after 7 passes in 35 to 55 minutes on 12
-  threads (r28 to r32; r33 and r35: 5 passes in 34.6 and 39.5 minutes); a
+  threads (r28 to r32; r33, r35 and r36: 5 passes in 34.6, 39.5 and 34.6 minutes); a
   full run from an empty build folder takes 1.4 to 2.1 hours to GDS (r33:
-  1.5; r35: 1.8, beside another sign-off run) and 25 to 48 minutes of
-  sign-off (r33: 30; r35: 36).
+  1.5; r35: 1.8, beside another sign-off run; r36: 1.7) and 25 to 48 minutes of
+  sign-off (r33: 30; r35: 36; r36: 33).
 * Reproduction: r32, from a clean checkout of one commit, gave r31's final
   netlist and views byte for byte and every one of its sign-off figures;
   r35 did the same for r33, with sign-off's record group comparing every
-  recorded figure.
+  recorded figure, and r36 did it again from one commit on a replaced
+  machine.
 * Clock at the ports: sign-off's port_skew passes on r22, r24, r28, r29, r30,
-  r31, r32, r33 and r35, and the port registers lie within own clock_skew's bound (r33:
+  r31, r32, r33, r35 and r36, and the port registers lie within own clock_skew's bound (r33:
   s_axis -18.3 ps and m_axis +11.0 ps from the mean, bound 43.3 ps).
-* Hand-off views: 68 of 68 check items on r29 to r35, with the port
+* Hand-off views: 68 of 68 check items on r29 to r36, with the port
   buffers at their pins (flow/port_buffers.tcl).
 * Scan chains grouped by clock tree with four inverters at each change of
   tree: 21 changes (r29, r30, r31); since r31 the inverters are numbered,
@@ -212,35 +216,39 @@ as found):
 
 ## Releases
 
-### 1.4
+### 1.5
 
-Release 1.4 is the commit that carries this section. Its figures are r35's:
-the flow ran from one clean checkout of commit 5c10ffc with an empty build
-folder, and `make signoff` and `make views` of commit 7b37141, which
-changes only documents and the Makefile's sign-off lines, found every stage
-current by its content stamps and ran sign-off, the own checks and the
-views on that database. This commit keeps 7b37141's RTL, bench, flow,
-constraints and sign-off configuration, and adds the run record and the
-documents' figures.
+Release 1.5 is the commit that carries this section. Its figures are r36's,
+from one clean checkout of commit 10ef204, release 1.4's commit, with an
+empty build folder on a replaced machine: `make signoff` built every stage,
+ran sign-off at the release bars and the own checks, and `make views` built
+and checked the views from that database. This commit keeps 10ef204's RTL,
+bench, flow, Makefile, constraints and sign-off configuration, and adds run
+records, documents and two trial scripts that nothing in the flow or
+sign-off reads.
 
-* Contents: RTL, testbench and model; constraints by mode; the flow from
-  synthesis to GDS with the long-wire repeaters and the ECO stage's two
-  steps (swaps, then hold buffers with routing of the changed nets); the
-  sign-off configuration, run at the release bars by `make signoff`, and the
-  project's own checks; the hand-off views' scripts (`make views`) and their
-  check; specification, interface, design review and integration notes; run
-  records r01 to r35.
+* Contents: as 1.4; in addition, scripts/trial_seed.sh, which seeds a
+  trial's build folder from a finished run's early stages, and
+  scripts/hold_buffers.py, which counts a database's hold buffers by what
+  they feed; run records r01 to r36.
 * Sign-off verdict: SIGNOFF PASS rupa: 29 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults. Setup +39.3 ps at SS, hold +8.1 ps at
   FF, worst slew 291.2 ps; every recorded figure equal to r33's.
-* Own checks: 5 of 5 pass (four_state_reset, scan_shift, physical with
-  clock_skew, floorplan_routed, network_route), so `make signoff` ends with
-  success.
-* Views: every view built by `make views` from r35's database; 68 of 68
-  check items pass; equal to release 1.3's views but for the date stamps of
-  the GDS and SPEF files; the max and min RC of the SPEF files are
-  unchecked, since the kit has one extraction corner.
+* Own checks: 5 of 5 pass, so `make signoff` ends with success.
+* Views: every view built by `make views` from r36's database; 68 of 68
+  check items pass; the max and min RC of the SPEF files are unchecked,
+  since the kit has one extraction corner.
 * Open items: none in signoff/pending; the weaknesses listed above.
+
+### 1.4
+
+Release 1.4 (commit 10ef204) carried r35's figures: the flow ran from one
+clean checkout of commit 5c10ffc with an empty build folder, and
+`make signoff` and `make views` of commit 7b37141, which changes only
+documents and the Makefile's sign-off lines, ran sign-off, the own checks
+and the views on that database: SIGNOFF PASS with 29 groups, the record
+among them, equal to r33's figures. r36 reran 10ef204 from one commit and
+gave the same figures.
 
 ### 1.3
 
