@@ -19,8 +19,9 @@ and 16 scan chains. It has no other clock domain and no asynchronous input.
 
 Figures that a run measured are collected in section 12, each with the run
 that measured it. The hand-off views of section 11 come from the released
-run, r35, which passed sign-off at the release bars (SIGNOFF PASS) and
-repeated run r33's database and figures.
+run, r36, which ran the flow, sign-off at the release bars (SIGNOFF PASS)
+and the views from one commit, and repeated the figures of runs r33 and
+r35.
 
 2. Outline
 ==========
@@ -362,7 +363,10 @@ from r33's sign-off run and the project's own checks. Run r35, whose views
 are the released ones, repeated r33: its final netlist and extraction equal
 r33's, every item of its sign-off reads as r33's, and its views equal r33's
 but for the date stamps of the GDS and SPEF files, so each figure below is
-r35's too.
+r35's too. Run r36, on a replaced machine, built the released views from one
+commit; every figure that its stages, sign-off, own checks and view check
+print equals r33's and r35's, the view check's insertion delays and
+clock-to-output agreement among them (runs/r36_release_run.rst).
 
 +-------------------------------------------+--------+----------------------------------------+-----+
 | Figure                                    | Corner | Value                                  | Run |
