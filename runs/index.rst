@@ -42,6 +42,7 @@ r33  repeaters, 8 ps hold      GDS           +39.3     0         +8.1       0   
 r34  hold buffers on r31       ECO, signoff  +30.0     0         +8.2       n/a       0    n/a
 r35  release run, buffer step  GDS           +39.3     0         +8.1       0         0    15,508
 r36  one commit, new machine   GDS           +39.3     0         +8.1       0         0    15,508
+r37  tree hold margin 10 ps    GDS, partial  +35.6     0         +8.0       0         0    15,260
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -103,3 +104,7 @@ r36 ran ``make signoff`` and ``make views`` from a clean checkout of one
 commit (10ef204) with an empty build folder, on a machine that had replaced
 the one of r33 to r35; its columns are read as r35's, which it repeats
 exactly; runs/r36_release_run.rst.
+r37 ran the clock tree's hold repair at 10 ps instead of 15 from r36's
+placed database to GDS, with sign-off's timing, routing, electrical, clocks
+and power groups only (not signed off as a whole); its WNS and hold are
+those groups' setup at SS and hold at FF; runs/r37_cts_hold_margin.rst.

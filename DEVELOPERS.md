@@ -48,6 +48,15 @@ database: copy 5_route_eco.odb and 5_route.sdc into a scratch results folder
 and run flow/eco_buffer.tcl through the `run` target;
 `RUPA_ECO_BUFFER_INPUT=5_route.odb` points it at a database that the swaps
 have not touched (runs/r34_hold_buffer_eco.rst).
+A change to a make variable of a later stage (a margin, say) can be tried
+from a finished run's earlier stages: in a worktree of its own, with `build`
+linked to an empty folder, `scripts/trial_seed.sh SOURCE STAGE` copies the
+source run's databases, content stamps and flow folders up to STAGE and
+stops if this checkout's stamped inputs differ from the source's; then, for
+example, `make HOLD_SLACK_MARGIN=10 flow-grt` redoes only the clock tree and
+global route (runs/r37_cts_hold_margin.rst). `openroad -python -exit
+scripts/hold_buffers.py DATABASE` counts a database's hold buffers, their
+area and the pins that their chains feed.
 Detailed routing, and the buffer stage whenever it routes, needs most of the
 machine's memory, so only one run can route at a time. Judge a change at placement or global route, and route only with
 no overflow and timing nearly met.

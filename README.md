@@ -174,9 +174,17 @@ as found):
   report_checks gave +30.22 ps). Since r32 the stage's guards count from the
   enumerated path ends, which read right at every swap; the timer's
   internal cause was not traced.
-* The hold margin of 15 ps brought 6,391 hold buffers at the clock tree
-  stage in r31, r32, r33 and r35 (r30: 6,995; r28: 2,476 at 10 ps). A lower
-  margin there, with the rest left to the ECO stage, was not tried.
+* The hold margin of 15 ps brings 6,391 hold buffers at the clock tree
+  stage (r31 to r36; r30: 6,995), 3.0% of the standard-cell area; 4,402 of
+  their 5,606 chains end on a scan hop, QN straight to SI. r37 tried 10 ps
+  from r36's placed database to sign-off's timing, routing, electrical,
+  clocks and power groups, all of which passed: 3,029 hold buffers in the
+  final database instead of 6,428, 1.6% less standard-cell area, power
+  92.43 mW against 92.58, setup at SS +35.6 ps against +39.3, hold at FF
+  +8.02 ps against +8.10, with 82 hold swaps in the ECO stage instead of 32
+  and no hold buffer after routing. The flow keeps 15 ps, since the change
+  needs a whole run, a new record and a release run
+  (runs/r37_cts_hold_margin.rst).
 * The ECO stage's buffer step has routed one case on the block (r34: one
   buffer, two nets). Its branch that reroutes an untouched net on which the
   router stops for want of an access point has not run, and so has not been
@@ -199,7 +207,11 @@ as found):
   longer has; mutant 98 survives on it.
 * The four-state simulation runs in Icarus on a copy of the RTL whose power
   stage arrays are declared packed, since Icarus cannot read them unpacked.
-* The scan shift simulation simulates the cells on the scan path only.
+* The scan shift simulation simulates the shift cone only: the scan
+  flip-flops and every cell that reaches their clock, SE and SI pins or a
+  scan output, clock tree and clock gates included; the logic before the D
+  pins, which a scan flip-flop ignores while SE is 1, is left out, and
+  capture cycles are not simulated at gate level in scan mode.
 * From a random start the RTL's own assertions in u_grid, u_fft and u_power
   can fire at the first two edges, since their disable is the unit reset
   register, which holds its power-up value until then. sign-off's gate-level
@@ -230,7 +242,7 @@ sign-off reads.
 * Contents: as 1.4; in addition, scripts/trial_seed.sh, which seeds a
   trial's build folder from a finished run's early stages, and
   scripts/hold_buffers.py, which counts a database's hold buffers by what
-  they feed; run records r01 to r36.
+  they feed; run records r01 to r37.
 * Sign-off verdict: SIGNOFF PASS rupa: 29 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults. Setup +39.3 ps at SS, hold +8.1 ps at
   FF, worst slew 291.2 ps; every recorded figure equal to r33's.
