@@ -25,8 +25,9 @@
 #      the router routes every net that has guides; the clock root's
 #      non-default rule is held off meanwhile, and both come back afterwards;
 #   6. a net that the router stops on for want of an access point, though
-#      untouched, loses its wire too and the router runs again, up to three
-#      times;
+#      untouched, or an untouched net named in a violation that the router
+#      leaves, loses its wire too and the router runs again, up to three
+#      runs in all; violations left after that stop the stage;
 #   7. fillers and supply connections again, the database written, extracted
 #      afresh in its own session and timed for the report.
 #
@@ -287,28 +288,73 @@ proc release_kept_nets {rules} {
   read_guides $::eco_guides
 }
 
+# Kept nets named in the router's violation report: a net that holds its
+# old wire cannot move out of a changed net's way, so it loses its wire too.
+proc violation_nets {block report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![info exists ::changed($name)]
+        && [lsearch -exact $names $name] < 0} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc violation_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}
+
 set tries 0
 while 1 {
   incr tries
   set held [hold_kept_nets $block]
+  file delete -force $eco_drc
   set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter 30 -verbose 1} message]
   release_kept_nets $held
-  if {!$failed} {
-    break
-  }
-  # The router can stop on a pin of an untouched net that it finds without an
-  # access point once the neighbours have changed. That net loses its wire too.
   set names {}
-  foreach {- name} [regexp -all -inline {net (\S+)} $message] {
-    set name [string trimright $name ".,:;)"]
-    if {[$block findNet $name] ne "NULL" && ![info exists ::changed($name)]} {
-      lappend names $name
+  if {$failed} {
+    # The router can stop on a pin of an untouched net that it finds without
+    # an access point once the neighbours have changed.
+    foreach {- name} [regexp -all -inline {net (\S+)} $message] {
+      set name [string trimright $name ".,:;)"]
+      if {[$block findNet $name] ne "NULL" && ![info exists ::changed($name)]} {
+        lappend names $name
+      }
     }
+    set reason "router stopped ($message)"
+  } else {
+    set remaining [violation_count $eco_drc]
+    if {$remaining == 0} {
+      break
+    }
+    set names [violation_nets $block $eco_drc]
+    set reason "$remaining router violations remain"
   }
   if {$tries >= $route_tries || [llength $names] == 0} {
-    utl::error FLW 942 "detailed route of the changed nets stopped: $message"
+    if {$failed} {
+      utl::error FLW 942 "detailed route of the changed nets stopped: $message"
+    }
+    break
   }
-  utl::warn FLW 943 "router stopped ($message); [llength $names] more nets lose their wire: $names"
+  utl::warn FLW 943 "$reason; [llength $names] more nets lose their wire: $names"
   foreach name $names {
     set net [$block findNet $name]
     set wire [$net getWire]
@@ -325,18 +371,12 @@ if {$antenna_nets > 0} {
   utl::warn FLW 966 "$antenna_nets nets break the antenna rule after the repair"
 }
 
-set router_violations 0
-if {[file exists $eco_drc]} {
-  set drc [open $eco_drc]
-  foreach line [split [read $drc] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr router_violations
-    }
-  }
-  close $drc
-}
+# A database with router violations is not written: the stage fails here
+# rather than in sign-off's routing group.
+set router_violations [violation_count $eco_drc]
 if {$router_violations > 0} {
-  utl::warn FLW 944 "$router_violations router violations after the repair"
+  utl::error FLW 944 "$router_violations router violations after $tries router runs\
+    ([file tail $eco_drc]); the database is not written"
 }
 
 # ------------------------------------------------------------------------------
