@@ -43,6 +43,7 @@ r34  hold buffers on r31       ECO, signoff  +30.0     0         +8.2       n/a 
 r35  release run, buffer step  GDS           +39.3     0         +8.1       0         0    15,508
 r36  one commit, new machine   GDS           +39.3     0         +8.1       0         0    15,508
 r37  tree hold margin 10 ps    GDS, partial  +35.6     0         +8.0       0         0    15,260
+r38  buffer step at 12 ps      ECO, stopped  +39.3     0         +7.98      n/a       19   n/a
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -108,3 +109,8 @@ r37 ran the clock tree's hold repair at 10 ps instead of 15 from r36's
 placed database to GDS, with sign-off's timing, routing, electrical, clocks
 and power groups only (not signed off as a whole); its WNS and hold are
 those groups' setup at SS and hold at FF; runs/r37_cts_hold_margin.rst.
+r38 ran the ECO buffer step at a 12 ps hold target on r36's swapped
+database, first with 10ef204's step (52 buffers, 19 router markers, the
+database written with them; WNS, hold and DRC are that step's report),
+then with 1fdf122's, which freed the 13 nets named in the markers and
+routed again, left the same 19 and stopped; runs/r38_buffer_step_12ps.rst.

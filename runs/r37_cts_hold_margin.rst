@@ -57,41 +57,41 @@ instead of 4,402, and the functional ones fell from 1,204 to 874.
 Before and after
 ----------------
 
-=====================================  ======================  ======================
-Figure                                 r36 (15 ps at the tree)  r37 (10 ps)
-=====================================  ======================  ======================
-tree: endpoints under the margin       5,373                   1,936
-tree: hold buffers                     6,391                   2,714
-tree: setup, hold after repair         +0.69 ps, +12.99 ps     +0.63 ps, +8.62 ps
-tree: stage time                       1,207 s                 1,166 s
-global route: hold endpoints (10 ps)   35                      285
-global route: hold buffers             37                      315
-global route: setup at SS              +24.2 ps                +30.2 ps
-global route: hold at FF               +10.08 ps               +9.87 ps
-global route: cells, usage, overflow   110,466, 17.08%, 0      107,074, 17.03%, 0
-detailed route: passes, router time    5, 34.6 min             8, 37.6 min
-detailed route: peak (router's log)    37.4 GB                 37.2 GB
-detailed route: wire                   819,019 um              817,337 um
-ECO swaps: hold before, TNS            -4.47 ps, -5.30 ps      -4.68 ps, -13.25 ps
-ECO swaps: hold after                  +8.10 ps                +8.02 ps
-ECO swaps: hold, clock, SRAM swaps     32, 2, 1 (2 undone)     82, 5, 1 (12 undone)
-ECO buffers                            none under 8 ps         none under 8 ps
-hold buffers in the final database     6,428, 468.6 um2        3,029, 220.8 um2
-chains ending on SI                    4,404                   1,488
-standard-cell area                     15,508 um2              15,260 um2 (-1.6%)
-SLVT share                             1.27%                   1.00%
-sign-off setup, func, SS               +39.3 ps                +35.6 ps
-sign-off hold, FF (SS, TT)             +8.10 ps (22.8, 13.7)   +8.02 ps (19.5, 12.8)
-sign-off worst slew, SS                291.2 ps                273.5 ps
-sign-off clock slew, TT                32.4 ps                 29.2 ps
-sign-off port_skew, SS                 30.7 ps                 30.3 ps
-sign-off power, TT, workload           92.58 mW                92.43 mW
-sign-off routing                       0 opens, shorts, rules  0 opens, shorts, rules
-own checks                             5 of 5                  5 of 5
-own clock_skew: global skew            105.7 ps                111.3 ps
-SRAM leads                             48.7 to 108.2 ps        42.1 to 108.4 ps
-longest routed network net             173.9 um                173.2 um
-=====================================  ======================  ======================
+=====================================  =========================  =========================
+Figure                                 r36 (15 ps at the tree)    r37 (10 ps)
+=====================================  =========================  =========================
+tree: endpoints under the margin       5,373                      1,936
+tree: hold buffers                     6,391                      2,714
+tree: setup, hold after repair         +0.69 ps, +12.99 ps        +0.63 ps, +8.62 ps
+tree: stage time                       1,207 s                    1,166 s
+global route: hold endpoints (10 ps)   35                         285
+global route: hold buffers             37                         315
+global route: setup at SS              +24.2 ps                   +30.2 ps
+global route: hold at FF               +10.08 ps                  +9.87 ps
+global route: cells, usage, overflow   110,466, 17.08%, 0         107,074, 17.03%, 0
+detailed route: passes, router time    5, 34.6 min                8, 37.6 min
+detailed route: peak (router's log)    37.4 GB                    37.2 GB
+detailed route: wire                   819,019 um                 817,337 um
+ECO swaps: hold before, TNS            -4.47 ps, -5.30 ps         -4.68 ps, -13.25 ps
+ECO swaps: hold after                  +8.10 ps                   +8.02 ps
+ECO swaps: hold, clock, SRAM swaps     32, 2, 1 (2 undone)        82, 5, 1 (12 undone)
+ECO buffers                            none under 8 ps            none under 8 ps
+hold buffers in the final database     6,428, 468.6 um2           3,029, 220.8 um2
+chains ending on SI                    4,404                      1,488
+standard-cell area                     15,508 um2                 15,260 um2 (-1.6%)
+SLVT share                             1.27%                      1.00%
+sign-off setup, func, SS               +39.3 ps                   +35.6 ps
+sign-off hold, FF (SS, TT)             +8.10 ps (22.8, 13.7)      +8.02 ps (19.5, 12.8)
+sign-off worst slew, SS                291.2 ps                   273.5 ps
+sign-off clock slew, TT                32.4 ps                    29.2 ps
+sign-off port_skew, SS                 30.7 ps                    30.3 ps
+sign-off power, TT, workload           92.58 mW                   92.43 mW
+sign-off routing                       0 opens, shorts, rules     0 opens, shorts, rules
+own checks                             5 of 5                     5 of 5
+own clock_skew: global skew            105.7 ps                   111.3 ps
+SRAM leads                             48.7 to 108.2 ps           42.1 to 108.4 ps
+longest routed network net             173.9 um                   173.2 um
+=====================================  =========================  =========================
 
 r36's column is r36's own run (runs/r36_release_run.rst); r37's sign-off
 figures come from ``--only`` runs (SIGNOFF PARTIAL by definition: 9 of 9

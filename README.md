@@ -50,10 +50,16 @@ r36's (flow, sign-off, own checks and views from one clean checkout of
 commit 10ef204 with an empty build folder). r36 measured every figure
 equal to r33's (commit f3ba7d5) and r35's, so rows that name r33 for a
 stage's figures hold for r36 too; where they differ (run times), each is
-given. The later commits add run records, documents and two trial scripts
-(scripts/trial_seed.sh, scripts/hold_buffers.py), which no stage, sign-off
-group or own check reads, and keep 10ef204's RTL, bench, flow, Makefile,
-constraints and sign-off configuration.
+given. The later commits add run records, documents and three trial
+scripts (scripts/trial_seed.sh, scripts/trial_eco_buffer.sh,
+scripts/hold_buffers.py), which no stage, sign-off group or own check
+reads, and keep 10ef204's RTL, bench, flow, Makefile, constraints and
+sign-off configuration but for one file: commit 1fdf122 changes the ECO
+buffer step (flow/eco_buffer.tcl) so that it frees and reroutes nets named
+in violations that the router leaves, and stops where violations remain
+(r38). That stage, run again at 1fdf122 on r36's swapped database, wrote it
+back byte for byte, so r36's final database and every figure after it
+stand for the later commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +73,7 @@ constraints and sign-off configuration.
 | Timing after the tree | setup at SS, hold at FF | setup +0.69 ps, hold +12.99 ps with a 15 ps margin, 6,391 hold buffers (r30: 6,995); r33's tree is r32's | r33, r36 |
 | Global route | no overflow, timing nearly met | 391 repeaters on 351 wires over 120 um first; no overflow (17.08% used), setup +24.2 ps, hold +10.1 ps, 37 hold buffers, 996,838 um; nets over 100 um with a sink slew over 200 ps: 7 (r32: 48) | r33, r36 |
 | Detailed route | no router marker | no marker after 5 passes, 34.6 min in the router's passes and 37.8 GB on 12 threads (r35: the same passes in 39.5 min, 38.6 GB; r36: 34.6 min, 37.4 GB in the router's log), 819,019 um of wire (r32: 7 passes in 35.1 min) | r33, r36 |
-| ECO | the last violations mended on the routed database | first step, threshold-voltage swaps, no router, hold target 8 ps: hold -4.47 to +8.10 ps on the flow's constraints (32 data-side, 2 clock buffer and 1 SRAM clock buffer swaps), setup +39.29 ps unchanged, no slew violator and no pin within the stage's 20 ps slew margin (r33, r35 and r36 alike; r32: hold -12.32 to +3.02 ps with a 3 ps target); second step, hold buffers with routing of the changed nets where the swaps leave a path under 8 ps: none on r35 and r36, database unchanged, no router run; on r31's swapped database (r34) +3.46 to +8.16 ps with one buffer, two nets routed again, no router violation, 20.6 min and 41.6 GB | r33, r36, r34 |
+| ECO | the last violations mended on the routed database | first step, threshold-voltage swaps, no router, hold target 8 ps: hold -4.47 to +8.10 ps on the flow's constraints (32 data-side, 2 clock buffer and 1 SRAM clock buffer swaps), setup +39.29 ps unchanged, no slew violator and no pin within the stage's 20 ps slew margin (r33, r35 and r36 alike; r32: hold -12.32 to +3.02 ps with a 3 ps target); second step, hold buffers with routing of the changed nets where the swaps leave a path under 8 ps: none on r35 and r36, database unchanged, no router run; on r31's swapped database (r34) +3.46 to +8.16 ps with one buffer, two nets routed again, no router violation, 20.6 min and 41.6 GB; at a 12 ps target on r36's (r38) 52 buffers and 19 router markers left, the step stops | r33, r36, r34, r38 |
 | Signed-off timing | setup and hold at SS, TT, FF in func and shift | setup func SS +39.3 ps, TT +138.4, FF +190.0 ps; hold SS +22.8 ps, TT +13.7 ps, FF +8.1 ps (both modes); r32: setup +30.2 ps at SS, hold +3.0 ps at FF; r31's first sign-off: hold -0.04 ps at FF on one input port path | r36 signoff |
 | Clock at the ports | port registers near the mean arrival | sign-off's clocks group passes (10 of 10, port_skew 30.7 ps at SS against 41.7); own clock_skew: s_axis -18.3 ps, m_axis +11.0 ps from the mean (bound 43.3 ps) | r36 signoff |
 | Clock slew | 60 ps | clocks passes: worst register clock pin 32.4 ps at TT (r32: 29.0); r28: two pins at 123.2 and 67.2 ps on trunk nets | r36 signoff |
@@ -185,15 +191,20 @@ as found):
   and no hold buffer after routing. The flow keeps 15 ps, since the change
   needs a whole run, a new record and a release run
   (runs/r37_cts_hold_margin.rst).
-* The ECO stage's buffer step has routed one case on the block (r34: one
-  buffer, two nets). Its branch that reroutes an untouched net on which the
-  router stops for want of an access point has not run, and so has not been
-  seen to work. When the step routes, its router pass needs 41.6 GB and
-  about 10 minutes whatever the number of nets, so it cannot run beside
-  another routing or sign-off run; at 6 threads instead of 12 the peak
-  fell only to 39.2 GB and the router took twice as long, with the same
-  database (r34). In r35 the step found nothing to mend and ran
-  no router, so the released database's hold rests on swaps alone.
+* The ECO stage's buffer step has routed one case on the block clean (r34:
+  one buffer, two nets). At a 12 ps target on r36's database (r38) it
+  inserted 52 buffers and routed 159 nets, and the router left 19 markers
+  in one crowded patch where the network meets the demapper; freeing and
+  routing again the 13 nets named in them (commit 1fdf122) gave the same 19
+  markers at the same places, so their cause lies in where the new buffers
+  were legalized, which was not read further. Since 1fdf122 the step stops
+  there and writes no database (before, it warned and wrote one). Its
+  reroute after an access-point stop has still not occurred. When the step
+  routes, it needs 40 to 42 GB and 20 to 57 minutes, so it cannot run
+  beside another routing or sign-off run; at 6 threads instead of 12 the
+  peak fell only to 39.2 GB (r34). On r35, r36 and r37 the step found
+  nothing to mend and ran no router, so the released database's hold rests
+  on swaps alone.
 * The long-wire repeaters were judged on one clock tree database (r32's)
   and one routed run (r33, repeated by r35). The resizer notes that a limit under 151 um
   adds wire delay on its model (RSZ-0065); setup at SS rose, and setup at
@@ -235,14 +246,18 @@ from one clean checkout of commit 10ef204, release 1.4's commit, with an
 empty build folder on a replaced machine: `make signoff` built every stage,
 ran sign-off at the release bars and the own checks, and `make views` built
 and checked the views from that database. This commit keeps 10ef204's RTL,
-bench, flow, Makefile, constraints and sign-off configuration, and adds run
-records, documents and two trial scripts that nothing in the flow or
-sign-off reads.
+bench, Makefile, constraints and sign-off configuration, and its flow but
+for the ECO buffer step (commit 1fdf122, r38), which, run again on r36's
+swapped database, wrote it back byte for byte; it adds run records,
+documents and three trial scripts that nothing in the flow or sign-off
+reads.
 
-* Contents: as 1.4; in addition, scripts/trial_seed.sh, which seeds a
-  trial's build folder from a finished run's early stages, and
-  scripts/hold_buffers.py, which counts a database's hold buffers by what
-  they feed; run records r01 to r37.
+* Contents: as 1.4, with the ECO buffer step's reroute of nets named in
+  router violations and its stop where violations remain; in addition,
+  scripts/trial_seed.sh, which seeds a trial's build folder from a finished
+  run's early stages, scripts/trial_eco_buffer.sh, which runs the buffer
+  step at another hold target, and scripts/hold_buffers.py, which counts a
+  database's hold buffers by what they feed; run records r01 to r38.
 * Sign-off verdict: SIGNOFF PASS rupa: 29 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults. Setup +39.3 ps at SS, hold +8.1 ps at
   FF, worst slew 291.2 ps; every recorded figure equal to r33's.
