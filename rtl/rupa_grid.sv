@@ -297,39 +297,51 @@ module rupa_grid (
     logic readout_waiting_next;
     logic readout_issuing_next;
 
+    // A readout that starts while the previous one still zeroes its last row
+    // waits for it, so its bin count is held aside until then.
+    logic       readout_held;
+    logic [2:0] readout_bin_last_held;
+
+    assign readout_held = readout_waiting & ~readout_issuing;
+
     always_comb begin
         readout_waiting_next = readout_waiting;
         readout_issuing_next = readout_issuing;
+        if (readout_step && row_done && readout_row == 8'(LAST_ROW + 1)) begin
+            readout_issuing_next = 1'b0;
+        end
         if (readout_start) begin
             readout_waiting_next = 1'b1;
-        end else if (readout_waiting && pipeline_empty) begin
+        end else if (readout_held && pipeline_empty) begin
             readout_waiting_next = 1'b0;
             readout_issuing_next = 1'b1;
-        end else if (readout_step && row_done && readout_row == 8'(LAST_ROW + 1)) begin
-            readout_issuing_next = 1'b0;
         end
     end
 
     always_ff @(posedge bank_clk) begin
         if (reset) begin
-            readout_waiting  <= 1'b0;
-            readout_issuing  <= 1'b0;
-            readout_bin_last <= '0;
+            readout_waiting       <= 1'b0;
+            readout_issuing       <= 1'b0;
+            readout_bin_last      <= '0;
+            readout_bin_last_held <= '0;
         end else begin
             readout_waiting <= readout_waiting_next;
             readout_issuing <= readout_issuing_next;
             if (readout_start) begin
                 case (readout_bins)
-                    3'd0:    readout_bin_last <= 3'd0;
-                    3'd7:    readout_bin_last <= 3'd5;
-                    default: readout_bin_last <= readout_bins - 3'd1;
+                    3'd0:    readout_bin_last_held <= 3'd0;
+                    3'd7:    readout_bin_last_held <= 3'd5;
+                    default: readout_bin_last_held <= readout_bins - 3'd1;
                 endcase
+            end
+            if (readout_held) begin
+                readout_bin_last <= readout_bin_last_held;
             end
         end
     end
 
     always_ff @(posedge bank_clk) begin
-        if (readout_waiting) begin
+        if (readout_held) begin
             readout_row   <= '0;
             readout_bin   <= '0;
             base_current  <= '0;
