@@ -915,6 +915,13 @@ module rupa_ingress (
     if (deciding && (!accept_now || symbols == 16'd0)) begin
       windows_stopped_next = 1'b1;
     end
+
+    // In live operation a burst without data symbols frames no data window,
+    // so a late decision cannot reject it. Replay still waits at the place of
+    // data symbol 0, which fixes the sample where the search restarts.
+    if (!falling && copy_live && window_kind == KIND_DATA && symbols_known && symbols == 16'd0) begin
+      windows_stopped_next = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
