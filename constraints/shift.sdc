@@ -9,8 +9,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Shift holds scan_en high, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree to the scan flip-flops and the clock
+# gates' test enables is timed against the shift budget below.
 
 # ------------------------------------------------------------------------------
 # Derates
