@@ -39,11 +39,13 @@ zero-start:
 # ----------------------------------------------------------------------------
 RUPA_SYNTH_INPUTS     = $(wildcard rtl/*.sv) flow/config.mk flow/flow.mk flow/synth_names.tcl constraints/flow.sdc
 RUPA_FLOORPLAN_INPUTS = flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/layer_rc.tcl flow/rows.tcl
-RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc constraints/shift.sdc
+RUPA_PLACE_INPUTS     = flow/scan_stitch.tcl flow/fanout.tcl flow/port_buffers.tcl flow/place_repair.tcl flow/density_release.tcl constraints/func.sdc
 RUPA_CTS_INPUTS       = flow/cts_macros.tcl flow/cts_repair.tcl
 RUPA_GRT_INPUTS       = flow/grt_prepare.tcl flow/grt_margins.tcl flow/grt_report.tcl
 RUPA_ECO_INPUTS       = flow/eco.tcl flow/eco_extract.tcl
 RUPA_ECO_BUFFER_INPUTS = flow/eco_buffer.tcl flow/eco_timing.tcl flow/eco_extract.tcl
+RUPA_FINAL_INPUTS     = flow/final.tcl
+RUPA_GDS_INPUTS       = flow/config.mk
 
 $(RUPA_BUILD)/synth.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_SYNTH_INPUTS)
@@ -59,6 +61,10 @@ $(RUPA_BUILD)/eco.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_ECO_INPUTS)
 $(RUPA_BUILD)/eco_buffer.inputs: FORCE
 	@$(STAMP) $@ $(RUPA_ECO_BUFFER_INPUTS)
+$(RUPA_BUILD)/final.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_FINAL_INPUTS)
+$(RUPA_BUILD)/gds.inputs: FORCE
+	@$(STAMP) $@ $(RUPA_GDS_INPUTS)
 
 $(RUPA_BUILD)/synth.v:       $(RUPA_BUILD)/synth.inputs
 $(RUPA_BUILD)/floorplan.odb: $(RUPA_BUILD)/floorplan.inputs
@@ -67,6 +73,8 @@ $(RUPA_BUILD)/cts.odb:       $(RUPA_BUILD)/cts.inputs
 $(RUPA_BUILD)/grt.odb:       $(RUPA_BUILD)/grt.inputs
 $(RUPA_BUILD)/eco.odb:       $(RUPA_BUILD)/eco.inputs
 $(RUPA_BUILD)/eco_buffer.odb: $(RUPA_BUILD)/eco_buffer.inputs
+$(RUPA_BUILD)/final.odb:     $(RUPA_BUILD)/final.inputs
+$(RUPA_BUILD)/final.gds:     $(RUPA_BUILD)/gds.inputs
 
 FORCE:
 
