@@ -16,7 +16,7 @@ then fixed. A finding is serious when it leads to wrong results, a hang or a
 layout that cannot be built, and moderate when it loses data in an edge case
 or leaves a budget to fail late. Sections cited below are those of the
 Concretion-RUPA specification and the Concretion-RUPA interface document. A
-bench run passes when all twelve runs of the specification's section 14 pass
+bench run passes when every run of the specification's section 14 passes
 in Verilator. The findings of the plan's review are listed below.
 
 +-------+----------------------------------------------+----------+----------------------------------------------+--------------------------+--------------------+

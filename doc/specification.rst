@@ -1460,7 +1460,7 @@ Total             10              19.6
 
 A Python model is bit-exact to the RTL and generates the test bursts. The
 self-checking testbench is written from this specification and the interface
-document, independently of the RTL. Its twelve runs are listed below. They
+document, independently of the RTL. Its sixteen runs are listed below. They
 take under 40 s together in Verilator.
 
 +-------------------+------------------------------------------------------------------------+
@@ -1501,6 +1501,18 @@ take under 40 s together in Verilator.
 +-------------------+------------------------------------------------------------------------+
 | record_queue      | three rejected records under a held m_axis, the third refused, then an |
 |                   | accepted N = 0 burst                                                   |
++-------------------+------------------------------------------------------------------------+
+| grid_queue        | two accepted N = 0 bursts at BINS 3 queued under a held m_axis, then   |
+|                   | their grid records back to back                                        |
++-------------------+------------------------------------------------------------------------+
+| grid_clear        | a burst of six data symbols and an N = 0 burst at BINS 6 queued under  |
+|                   | a held m_axis, the second grid record all zeros                        |
++-------------------+------------------------------------------------------------------------+
+| grid_clear_bins   | the same at BINS 5 and BINS 1, then a third burst at BINS 6 whose row  |
+|                   | 148 counts one symbol in every bin                                     |
++-------------------+------------------------------------------------------------------------+
+| live_no_data      | an N = 0 burst from a live source, accepted without LATE and followed  |
+|                   | by a grid record of zeros                                              |
 +-------------------+------------------------------------------------------------------------+
 
 The model writes each run's stimulus and expected words. Outcomes that depend

@@ -317,9 +317,10 @@ class Block:
         if burst.reference + 7616 <= self.count:
             data0 = acquisition.data_start(burst.reference, settings.skip, 0)
             time = max(sample, burst.reference + 7615 + self.timing.decision_delay(settings.live))
+            # A burst with N = 0 has no data symbol 0, so its live decision is never late
             if not settings.live:
                 time = min(time, data0 - 1)
-            elif time >= data0 and burst.number not in self.scenario.get("late", set()):
+            elif burst.symbols and time >= data0 and burst.number not in self.scenario.get("late", set()):
                 raise AmbiguousCase("burst %d: live decision may come after data symbol 0" % burst.number)
             self.push(time, DECISION, burst)
 
@@ -335,6 +336,8 @@ class Block:
         late = burst.number in self.scenario.get("late", set())
         if late and not settings.live:
             raise ValueError("burst %d: LATE in replay, where data symbol 0 waits" % burst.number)
+        if late and burst.symbols == 0:
+            raise ValueError("burst %d: LATE with N = 0, which has no data symbol 0" % burst.number)
         burst.set_flag(sig.TABLE_OPEN, table_open)
         burst.set_flag(sig.LATE, late)
         required = sum(1 << bit for bit in (sig.PARITY_OK, sig.RATE_OK, sig.RL_MATCH, sig.CRC_OK, sig.FORMAT_OK))

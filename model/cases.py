@@ -440,6 +440,95 @@ def case_reset():
     return case
 
 
+def case_grid_queue():
+    case = Case("grid_queue", seed=131)
+    stream = case.stream
+    bursts = [Burst("he_tb", 20, 0, preamble_only=True, cfo=cfo, seed=seed)
+              for cfo, seed in ((27e3, 231), (-34e3, 232))]
+    stream.config(0, registers("he_tb", 0, 0, bins=3, bin_symbols=1))
+    stream.idle(300)
+    case.add(bursts[0], "accepted")
+    stream.idle(3300)
+    case.add(bursts[1], "accepted")
+    stream.idle(3000)
+    case.hold = (0, stream.length - 1)
+    case.notes.append("m_axis_tready is low from sample 0 to the end of the input, over two accepted HE TB "
+                      "bursts with N = 0, BINS 3 and an empty table, and both SIG records are queued when "
+                      "it rises. It then stays high. The second grid record of zeros follows the first at "
+                      "once, and each has 1 + 149 * 3 words (interface, sections 5.3 and 5.4).")
+    return case
+
+
+def case_grid_clear():
+    case = Case("grid_clear", seed=141)
+    stream = case.stream
+    first = Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=31e3, seed=241)
+    second = Burst("he_tb", 20, 0, preamble_only=True, cfo=-26e3, seed=242)
+
+    # no table packet
+    stream.config(0, registers("he_tb", 0, 0, bins=6, bin_symbols=1))
+    stream.idle(300)
+    case.add(first, "accepted")
+    stream.idle(3300)
+    case.add(second, "accepted")
+    stream.idle(3000)
+    case.hold = (0, stream.length - 1)
+    case.notes.append("m_axis_tready is low from sample 0 to the end of the input, while two HE TB bursts "
+                      "with SKIP 0, BINS 6 and an empty table are accepted, the first with six data "
+                      "symbols and the second with N = 0. Every tone goes to row 148, and all six bins of "
+                      "that row hold sums. When m_axis_tready rises, the second grid record follows the "
+                      "first at once and must read zeros, because every entry is cleared as it is read "
+                      "(interface, section 5.3).")
+    return case
+
+
+def case_grid_clear_bins():
+    case = Case("grid_clear_bins", seed=151)
+    stream = case.stream
+    bursts = [Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=cfo, seed=seed)
+              for cfo, seed in ((23e3, 251), (-38e3, 253))]
+    empty = Burst("he_tb", 20, 0, preamble_only=True, cfo=35e3, seed=252)
+
+    # no table packet
+    stream.config(0, registers("he_tb", 0, 0, bins=5, bin_symbols=1))
+    stream.idle(300)
+    first = case.add(bursts[0], "accepted")
+    stream.config(first["last"] + 300, registers("he_tb", 0, 0, bins=1, bin_symbols=1))
+    stream.idle(3300)
+    second = case.add(empty, "accepted")
+
+    # released after the second decision
+    case.hold = (0, second["start"] + len(empty.samples) + 1500)
+    stream.config(second["reference"] + acquisition.DATA_OFFSET + 300,
+                  registers("he_tb", 0, 0, bins=6, bin_symbols=1))
+    stream.idle(3000)
+    case.add(bursts[1], "accepted")
+    stream.idle(300)
+    case.notes.append("m_axis_tready is held low over a burst of six data symbols at BINS 5, whose last "
+                      "bin takes two symbols, and a burst with N = 0 at BINS 1, so that both records are "
+                      "queued and the two grid readouts run back to back. SKIP is 0, and replay holds the "
+                      "input at the second burst's data symbol 0 position until its SIG decision. A third "
+                      "burst of six data symbols at BINS 6 starts 3,000 samples after the second. With an "
+                      "empty table every tone goes to row 148, and each bin of the third burst must count "
+                      "one symbol (interface, section 5.3).")
+    return case
+
+
+def case_live_no_data():
+    case = Case("live_no_data", live=True, seed=161)
+    stream = case.stream
+    burst = Burst("he_tb", 20, 0, preamble_only=True, cfo=-29e3, seed=261)
+    stream.config(0, registers("he_tb", 0, 0, bins=1, bin_symbols=1, live=1))
+    stream.idle(300)
+    case.add(burst, "accepted")
+    stream.idle(600)
+    case.notes.append("Live input and an HE TB burst with LENGTH 4 and SKIP 0, which give N = 0. Its SIG "
+                      "decision may come after the position of data symbol 0. Because the burst has no "
+                      "data symbol 0, it is accepted without LATE and gets a grid record of zeros "
+                      "(specification, sections 5.7 to 5.9).")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "he_tb": case_he_tb,
@@ -453,6 +542,10 @@ CASES = {
     "grid_conflict": case_grid_conflict,
     "reset": case_reset,
     "record_queue": case_record_queue,
+    "grid_queue": case_grid_queue,
+    "grid_clear": case_grid_clear,
+    "grid_clear_bins": case_grid_clear_bins,
+    "live_no_data": case_live_no_data,
 }
 
 

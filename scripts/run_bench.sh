@@ -14,7 +14,8 @@ runargs=${RUPA_RUNARGS:-}
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset record_queue)
+  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset record_queue
+         grid_queue grid_clear grid_clear_bins live_no_data)
 fi
 
 mkdir -p "$folder"
