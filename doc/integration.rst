@@ -249,7 +249,8 @@ sampled low at edge k and high at edge j.
 | from edge j+1                    | the block clears its history and grid in 256 cycles, and    |
 |                                  | ``s_axis_tready`` stays low                                 |
 +----------------------------------+-------------------------------------------------------------+
-| 259 cycles after edge j+1        | ``s_axis_tready`` rises (the interface allows 255 to 264)   |
+| edge j+259                       | ``s_axis_tready`` rises (the interface allows edges j+255   |
+|                                  | to j+264), so the first beat can be taken at edge j+260     |
 +----------------------------------+-------------------------------------------------------------+
 
 A record that was being sent is cut without TLAST, so the capture controller

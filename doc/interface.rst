@@ -90,16 +90,17 @@ number.
 
 ``CONTROL.LIVE`` tells the block which kind of source it has. A live source
 delivers one sample every 3.75 cycles on average (320 Msps at 1.2 GHz) and
-does not wait on ``s_axis_tready``. A replay source delivers up to one beat per
+does not wait on ``s_axis_tready``. Every beat, sample or configuration word,
+counts toward the live rate of four beats in every 15 cycles. A replay source delivers up to one beat per
 cycle and waits whenever ``s_axis_tready`` is low. A replay source may leave
 idle cycles (``s_axis_tvalid`` = 0) between any two beats. Idle cycles change
 no result, because the sample index counts accepted beats only.
 
 ``s_axis_tready`` comes from a register and does not depend on the beat
 offered in the same cycle, so it holds samples and configuration words alike.
-When a beat needs the block to wait, that beat may already be taken and the
-next one then waits. The exact beat at which a wait begins is free. The cases
-in which ``s_axis_tready`` is low follow. Positions such as R are those of the
+When a wait is due at a beat, that beat and at most two beats after it may
+still be taken before ``s_axis_tready`` falls. The cases in which
+``s_axis_tready`` is low follow. Positions such as R are those of the
 Concretion-RUPA specification, section 5, and the last four cases are short
 holds of the acquisition pipeline (specification, section 5.8).
 
@@ -111,7 +112,8 @@ holds of the acquisition pipeline (specification, section 5.8).
 | a symbol window starts and no symbol buffer is free  | low    | low  |
 +------------------------------------------------------+--------+------+
 | data symbol 0 of a burst and the SIG decision not    | low    | high |
-| yet known                                            |        |      |
+| yet known (in replay also the place of data symbol 0 |        |      |
+| of a burst with N = 0)                               |        |      |
 +------------------------------------------------------+--------+------+
 | data symbol 0 of a burst while a record is queued or | low    | high |
 | a grid record is being sent                          |        |      |
@@ -137,7 +139,9 @@ A replay source waits, so no beat is lost. A live source does not wait. In
 live operation a beat offered (``s_axis_tvalid`` = 1) while ``s_axis_tready``
 is low, outside reset and the post-reset clear, is lost. The block never sees
 it, whether sample or configuration word, and counts it once in
-``dropped_samples``. A live source at one sample per 3.75 cycles never finds
+``dropped_samples``. A refused beat counts as lost when the LIVE of the
+acquisition copy (specification, section 5.3) is 1 in the cycle in which the
+beat is refused. A live source at one sample per 3.75 cycles never finds
 all symbol buffers busy (Concretion-RUPA specification, section 5.8) and
 never reaches the holds of the acquisition pipeline, so for such a source
 ``s_axis_tready`` is low only in reset and the clear. The other live cases
@@ -280,9 +284,9 @@ and the choice is made at its header by the rules below.
 | not locked                                   | accepted, and it runs to its end even if a burst   |
 |                                              | is detected meanwhile                              |
 +----------------------------------------------+----------------------------------------------------+
-| locked, LIVE = 0, and every burst in process | the header is taken and ``s_axis_tready`` stays    |
-| has its input complete (it waits only for    | low until the lock ends, and the packet is then    |
-| its last walk)                               | accepted                                           |
+| locked, LIVE = 0, and every burst in process | the header and at most two words after it are      |
+| has its input complete (it waits only for    | taken, ``s_axis_tready`` stays low until the lock  |
+| its last walk)                               | ends, and the packet is then accepted              |
 +----------------------------------------------+----------------------------------------------------+
 | locked otherwise                             | refused, discarded to its end and counted once in  |
 |                                              | ``discarded_table_packets``, and the stream never  |
@@ -470,7 +474,7 @@ low. In live operation the burst is dropped instead (section 6.4).
 5.5 Counters
 ------------
 
-The four counters are 16 bits and saturate at 65535. When a record is formed
+The four counters are 16 bits and saturate at 65535. When a record is stored
 (section 5.4) they are copied into its word 3 and cleared. An event in the
 cycle of the copy counts in the next record. Events also count while no
 burst is in process, so losses between bursts are reported in the next
@@ -599,8 +603,10 @@ The buffer cases are listed below.
 6.4 Drops and counters
 ----------------------
 
-In replay the stream waits, so no sample and no burst is lost to a busy unit.
-In live operation the block drops what it cannot process instead. The drops of
+In replay the stream waits, so no sample and no accepted burst with data
+symbols is lost to a busy unit. A record that finds the queue full is dropped
+in both modes. In live operation the block drops what it cannot process
+instead. The drops of
 both modes are listed below, and each is reported in the next SIG record.
 
 +----------------------------------------------+----------------------------------------------------------+
@@ -612,8 +618,8 @@ both modes are listed below, and each is reported in the next SIG record.
 | record queued or grid record being sent at   | burst dropped, ``dropped_bursts`` += 1                   |
 | data symbol 0 (live)                         |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| SIG decision not known at data symbol 0      | burst rejected with LATE, SIG record formed              |
-| (live)                                       |                                                          |
+| SIG decision not known at data symbol 0      | burst rejected with LATE, SIG record formed. A burst     |
+| (live)                                       | with N = 0 has no data symbol 0 and is never late.       |
 +----------------------------------------------+----------------------------------------------------------+
 | both of the two cases above (live)           | LATE is checked first, so the burst is rejected with     |
 |                                              | LATE and is not counted as dropped                       |
@@ -628,7 +634,7 @@ both modes are listed below, and each is reported in the next SIG record.
 | modes)                                       | its words not counted as dropped                         |
 +----------------------------------------------+----------------------------------------------------------+
 | counter event in the cycle a record is       | counted in the next record                               |
-| formed                                       |                                                          |
+| stored                                       |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | long ``m_axis_tready`` low                   | no word is lost, only whole records are refused by the   |
 |                                              | queue                                                    |
@@ -663,8 +669,8 @@ cases are listed below.
 | leaving reset                            | the units leave reset at edge j+1 and clear the history  |
 |                                          | and the grid in 256 cycles                               |
 +------------------------------------------+----------------------------------------------------------+
-| ``s_axis_tready`` after the clear        | rises no earlier than 255 and no later than 264 cycles   |
-|                                          | after edge j+1 (259 in this design)                      |
+| ``s_axis_tready`` after the clear        | rises at edge j+259 (allowed: edges j+255 to j+264), so  |
+|                                          | the first beat can be taken at edge j+260                |
 +------------------------------------------+----------------------------------------------------------+
 | first beat after the clear               | taken in the first cycle in which ``s_axis_tready`` is   |
 |                                          | high, and it is sample 0 or a configuration word         |
@@ -704,8 +710,10 @@ ingress can take the next burst. The ends are listed below.
 +---------------------+--------------------------------------------+---------------------+
 
 The ingress searches again from the end, except for an accepted burst, where
-it searches again from the sample after data symbol N-1 while the last walks
-finish. The sample at which the ingress searches again "at once" is free
+it searches again from sample R + 7872 + SKIP + 4352*N - 256, the sample after
+the last of data symbol N-1's window, while the last walks finish. The lock of
+an abandoned detection ends once sample n_det + 3000 has been taken. In live
+operation the order of a table header against that end is free (section 6.8). The sample at which the ingress searches again "at once" is free
 within 64 cycles, which changes nothing while the correlation condition is
 false. After an invalid L-SIG no burst is detected before sample R+4352,
 because the RL-SIG guard interval of the same burst would otherwise be
@@ -744,6 +752,9 @@ place every configuration word there.
 | accepted burst                        | complete (waits) or not (refused)                        |
 +---------------------------------------+----------------------------------------------------------+
 | E_end of a rejected or dropped burst  | whether a table header finds the table locked            |
++---------------------------------------+----------------------------------------------------------+
+| n_det + 3000 of an abandoned          | whether a table header in live operation finds the table |
+| detection                             | locked                                                   |
 +---------------------------------------+----------------------------------------------------------+
 
 The moments of the L-SIG result, the SIG decision and the last walk are free

@@ -404,6 +404,9 @@ reference of the burst is ``R = n_fall - 97``, and every later position is
 counted from R. If no fall occurs by ``n_det + 3000``, the detection is
 abandoned and SEARCH is entered at the next sample. The burst number stays
 incremented, no record is sent, no counter changes and the table is unlocked.
+The lock ends once sample n_det + 3000 has been taken. In live operation the
+order of a table header against that end is free (interface document,
+section 6.8).
 
 The written registers are copied into the acquisition copy in every cycle in
 which the ingress is in SEARCH. The copy is frozen from detection until the
@@ -525,7 +528,10 @@ on LIVE, as below.
 
 In live operation the LATE check comes before the grid check, so a burst
 that is late and meets a busy grid is rejected with LATE and gets its SIG
-record. Samples of a window are never skipped. The window waits for its
+record. A burst with N = 0 has no data symbol 0, so in live operation it is
+never late. In replay the input still waits at the place of its data symbol 0
+(R+7872+SKIP) until the decision, which fixes the sample at which the search
+restarts. Samples of a window are never skipped. The window waits for its
 buffer, and a live source, which does not wait, loses the beats that it
 offers in that time.
 
@@ -533,11 +539,12 @@ A beat is lost when it is offered (``s_axis_tvalid`` = 1) while
 ``s_axis_tready`` is low in live operation, outside reset and the post-reset
 clear. The block never sees a lost beat, whether sample or configuration
 word, and each one counts once in dropped_samples. A source at one sample per
-3.75 cycles never loses a beat. At LANES = 2 a 1024-point symbol arrives
-every 4,800 cycles against at most about 3,300 for its transform and readout
-(2,640 and 256 cycles, and up to about 400 cycles of SIG decoder stall), and
-a data symbol every 16,320 cycles against about 13,500 (12,384 and 1,024
-cycles, and the pipeline).
+3.75 cycles never loses a beat. Every beat, sample or configuration word,
+counts toward the live rate of four beats in every 15 cycles. At LANES = 2 a
+1024-point symbol arrives every 4,800 cycles against at most about 3,300 for
+its transform and readout (2,640 and 256 cycles, and up to about 400 cycles
+of SIG decoder stall), and a data symbol every 16,320 cycles against about
+13,500 (12,384 and 1,024 cycles, and the pipeline).
 
 The ingress also lowers ``s_axis_tready`` for the short holds of its own
 pipeline below. They slow only a replay source, because a source at one
@@ -587,8 +594,9 @@ gives the moment at which each record is formed.
 | dropped (live, busy | at E_end, or at once if E_end has  | at E_end, or at once              | none, dropped_bursts        |
 | grid)               | passed                             |                                   | increments                  |
 +---------------------+------------------------------------+-----------------------------------+-----------------------------+
-| accepted, N > 0     | after the last sample of data      | after the walk of data symbol N-1 | SIG record and grid record  |
-|                     | symbol N-1                         |                                   |                             |
+| accepted, N > 0     | from sample R + 7872 + SKIP +      | after the walk of data symbol N-1 | SIG record and grid record  |
+|                     | 4352*N - 256, the sample after the |                                   |                             |
+|                     | last of data symbol N-1's window   |                                   |                             |
 +---------------------+------------------------------------+-----------------------------------+-----------------------------+
 | accepted, N = 0     | at once after the decision         | at once after the decision        | SIG record and a grid       |
 |                     |                                    |                                   | record of zeros             |
@@ -934,7 +942,8 @@ When L-SIG is invalid, the decision comes with the L-SIG result and gives
 LENGTH and LENGTH mod 3 as 0. The remaining SIG readouts of the burst are
 taken and ignored until the next LTF. In live operation a burst whose
 decision is not known when its data symbol 0 starts is rejected with LATE
-instead (section 5.8).
+instead (section 5.8). A burst with N = 0 has no data symbol 0 and is never
+late.
 
 7.5 Latencies
 -------------
