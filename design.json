@@ -72,11 +72,7 @@
    "+test=table_write",
    "+test=grid_conflict",
    "+test=reset",
-   "+test=record_queue",
-   "+test=grid_queue",
-   "+test=grid_clear",
-   "+test=grid_clear_bins",
-   "+test=live_no_data"
+   "+test=record_queue"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1469,7 +1469,7 @@ Total             10              19.6
 
 A Python model is bit-exact to the RTL and generates the test bursts. The
 self-checking testbench is written from this specification and the interface
-document, independently of the RTL. Its sixteen runs are listed below. They
+document, independently of the RTL. Its twelve runs are listed below. They
 take under 40 s together in Verilator.
 
 +-------------------+------------------------------------------------------------------------+
@@ -1494,7 +1494,8 @@ take under 40 s together in Verilator.
 +-------------------+------------------------------------------------------------------------+
 | live_backpressure | long m_axis backpressure in live operation, dropped configuration      |
 |                   | words, a packet cut by the next header, a burst dropped for a busy     |
-|                   | grid                                                                   |
+|                   | grid, then after a one-cycle reset an N = 0 burst accepted without     |
+|                   | LATE and followed by a grid record of zeros                            |
 +-------------------+------------------------------------------------------------------------+
 | saturation        | full-scale bursts, saturated entries checked bit-exactly               |
 +-------------------+------------------------------------------------------------------------+
@@ -1509,19 +1510,12 @@ take under 40 s together in Verilator.
 |                   | arrive, and a transfer in the first cycle after the clear              |
 +-------------------+------------------------------------------------------------------------+
 | record_queue      | three rejected records under a held m_axis, the third refused, then an |
-|                   | accepted N = 0 burst                                                   |
-+-------------------+------------------------------------------------------------------------+
-| grid_queue        | two accepted N = 0 bursts at BINS 3 queued under a held m_axis, then   |
-|                   | their grid records back to back                                        |
-+-------------------+------------------------------------------------------------------------+
-| grid_clear        | a burst of six data symbols and an N = 0 burst at BINS 6 queued under  |
-|                   | a held m_axis, the second grid record all zeros                        |
-+-------------------+------------------------------------------------------------------------+
-| grid_clear_bins   | the same at BINS 5 and BINS 1, then a third burst at BINS 6 whose row  |
-|                   | 148 counts one symbol in every bin                                     |
-+-------------------+------------------------------------------------------------------------+
-| live_no_data      | an N = 0 burst from a live source, accepted without LATE and followed  |
-|                   | by a grid record of zeros                                              |
+|                   | accepted N = 0 burst. Three parts follow, each after a one-cycle reset |
+|                   | and each with two records queued under a held m_axis: two N = 0 bursts |
+|                   | at BINS 3 whose grid records run back to back, a burst of six data     |
+|                   | symbols and an N = 0 burst at BINS 6 whose second grid record is all   |
+|                   | zeros, and the same at BINS 5 and BINS 1 followed by a burst at BINS 6 |
+|                   | whose row 148 counts one symbol in every bin                           |
 +-------------------+------------------------------------------------------------------------+
 
 The model writes each run's stimulus and expected words. Outcomes that depend

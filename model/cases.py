@@ -4,6 +4,7 @@
 """Writes the bench vectors: python3 -m model.cases [case ...] (default: every case)."""
 
 import ast
+import bisect
 import sys
 import time
 from pathlib import Path
@@ -26,6 +27,9 @@ PARITY_GAP = 197
 # cuts one sample apart then put the first reset edge on every offset of the engine's 16-cycle frame.
 SWEEP_OFFSET = 6100
 SWEEP_RESETS = 16
+# A part that ends with all its records out gets this many zero samples before its reset. The tail is added
+# by build() and not by the stream, because a longer stream draws different noise for every sample.
+QUIET_TAIL = 6000
 
 # resource unit sizes per bandwidth, laid out in this order
 UNIT_SIZES = {
@@ -68,8 +72,10 @@ class Case:
         self.expect = [[]]
         self.hold = None
         self.hold_at_grid_end = False
+        self.holds = []
         self.reset = None
         self.reset_at = []
+        self.first_reset_cuts = False
         self.reset_cycles = 1
         self.markers = False
         self.scenario = {}
@@ -88,6 +94,14 @@ class Case:
         self.parts.append(Stream(seed=seed, noise=noise))
         self.expect.append([])
         return self.parts[-1]
+
+    def end_part(self):
+        """One-cycle reset after the current part and a quiet tail, once every record of the part is out."""
+        self.reset_at.append(self.parts[-1].length + QUIET_TAIL)
+
+    def hold_part(self, start, end):
+        """Further m_axis hold over samples start to end of the current part."""
+        self.holds.append((len(self.parts) - 1, start, end))
 
 
 # ----------------------------------------------------------------------------
@@ -260,6 +274,21 @@ def case_live_backpressure():
                       "and is dropped. Three configuration words without a first-word mark are dropped, and "
                       "a table packet of two entries is ended by the next header. The third burst's record "
                       "counts both.")
+
+    # burst without data symbols, after a one-cycle reset
+    case.end_part()
+    part = case.new_part(seed=161)
+    part.live(0)
+    burst = Burst("he_tb", 20, 0, preamble_only=True, cfo=-29e3, seed=261)
+    part.config(0, registers("he_tb", 0, 0, bins=1, bin_symbols=1, live=1))
+    part.idle(300)
+    case.add(burst, "accepted")
+    part.idle(600)
+    case.notes.append("The first part ends with %s samples of zeros, in which its last records are sent "
+                      "before a one-cycle reset. After the reset, an HE TB burst with LENGTH 4 and SKIP 0 "
+                      "gives N = 0. Its SIG decision may come after the position of data symbol 0. "
+                      "Because the burst has no data symbol 0, it is accepted without LATE and gets a "
+                      "grid record of zeros (specification, sections 5.7 to 5.9)." % format(QUIET_TAIL, ","))
     return case
 
 
@@ -329,7 +358,7 @@ def case_table_write():
 
 
 def case_record_queue():
-    case = Case("record_queue", backpressure=True, seed=121)
+    case = Case("record_queue", seed=121)
     stream = case.stream
     bursts = [
         (Burst("he_tb", 80, 5, preamble_only=True, crc_error=True, cfo=29e3, seed=221), "rejected"),
@@ -350,7 +379,87 @@ def case_record_queue():
                       "slots taken and is counted in dropped_bursts. The fourth burst is accepted with "
                       "N = 0, so its record is formed at the decision while the grid is idle, carries the "
                       "dropped burst, and is followed by a grid record of zeros.")
+
+    # grid readouts queued behind one that still clears row 148
+    case.end_part()
+    grid_queue_part(case)
+    case.end_part()
+    grid_clear_part(case)
+    case.end_part()
+    grid_clear_bins_part(case)
     return case
+
+
+def grid_queue_part(case):
+    part = case.new_part(seed=131)
+    bursts = [Burst("he_tb", 20, 0, preamble_only=True, cfo=cfo, seed=seed)
+              for cfo, seed in ((27e3, 231), (-34e3, 232))]
+    part.config(0, registers("he_tb", 0, 0, bins=3, bin_symbols=1))
+    part.idle(300)
+    case.add(bursts[0], "accepted")
+    part.idle(3300)
+    case.add(bursts[1], "accepted")
+    part.idle(3000)
+    case.hold_part(0, part.length - 1)
+    case.notes.append("After a one-cycle reset, m_axis_tready is low from sample 0 to the last sample of two "
+                      "accepted HE TB bursts with N = 0, BINS 3 and an empty table, and both SIG records "
+                      "are queued when it rises. The second grid record of zeros follows the first at "
+                      "once, and each has 1 + 149 * 3 words (interface document, sections 5.3 and 5.4).")
+
+
+def grid_clear_part(case):
+    part = case.new_part(seed=141)
+    first = Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=31e3, seed=241)
+    second = Burst("he_tb", 20, 0, preamble_only=True, cfo=-26e3, seed=242)
+
+    # no table packet
+    part.config(0, registers("he_tb", 0, 0, bins=6, bin_symbols=1))
+    part.idle(300)
+    case.add(first, "accepted")
+    part.idle(3300)
+    case.add(second, "accepted")
+    part.idle(3000)
+    case.hold_part(0, part.length - 1)
+    case.notes.append("After the next reset, m_axis_tready is low over two HE TB bursts with SKIP 0, BINS 6 "
+                      "and an empty table, the first with six data symbols and the second with N = 0. "
+                      "Every tone goes to row 148, and all six bins of that row hold sums. When "
+                      "m_axis_tready rises, the second grid record follows the first at once and must "
+                      "read zeros, because every entry is cleared as it is read (interface document, "
+                      "section 5.3).")
+
+
+def grid_clear_bins_part(case):
+    part = case.new_part(seed=151)
+    bursts = [Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=cfo, seed=seed)
+              for cfo, seed in ((23e3, 251), (-38e3, 253))]
+    empty = Burst("he_tb", 20, 0, preamble_only=True, cfo=35e3, seed=252)
+
+    # no table packet
+    part.config(0, registers("he_tb", 0, 0, bins=5, bin_symbols=1))
+    part.idle(300)
+    first = case.add(bursts[0], "accepted")
+    part.config(first["last"] + 300, registers("he_tb", 0, 0, bins=1, bin_symbols=1))
+    part.idle(3300)
+    second = case.add(empty, "accepted")
+
+    # released after the second decision
+    case.hold_part(0, second["start"] + len(empty.samples) + 1500)
+    part.config(second["reference"] + acquisition.DATA_OFFSET + 300,
+                registers("he_tb", 0, 0, bins=6, bin_symbols=1))
+    part.idle(3000)
+    case.add(bursts[1], "accepted")
+    part.idle(300)
+    case.notes.append("In the last part, m_axis_tready is held low over a burst of six data symbols at "
+                      "BINS 5, whose last bin takes two symbols, and a burst with N = 0 at BINS 1, so "
+                      "that both records are queued and the two grid readouts run back to back. SKIP is "
+                      "0, and replay holds the input at the second burst's data symbol 0 position until "
+                      "its SIG decision. A third burst of six data symbols at BINS 6 starts 3,000 samples "
+                      "after the second. With an empty table every tone goes to row 148, and each bin of "
+                      "the third burst must count one symbol (interface document, section 5.3).")
+    case.notes.append("Each part but the last ends with %s samples of zeros, in which its last records "
+                      "are sent before its reset. m_axis_tready is high in every cycle outside the holds, "
+                      "because the grid parts need every word taken once a hold ends. Random "
+                      "backpressure there moves the start of the second grid readout." % format(QUIET_TAIL, ","))
 
 
 def conflict_table():
@@ -409,6 +518,7 @@ def case_reset():
     case.add(bursts[1], "incomplete", length=cut - second_start)
     case.hold = (first["data"][-1], cut - 32)
     case.reset_at.append(cut - 16)
+    case.first_reset_cuts = True
 
     # write sweep: a burst whose record shows that the previous reset left a working block, cut one
     # sample later each time
@@ -440,95 +550,6 @@ def case_reset():
     return case
 
 
-def case_grid_queue():
-    case = Case("grid_queue", seed=131)
-    stream = case.stream
-    bursts = [Burst("he_tb", 20, 0, preamble_only=True, cfo=cfo, seed=seed)
-              for cfo, seed in ((27e3, 231), (-34e3, 232))]
-    stream.config(0, registers("he_tb", 0, 0, bins=3, bin_symbols=1))
-    stream.idle(300)
-    case.add(bursts[0], "accepted")
-    stream.idle(3300)
-    case.add(bursts[1], "accepted")
-    stream.idle(3000)
-    case.hold = (0, stream.length - 1)
-    case.notes.append("m_axis_tready is low from sample 0 to the end of the input, over two accepted HE TB "
-                      "bursts with N = 0, BINS 3 and an empty table, and both SIG records are queued when "
-                      "it rises. It then stays high. The second grid record of zeros follows the first at "
-                      "once, and each has 1 + 149 * 3 words (interface, sections 5.3 and 5.4).")
-    return case
-
-
-def case_grid_clear():
-    case = Case("grid_clear", seed=141)
-    stream = case.stream
-    first = Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=31e3, seed=241)
-    second = Burst("he_tb", 20, 0, preamble_only=True, cfo=-26e3, seed=242)
-
-    # no table packet
-    stream.config(0, registers("he_tb", 0, 0, bins=6, bin_symbols=1))
-    stream.idle(300)
-    case.add(first, "accepted")
-    stream.idle(3300)
-    case.add(second, "accepted")
-    stream.idle(3000)
-    case.hold = (0, stream.length - 1)
-    case.notes.append("m_axis_tready is low from sample 0 to the end of the input, while two HE TB bursts "
-                      "with SKIP 0, BINS 6 and an empty table are accepted, the first with six data "
-                      "symbols and the second with N = 0. Every tone goes to row 148, and all six bins of "
-                      "that row hold sums. When m_axis_tready rises, the second grid record follows the "
-                      "first at once and must read zeros, because every entry is cleared as it is read "
-                      "(interface, section 5.3).")
-    return case
-
-
-def case_grid_clear_bins():
-    case = Case("grid_clear_bins", seed=151)
-    stream = case.stream
-    bursts = [Burst("he_tb", 20, 0, plan(20, [1, 2]), symbols=6, stf=0, ltf=0, level=-30, cfo=cfo, seed=seed)
-              for cfo, seed in ((23e3, 251), (-38e3, 253))]
-    empty = Burst("he_tb", 20, 0, preamble_only=True, cfo=35e3, seed=252)
-
-    # no table packet
-    stream.config(0, registers("he_tb", 0, 0, bins=5, bin_symbols=1))
-    stream.idle(300)
-    first = case.add(bursts[0], "accepted")
-    stream.config(first["last"] + 300, registers("he_tb", 0, 0, bins=1, bin_symbols=1))
-    stream.idle(3300)
-    second = case.add(empty, "accepted")
-
-    # released after the second decision
-    case.hold = (0, second["start"] + len(empty.samples) + 1500)
-    stream.config(second["reference"] + acquisition.DATA_OFFSET + 300,
-                  registers("he_tb", 0, 0, bins=6, bin_symbols=1))
-    stream.idle(3000)
-    case.add(bursts[1], "accepted")
-    stream.idle(300)
-    case.notes.append("m_axis_tready is held low over a burst of six data symbols at BINS 5, whose last "
-                      "bin takes two symbols, and a burst with N = 0 at BINS 1, so that both records are "
-                      "queued and the two grid readouts run back to back. SKIP is 0, and replay holds the "
-                      "input at the second burst's data symbol 0 position until its SIG decision. A third "
-                      "burst of six data symbols at BINS 6 starts 3,000 samples after the second. With an "
-                      "empty table every tone goes to row 148, and each bin of the third burst must count "
-                      "one symbol (interface, section 5.3).")
-    return case
-
-
-def case_live_no_data():
-    case = Case("live_no_data", live=True, seed=161)
-    stream = case.stream
-    burst = Burst("he_tb", 20, 0, preamble_only=True, cfo=-29e3, seed=261)
-    stream.config(0, registers("he_tb", 0, 0, bins=1, bin_symbols=1, live=1))
-    stream.idle(300)
-    case.add(burst, "accepted")
-    stream.idle(600)
-    case.notes.append("Live input and an HE TB burst with LENGTH 4 and SKIP 0, which give N = 0. Its SIG "
-                      "decision may come after the position of data symbol 0. Because the burst has no "
-                      "data symbol 0, it is accepted without LATE and gets a grid record of zeros "
-                      "(specification, sections 5.7 to 5.9).")
-    return case
-
-
 CASES = {
     "workload": case_workload,
     "he_tb": case_he_tb,
@@ -542,10 +563,6 @@ CASES = {
     "grid_conflict": case_grid_conflict,
     "reset": case_reset,
     "record_queue": case_record_queue,
-    "grid_queue": case_grid_queue,
-    "grid_clear": case_grid_clear,
-    "grid_clear_bins": case_grid_clear_bins,
-    "live_no_data": case_live_no_data,
 }
 
 
@@ -557,15 +574,24 @@ def sample_beats(beats):
 
 
 def build(case):
-    """Beats of every part, each cut at its reset but the last, and the (reset, resume) beats."""
+    """Beats of every part, each cut at its reset but the last, the (reset, resume) beats and each part's first beat."""
     parts = [part.beats() for part in case.parts]
     beats = []
     resets = []
+    starts = []
     for part, cut in zip(parts[:-1], case.reset_at):
-        beats += part[:sample_beats(part)[cut]]
+        starts.append(len(beats))
+        samples = sample_beats(part)
+        if cut < len(samples):
+            beats += part[:samples[cut]]
+        else:
+            # quiet tail at the pace of the last four samples
+            gaps = [part[index][0] for index in samples[-4:]]
+            beats += part + [(gaps[index % 4], 0, 0, 0) for index in range(cut - len(samples))]
         resets.append((len(beats), len(beats)))
+    starts.append(len(beats))
     beats += parts[-1]
-    return beats, resets
+    return beats, resets, starts
 
 
 def simulate(case, beats, resets, timing="early", keep=False):
@@ -632,7 +658,7 @@ def word_line(word):
     return "%017x\n" % ((last << 66) | (user << 64) | data)
 
 
-def describe(case, beats, result, meta):
+def describe(case, beats, result, meta, holds):
     lines = [header(case.name, "#"), "Case %s\n\n" % case.name]
     lines += [note + "\n" for note in case.notes]
     lines.append("\nInput: %s, %d beats. Output: %s.\n" % (
@@ -643,6 +669,8 @@ def describe(case, beats, result, meta):
                      "to beat %d.\n" % (meta[3], meta[4]))
     elif case.hold:
         lines.append("m_axis_tready held low from beat %d to beat %d.\n" % (meta[3], meta[4]))
+    for start, end in holds:
+        lines.append("m_axis_tready also held low from beat %d to beat %d.\n" % (start, end))
     for number, (reset_beat, resume_beat) in enumerate(case.reset or [], 1):
         lines.append("One-cycle reset %d after %d beats; the bench resumes at beat %d.\n"
                      % (number, reset_beat, resume_beat))
@@ -670,7 +698,7 @@ def describe(case, beats, result, meta):
 
 def write(case):
     started = time.time()
-    beats, resets = build(case)
+    beats, resets, starts = build(case)
     built = time.time()
     result = simulate(case, beats, resets, "early")
     late = simulate(case, beats, resets, "late")
@@ -686,11 +714,18 @@ def write(case):
     hold_start, hold_end = 0, 0
     if case.hold:
         hold_start, hold_end = positions[case.hold[0]], positions[case.hold[1]]
+    holds = []
+    for part, start, end in case.holds:
+        first = bisect.bisect_left(positions, starts[part])
+        holds.append((positions[first + start], positions[first + end]))
+        if part + 1 < len(starts):
+            assert holds[-1][1] < starts[part + 1], "%s: hold window past its part" % case.name
     markers = []
     if case.markers:
         for burst in result.blocks[0].bursts:
             markers += [positions[start] for start in burst.data_starts]
-    flags = int(case.live) | (int(case.backpressure) << 1) | (int(case.hold_at_grid_end) << 2)
+    flags = (int(case.live) | (int(case.backpressure) << 1) | (int(case.hold_at_grid_end) << 2)
+             | (int(case.first_reset_cuts) << 3))
     meta = [len(beats), len(result.words), flags, hold_start, hold_end]
     if resets:
         case.reset = resets
@@ -704,6 +739,11 @@ def write(case):
         meta.append(len(resets) - 1)
         for (reset_beat, resume_beat), words_before in zip(resets[1:], result.parts_before[1:]):
             meta += [reset_beat, case.reset_cycles, resume_beat, len(words_before)]
+
+    # further hold windows: their count, then first and end beat of each
+    meta.append(len(holds))
+    for window in holds:
+        meta += window
 
     folder = CASE_ROOT / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -721,7 +761,7 @@ def write(case):
         handle.write(header(case.name))
         handle.writelines("%08x\n" % value for value in meta)
     with open(folder / "case.txt", "w") as handle:
-        handle.write(describe(case, beats, result, meta))
+        handle.write(describe(case, beats, result, meta, holds))
     finished = time.time()
     print("%-18s %7d beats %6d words%s  generate %.1f s, model %.1f s, write %.1f s" % (
         case.name, len(beats), len(result.words),

@@ -14,8 +14,7 @@ runargs=${RUPA_RUNARGS:-}
 
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset record_queue
-         grid_queue grid_clear grid_clear_bins live_no_data)
+  cases=(workload he_tb he_mu eht_tb eht_mu reject live_backpressure saturation table_write grid_conflict reset record_queue)
 fi
 
 mkdir -p "$folder"

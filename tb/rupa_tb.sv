@@ -108,6 +108,7 @@ module rupa_tb;
   bit     live         = 1'b0;
   bit     random_ready = 1'b0;
   bit     hold_at_end  = 1'b0;
+  bit     first_cuts   = 1'b0;
   int     hold_start   = 0;
   int     hold_end     = 0;
   int     reset_beat   = 0;
@@ -126,6 +127,11 @@ module rupa_tb;
   int     reset_lengths [$];
   int     resume_beats  [$];
   int     before_counts [$];
+
+  // Further m_axis hold windows, first beat and end beat of each
+  int     hold_count    = 0;
+  int     hold_starts   [$];
+  int     hold_ends     [$];
 
   // ==========================================================================
   // Run state
@@ -204,6 +210,8 @@ module rupa_tb;
 
   task automatic load_case(output string problem);
     int later_resets;
+    int hold_index;
+    later_resets = 0;
     problem = "";
     if (!$value$plusargs("test=%s", case_name)) begin
       problem = "no +test=NAME given";
@@ -240,6 +248,7 @@ module rupa_tb;
     live         = flags[0];
     random_ready = flags[1];
     hold_at_end  = flags[2];
+    first_cuts   = flags[3];
     hold_start   = meta[3];
     hold_end     = meta[4];
     reset_beat   = meta[5];
@@ -304,6 +313,30 @@ module rupa_tb;
         end
     end
 
+    // Further hold windows, after the markers and the resets
+    hold_index = reset_beat != 0 ? 11 + markers + 4 * later_resets : 10 + markers;
+    if (hold_index >= MAX_META || meta[hold_index] == 32'hffff_ffff) begin
+      problem = "meta.hex ends before its count of further hold windows";
+      return;
+    end
+    hold_count = meta[hold_index];
+    if (hold_count < 0 || hold_index + 2 + 2 * hold_count > MAX_META) begin
+      problem = $sformatf("meta.hex gives %0d further hold windows", hold_count);
+      return;
+    end
+    for (int i = 0; i < hold_count; i++) begin
+      hold_starts.push_back(meta[hold_index + 1 + 2 * i]);
+      hold_ends.push_back(meta[hold_index + 2 + 2 * i]);
+      if (hold_starts[i] < 1 || hold_ends[i] <= hold_starts[i] || hold_ends[i] > beats) begin
+        problem = $sformatf("meta.hex further hold window %0d out of range: beats %0d to %0d", i + 1, hold_starts[i], hold_ends[i]);
+        return;
+      end
+    end
+    if (meta[hold_index + 1 + 2 * hold_count] != 32'hffff_ffff) begin
+      problem = $sformatf("meta.hex goes on after its %0d further hold windows", hold_count);
+      return;
+    end
+
     for (int i = 0; i < beats; i++)
       if (stimulus[i][39:35] != 5'h0) begin
         problem = $sformatf("stimulus.hex has fewer than %0d beats, or beat %0d is malformed", beats, i);
@@ -316,9 +349,9 @@ module rupa_tb;
       end
 
     cycle_limit = 4 * longint'(beats) + longint'(200000) + longint'(DRAIN_CYCLES);
-    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d%s, %0d resets (first at %0d for %0d cycles resuming at %0d), %0d markers, period %0d ps",
+    $display("case %s: %0d beats, %0d words, live %0d, random backpressure %0d, hold %0d..%0d%s and %0d more, %0d resets (first at %0d for %0d cycles resuming at %0d), %0d markers, period %0d ps",
              case_name, beats, words, live, random_ready, hold_start, hold_end, hold_at_end ? " from a grid record's end" : "",
-             reset_count, reset_beat, reset_length, resume_beat, markers, clock_period_ps());
+             hold_count, reset_count, reset_beat, reset_length, resume_beat, markers, clock_period_ps());
   endtask
 
   // ==========================================================================
@@ -360,6 +393,14 @@ module rupa_tb;
       next_marker++;
     end
   endtask
+
+  // Beat inside a further hold window
+  function automatic bit further_hold(input int index);
+    for (int i = 0; i < hold_count; i++)
+      if (index >= hold_starts[i] && index < hold_ends[i] && index < beats)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Output checks
@@ -562,8 +603,8 @@ module rupa_tb;
         accepted++;
         next_beat++;
         if (reset_index < reset_count && !case_reset && accepted == reset_beats[reset_index]) begin
-          // The first reset may cut records, every later one comes after all the words of its part
-          if (reset_index > 0 && received_before != before_counts[reset_index])
+          // Only a case that says so may cut records with its first reset
+          if ((reset_index > 0 || !first_cuts) && received_before != before_counts[reset_index])
             fail($sformatf("reset %0d is due at cycle %0d with %0d of the %0d words before it received",
                            reset_index + 1, cycle, received_before, before_counts[reset_index]));
           rst_n         <= 1'b0;
@@ -596,7 +637,7 @@ module rupa_tb;
       // Output backpressure
       lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
       hold_window = hold_start != 0 && next_beat >= hold_start && next_beat < hold_end && next_beat < beats;
-      hold = hold_window && (!hold_at_end || hold_begun);
+      hold = (hold_window && (!hold_at_end || hold_begun)) || further_hold(next_beat);
 
       // A hold at a grid record's end starts once its third-last word has gone, so the
       // second-last word waits on the port and the last one is not yet offered.
