@@ -286,6 +286,46 @@ puts $facts "insertion_driven\t[format %.3f [mean_clock_arrival clk]]"
 close $facts
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+# Delay from the scan_en pin to every SE pin of the scan flip-flops and clock
+# gates, without derates. An input delay with no reference pin starts at 0.
+set enables 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]] && [set iterm [$inst findITerm SE]] ne "NULL"
+      && [$iterm getNet] ne "NULL"} {
+    incr enables
+  }
+}
+set_input_delay 0 -clock clk [get_ports scan_en]
+
+set tree [open $work/scan_enable_$label.tsv w]
+puts $tree "enables\t$enables"
+foreach delay {max min} {
+  sta::redirect_string_begin
+  report_checks -from [get_ports scan_en] -path_delay $delay -format end -digits 3 \
+    -group_path_count [expr {2 * $enables}] -endpoint_path_count 1
+  set text [sta::redirect_string_end]
+  set arrivals {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
+      if {![string match */SE $pin]} {
+        error "views: scan_en reaches a pin other than SE: $line"
+      }
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {[llength $arrivals] != $enables} {
+    error "views: scan_en reaches [llength $arrivals] SE pins at $delay, the database has $enables"
+  }
+  puts $tree "${delay}_paths\t[llength $arrivals]"
+  puts $tree "${delay}_shortest\t[lindex $arrivals 0]"
+  puts $tree "${delay}_longest\t[lindex $arrivals end]"
+}
+close $tree
+
+# ------------------------------------------------------------------------------
 # Constraints at the block's boundary (once, at SS)
 # ------------------------------------------------------------------------------
 # The port budgets count from the register nearest the mean clock arrival,

@@ -661,10 +661,10 @@ def check_sdc(results, views, flow_home, instances):
         results.add(f"sdc {mode}", "stands alone, reference in the netlist", not helper and found,
                     f"reference {pins[0] if pins else None}; helper lines {helper}")
 
-    # The kit's clock gates hold their clock arc under a condition on ENA and SE
-    # that OpenSTA cannot evaluate with scan_en at 1, which stops every gated
-    # clock in the shift mode. The check reads a copy of the flip-flop
-    # libraries without that condition, as sign-off does.
+    # The kit's clock gates hold their clock arc under a condition on ENA and SE,
+    # and OpenSTA stops every gated clock where SE is held at 1. The check reads
+    # a copy of the flip-flop libraries without that condition, as sign-off
+    # does, so that a constraint that holds scan_en at 1 is timed as well.
     scratch = tempfile.TemporaryDirectory()
     libraries = []
     nldm = os.path.join(flow_home, "platforms/asap7/lib/NLDM")
@@ -699,6 +699,25 @@ def check_sdc(results, views, flow_home, instances):
         results.add(f"sdc {mode}", "netlist timed with it, all constrained", clean,
                     (listed.group(1).strip()[:300] if listed else output[-300:]) + " ".join(problems[:3]))
     scratch.cleanup()
+
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+def read_scan_enable(results, work, corner):
+    path = os.path.join(work, f"scan_enable_{corner}.tsv")
+    keys = ["enables", "max_paths", "max_shortest", "max_longest", "min_paths", "min_shortest", "min_longest"]
+    try:
+        tree = dict(line.rstrip("\n").split("\t", 1) for line in open(path))
+        counts = [int(tree[key]) for key in ("enables", "max_paths", "min_paths")]
+        [float(tree[key]) for key in keys[2:4] + keys[5:]]
+    except (OSError, KeyError, ValueError) as error:
+        results.add(f"lib {corner}", "scan enable tree read", False, f"{path}: {error}")
+        return None
+    reached = counts[0] > 0 and counts[1] == counts[0] and counts[2] == counts[0]
+    results.add(f"lib {corner}", "scan enable tree reaches every SE", reached,
+                f"{counts[0]} SE pins, {counts[1]} and {counts[2]} paths")
+    return tree if reached else None
 
 
 # ----------------------------------------------------------------------------
@@ -761,6 +780,13 @@ def main():
         for name in ("m_axis_tvalid", "s_axis_tready"):
             if (name, "rise") in early:
                 print(f"{corner:7s}{name:18s}{early[(name, 'rise')]:8.1f} rise {early[(name, 'fall')]:8.1f} fall")
+
+    print("\nScan enable tree, scan_en pin to the SE pins, no derate (ps)")
+    for corner in CORNERS:
+        tree = read_scan_enable(results, arguments.work, corner)
+        if tree:
+            print(f"{corner:7s}{int(tree['enables']):6d} pins  shortest {float(tree['min_shortest']):7.1f}"
+                  f"  longest {float(tree['max_longest']):7.1f}")
 
     failed = results.failed()
     print(f"\n{len(results.rows) - len(failed)} of {len(results.rows)} items pass"
