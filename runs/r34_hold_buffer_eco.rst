@@ -158,12 +158,12 @@ router's first pass         9 min 45 s      19 min 42 s
 router's peak memory        40.7 GB         38.3 GB
 whole stage, peak memory    41.6 GB         39.2 GB
 whole stage, time           1,239 s         2,094 s
-written database            the same file, byte for byte
+written database            same file       same file
 ==========================  ==============  ==============
 
-Halving the threads saves 2.4 GB and doubles the router's time, so the
-memory is the router's whole-die state and not its workers'. The flow keeps
-12 threads.
+Both runs wrote the same database, byte for byte. Halving the threads saves
+2.4 GB and doubles the router's time, so the memory is the router's
+whole-die state and not its workers'. The flow keeps 12 threads.
 
 Not tried: the router's -no_pin_access option, and the rerouting branch for
 a net without an access point.
