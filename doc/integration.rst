@@ -181,11 +181,15 @@ output.
 +--------------------------------------+-----------------------------+--------------+-------------+
 | ``m_axis_tready``                    | capture controller to block | 300          | 508         |
 +--------------------------------------+-----------------------------+--------------+-------------+
-| ``rst_n``, ``scan_en``, ``scan_in``, | chip control                | 417          | 392         |
+| ``rst_n``, ``scan_in``,              | chip control                | 417          | 392         |
 | ``scan_out``                         |                             |              |             |
 +--------------------------------------+-----------------------------+--------------+-------------+
 
-In the shift mode every port has 2.0 ns outside the block.
+In the shift mode every port has 2.0 ns outside the block. That is the only
+budget of ``scan_en``, which the func mode holds at 0. The chip must bring it
+to the block's pin within that time, counted from the mean register arrival.
+Inside the block its tree takes 103.6 to 1,228.8 ps at SS and 49.4 to 683.9 ps
+at FF to the 16,464 SE pins (section 12).
 
 7.2 Liberty arcs
 ----------------
@@ -274,13 +278,14 @@ Item                  Value
 chains                16
 shift clock           ``clk`` at up to 200 MHz
 ``scan_en``           1 in shift, held at 0 in function
-port budget in shift  2.0 ns outside the block, each way
+port budget in shift  2.0 ns outside the block, each way, ``scan_en`` too
 capture               at speed in the func mode timing
 ====================  ========================================
 
 Only the modes func and shift are signed off. The Liberty views leave
-``scan_en`` free, so it and the scan ports have arcs. The chip sets it by
-case analysis in each mode, as the hand-off constraints do.
+``scan_en`` free, so it and the scan ports have arcs. The hand-off func
+constraints hold it at 0 by case analysis, and the shift constraints leave it
+free, so the chip times its scan-enable tree in the shift mode.
 
 10. Configuration source
 ========================

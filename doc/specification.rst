@@ -1183,13 +1183,19 @@ flip-flop. In the RTL the scan ports exist, ``scan_in`` is unused and
 inserted for sign-off. In shift mode ``scan_en`` is 1 and every clock gate is
 open. The SRAM macros are not part of the chains.
 
+The shift mode is signed off with ``scan_en`` free, so its tree from the pin
+to the SE pins of the scan flip-flops and the test enables of the clock gates
+is timed against the shift budget of section 11.1. The func mode holds it
+at 0.
+
 11. Timing budgets
 ==================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V,
 0 C), with 5% OCV, an uncertainty of 25 ps for setup and 8 ps for hold, and a
 10% derate on the typical-only SRAM views. No path has a multicycle or false
-path exception.
+path exception. The flow's own constraints give ``scan_en`` six functional
+cycles from an input delay of 2.0 ns, which equals its shift budget.
 
 11.1 Ports
 ----------
@@ -1212,11 +1218,18 @@ uncertainty.
 +--------------------------------------+-------+--------------+-------------+
 | ``m_axis_tready`` (in)               | func  | 300          | 508         |
 +--------------------------------------+-------+--------------+-------------+
-| ``rst_n``, ``scan_en``, ``scan_in``, | func  | 417          | 392         |
+| ``rst_n``, ``scan_in``,              | func  | 417          | 392         |
 | ``scan_out``                         |       |              |             |
 +--------------------------------------+-------+--------------+-------------+
 | every port                           | shift | 2,000        | 2,975       |
 +--------------------------------------+-------+--------------+-------------+
+
+``scan_en`` has the shift budget alone. The func constraints give it the delay
+of the last func row, as the specification's limits ask of every port, but
+they hold it at 0, so that delay times no path. Its routed tree reaches the
+16,464 SE pins (16,453 scan flip-flops and 11 clock gates) in 103.6 to 1,228.8
+ps at SS and 49.4 to 683.9 ps at FF, without derates (run r39), and the shift
+mode's sign-off gives it +1,468 ps of setup at SS and +10.1 ps of hold at FF.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` leave from a three-input AND of
 flip-flop outputs, and the stream inputs go straight to registers, so both

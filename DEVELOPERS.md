@@ -17,18 +17,19 @@ proceed side by side.
 
 `make flow-gds` runs the stages below. Each saves its database in `build/rupa/`
 and is redone only when the content of its inputs changes, as stamped in
-`build/rupa/STAGE.inputs` (the Makefile lists each stage's inputs).
+`build/rupa/STAGE.inputs` (the Makefile lists each stage's inputs, from
+synthesis to the final and GDS stages).
 
-| Stage | Target | Saves | Time (r22 on 8 threads; r24, r28, r30 to r36 on 12) | Peak memory |
+| Stage | Target | Saves | Time (r22 on 8 threads; r24, r28, r30 to r36 on 12; r39 on 12 on a machine about 2.3 times slower) | Peak memory |
 |---|---|---|---|---|
-| synthesis | `flow-synth` | synth.v, synth.odb | 3.6 to 10 min (r24: 9.1; r27 and r28, across the hierarchy: 3.6 and 4.3) | 1.2 GB |
-| floorplan | `flow-floorplan` | floorplan.odb | 1.8 to 6 min (r24: 3.1; r27: 1.8; r28: 2.0) | 1.3 GB |
-| placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24), 16 (r28) | 2.5 GB |
-| clock tree | `flow-cts` | cts.odb | 10 to 30 min (r24: 28; r28: 10; r31: 18.6 and r32: 15.8 and r33: 15.9 with the SRAM buffers' flavour step; r35: 19.5 beside a sign-off run; r36: 20.1 beside r37's tree) | 2.8 GB |
-| global route | `flow-grt` | grt.odb | 12 to 43 min (r24: 43; r28: 12; r31: 13.6; r32: 10.9; r33: 11.2 with the long-wire repeaters; r35: 14.8 beside a sign-off run; r36: 14.6 beside r37's global route) | 4.2 GB |
-| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes); 38 to 43 min on 12 (r28, r29, r30: no marker after 7 passes), 61 min (r31: 7 passes, machine shared), 39 min (r32: 7 passes), 39 min (r33: 5 passes), 45 min (r35: 5 passes), 39 min (r36: 5 passes) | 37.3 to 40.4 GB |
-| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps of data cells and clock buffers, no router: 5 min on r24, 2.4 min on r28, 3.6 min on r30, 4.6 min on r31, 3.2 min on r32, 3.5 min on r33, 3.2 min on r35, 4.1 min on r36 (12 threads), 25 min on r22's database (4 threads) | 4.0 GB |
-| ECO hold buffers | `flow-eco-buffer` | eco_buffer.odb | extraction and timing; only where the swaps left a hold path under 8 ps: hold buffers, then the changed nets alone through the incremental global route and the detailed router. With nothing under the target: 2.1 min on r33's database, which it writes back byte for byte; with one buffer: 20.6 min on r31's (r34), 10 of them in the router's whole-die pass; with 52 buffers at a 12 ps target on r36's (r38): 19 markers left after two router runs, 57 min, and the stage stops (FLW-0944) | 3.0 GB; 40 to 42 GB when the router runs, so nothing else may run beside it |
+| synthesis | `flow-synth` | synth.v, synth.odb | 3.6 to 10 min (r24: 9.1; r27 and r28, across the hierarchy: 3.6 and 4.3; r39: 10.6) | 1.2 GB |
+| floorplan | `flow-floorplan` | floorplan.odb | 1.8 to 6 min (r24: 3.1; r27: 1.8; r28: 2.0; r39: 4.6) | 1.3 GB |
+| placement | `flow-place` | placed.odb | 32 to 47 min on 8 threads, 33 on 12 (r24), 16 (r28), 38 (r39) | 2.5 GB |
+| clock tree | `flow-cts` | cts.odb | 10 to 30 min (r24: 28; r28: 10; r31: 18.6 and r32: 15.8 and r33: 15.9 with the SRAM buffers' flavour step; r35: 19.5 beside a sign-off run; r36: 20.1 beside r37's tree; r39: 39.4) | 2.8 GB |
+| global route | `flow-grt` | grt.odb | 12 to 43 min (r24: 43; r28: 12; r31: 13.6; r32: 10.9; r33: 11.2 with the long-wire repeaters; r35: 14.8 beside a sign-off run; r36: 14.6 beside r37's global route; r39: 33.6) | 4.2 GB |
+| detailed route | `flow-route` | route.odb | 2.2 to 2.6 h on 8 threads; 1.65 h on 12 (r24: no marker after 5 passes); 38 to 43 min on 12 (r28, r29, r30: no marker after 7 passes), 61 min (r31: 7 passes, machine shared), 39 min (r32: 7 passes), 39 min (r33: 5 passes), 45 min (r35: 5 passes), 39 min (r36: 5 passes), 98 min (r39: 7 passes) | 37.3 to 40.4 GB |
+| ECO repair | `flow-eco` | eco.odb | extraction, then threshold-voltage swaps of data cells and clock buffers, no router: 5 min on r24, 2.4 min on r28, 3.6 min on r30, 4.6 min on r31, 3.2 min on r32, 3.5 min on r33, 3.2 min on r35, 4.1 min on r36, 8.7 min on r39 (12 threads), 25 min on r22's database (4 threads) | 4.0 GB |
+| ECO hold buffers | `flow-eco-buffer` | eco_buffer.odb | extraction and timing; only where the swaps left a hold path under 8 ps: hold buffers, then the changed nets alone through the incremental global route and the detailed router. With nothing under the target: 2.1 min on r33's database, 6.8 min on r39's, which it writes back byte for byte; with one buffer: 20.6 min on r31's (r34), 10 of them in the router's whole-die pass; with 52 buffers at a 12 ps target on r36's (r38): 19 markers left after two router runs, 57 min, and the stage stops (FLW-0944) | 3.0 GB; 40 to 42 GB when the router runs, so nothing else may run beside it |
 | final views | `flow-final` | final.odb, .v, .spef, .sdc | 1.5 min | 1.1 GB |
 | GDS | `flow-gds` | final.gds | 0.5 min | |
 
