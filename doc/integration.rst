@@ -18,10 +18,9 @@ The block is a flat ASAP7 hard macro with one clock, one synchronous reset
 and 16 scan chains. It has no other clock domain and no asynchronous input.
 
 Figures that a run measured are collected in section 12, each with the run
-that measured it. The hand-off views of section 11 come from the released
-run, r36, which ran the flow, sign-off at the release bars (SIGNOFF PASS)
-and the views from one commit, and repeated the figures of runs r33 and
-r35.
+that measured it. The hand-off views of section 11 come from run r39,
+whose whole sign-off run passed (SIGNOFF PASS) and whose views pass their
+check. The release bars have not yet run on r39's database.
 
 2. Outline
 ==========
@@ -206,30 +205,30 @@ section 12 gives their largest difference from the routed timing.
 7.3 Worked example
 ------------------
 
-The example takes ``m_axis_tvalid`` at SS with the r33 figures of section
+The example takes ``m_axis_tvalid`` at SS with the r39 figures of section
 12. Let the chip's tree bring the edge to the block's clk pin at time 0 and to
 the capture controller's registers one insertion delay later, as section 6
 requires. Then the following holds.
 
-1. The block's registers are clocked at the mean arrival, 390.3 ps.
-2. The Liberty arc at the 5 fF load gives the output at 666.0 ps, which is
-   666.0 - 390.3 = 275.7 ps after the mean arrival. That is inside the
+1. The block's registers are clocked at the mean arrival, 392.0 ps.
+2. The Liberty arc at the 5 fF load gives the output at 741.6 ps, which is
+   741.6 - 392.0 = 349.6 ps after the mean arrival. That is inside the
    block's budget of 508 ps.
-3. The capture controller's next edge comes at 390.3 + 833.3 = 1,223.6 ps.
-   Less the 25 ps uncertainty, the chip has 1,223.6 - 25 - 666.0 = 532.6 ps
+3. The capture controller's next edge comes at 392.0 + 833.3 = 1,225.3 ps.
+   Less the 25 ps uncertainty, the chip has 1,225.3 - 25 - 741.6 = 458.7 ps
    for its wire and its register's setup, against the 300 ps that the budget
    guarantees.
 
 An input follows the same rule. At SS the setup arc of ``s_axis_tvalid``
-(rising) is -123.4 ps, so data may reach the pin up to 123.4 ps after the
-clk pin's capturing edge, at 833.3 + 123.4 = 956.7 ps. The resampler
-launches at the mean arrival, 390.3 ps, so the budget of 330 ps brings the
-data at 720.3 ps, and 956.7 - 720.3 - 25 = 211.4 ps remain. Its hold arc
-(rising) of 194.8 ps asks that the data stay until 194.8 ps after the pin's
-edge. The resampler's next data can leave no earlier than 390.3 ps with the
-minimum delay of 0, so 390.3 - 194.8 - 8 = 187.5 ps remain at SS. At FF,
-the corner that decides hold, the same sum gives 249.1 - 140.2 - 8 =
-100.9 ps.
+(rising) is -149.5 ps, so data may reach the pin up to 149.5 ps after the
+clk pin's capturing edge, at 833.3 + 149.5 = 982.8 ps. The resampler
+launches at the mean arrival, 392.0 ps, so the budget of 330 ps brings the
+data at 722.0 ps, and 982.8 - 722.0 - 25 = 235.8 ps remain. Its hold arc
+(rising) of 230.0 ps asks that the data stay until 230.0 ps after the pin's
+edge. The resampler's next data can leave no earlier than 392.0 ps with the
+minimum delay of 0, so 392.0 - 230.0 - 8 = 154.0 ps remain at SS. At FF,
+the corner that decides hold, the same sum gives 245.8 - 158.2 - 8 =
+79.6 ps.
 
 8. Reset
 ========
@@ -363,69 +362,68 @@ max and min RC, because there is none.
 12. Measured figures
 ====================
 
-The figures below were measured on run r33. The timing figures come from
-``make views`` on r33's final database with sign-off's extraction, the others
-from r33's sign-off run and the project's own checks. Run r35, whose views
-are the released ones, repeated r33: its final netlist and extraction equal
-r33's, every item of its sign-off reads as r33's, and its views equal r33's
-but for the date stamps of the GDS and SPEF files, so each figure below is
-r35's too. Run r36, on a replaced machine, built the released views from one
-commit; every figure that its stages, sign-off, own checks and view check
-print equals r33's and r35's, the view check's insertion delays and
-clock-to-output agreement among them (runs/r36_release_run.rst).
+The figures below were measured on run r39. The timing figures come from
+``make views`` on r39's final database with sign-off's extraction, the others
+from r39's whole sign-off run (``make record``) and the project's own checks
+(runs/r39_full_run.rst). Their table follows.
 
-+-------------------------------------------+--------+----------------------------------------+-----+
-| Figure                                    | Corner | Value                                  | Run |
-+===========================================+========+========================================+=====+
-| sign-off verdict                          |        | SIGNOFF PASS (28 groups pass; r35 at   | r33 |
-|                                           |        | the release bars: 29, record included) |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| worst setup slack, func                   | SS     | +39.3 ps                               | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| worst hold slack, func and shift          | FF     | +8.1 ps (SS +22.8 ps, TT +13.7 ps)     | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay, clk pin to registers     | SS     | 390.3 ps                               | r33 |
-| (mean)                                    |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | TT     | 300.3 ps                               | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| insertion delay                           | FF     | 249.1 ps                               | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| added by the modelled BUFx2 driver on clk | SS, FF | 27.7 ps, 11.0 ps                       | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| port registers about the mean             | SS     | s_axis -18.3 ps, m_axis +11.0 ps       | r33 |
-|                                           |        | (sign-off's port_skew passes)          |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| SRAM leads over their registers           | SS     | 48.7 to 108.2 ps (planned 30 to 120)   | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF | 666.0 ps, 385.1 ps                     | r33 |
-| Liberty at 5 fF                           |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``m_axis_tvalid`` early clock-to-output,  | SS, FF | 617.0 ps, 361.9 ps                     | r33 |
-| rise, 5 fF, routed timing                 |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tready`` clock-to-output, rise,  | SS, FF | 768.9 ps, 448.3 ps                     | r33 |
-| Liberty at 5 fF                           |        |                                        |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` setup, rise             | SS     | -123.4 ps                              | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tvalid`` hold, rise              | SS, FF | 194.8 ps, 140.2 ps                     | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| ``s_axis_tdata[0]`` hold, rise            | SS, FF | 237.0 ps, 162.8 ps                     | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| largest difference of a Liberty output    | SS     | 14.9 ps above it on                    | r33 |
-| table from the routed timing at 5 fF      |        | ``m_axis_tdata[45]``, within the       |     |
-|                                           |        | check's 15 ps; scan outputs within 30  |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| power on the workload                     | TT     | 92.6 mW (clock network 20.8, macros    | r33 |
-|                                           |        | 37.8 from the SRAM estimates, leakage  |     |
-|                                           |        | 1.4)                                   |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| static IR drop inside the block           | TT     | VDD 1.16% (8.1 mV), VSS 0.81%          | r33 |
-|                                           |        | (5.7 mV)                               |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| left to the chip of an overall 3%         | TT     | VDD 1.84% (12.9 mV), VSS 2.19%         | r33 |
-|                                           |        | (15.3 mV)                              |     |
-+-------------------------------------------+--------+----------------------------------------+-----+
-| flip-flops per scan chain                 |        | 1,028 to 1,029                         | r33 |
-+-------------------------------------------+--------+----------------------------------------+-----+
++-------------------------------------------+------------+----------------------------------------+-----+
+| Figure                                    | Corner     | Value                                  | Run |
++===========================================+============+========================================+=====+
+| sign-off verdict                          |            | SIGNOFF PASS, 28 groups pass (record   | r39 |
+|                                           |            | not judged in a --record run)          |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| worst setup slack, func                   | SS         | +24.1 ps                               | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| worst hold slack, func and shift          | FF         | +8.0 ps (SS +30.4 ps, TT +17.1 ps)     | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| insertion delay, clk pin to registers     | SS         | 392.0 ps                               | r39 |
+| (mean)                                    |            |                                        |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| insertion delay                           | TT         | 298.8 ps                               | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| insertion delay                           | FF         | 245.8 ps                               | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| added by the modelled BUFx2 driver on clk | SS, FF     | 22.1 ps, 9.0 ps                        | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| port registers about the mean             | SS         | s_axis -9.7 ps, m_axis +4.1 ps         | r39 |
+|                                           |            | (sign-off's port_skew passes)          |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| SRAM leads over their registers           | SS         | 38.8 to 96.3 ps (planned 30 to 120)    | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``m_axis_tvalid`` clock-to-output, rise,  | SS, FF     | 741.6 ps, 422.1 ps                     | r39 |
+| Liberty at 5 fF                           |            |                                        |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``m_axis_tvalid`` early clock-to-output,  | SS, FF     | 641.1 ps, 365.7 ps                     | r39 |
+| rise, 5 fF, routed timing                 |            |                                        |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``s_axis_tready`` clock-to-output, rise,  | SS, FF     | 720.7 ps, 445.2 ps                     | r39 |
+| Liberty at 5 fF                           |            |                                        |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``s_axis_tvalid`` setup, rise             | SS         | -149.5 ps                              | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``s_axis_tvalid`` hold, rise              | SS, FF     | 230.0 ps, 158.2 ps                     | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``s_axis_tdata[0]`` hold, rise            | SS, FF     | 219.2 ps, 142.2 ps                     | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| largest difference of a Liberty output    | SS         | 15.5 ps above it on ``scan_out[8]``,   | r39 |
+| table from the routed timing at 5 fF      |            | within the scan outputs' 30 ps; 11.2   |     |
+|                                           |            | ps on ``s_axis_tready``, within the    |     |
+|                                           |            | check's 15 ps                          |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``scan_en`` to the 16,464 SE pins, no     | SS, TT, FF | 103.6 to 1,228.8 ps, 69.1 to 875.7 ps, | r39 |
+| derate                                    |            | 49.4 to 683.9 ps                       |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| ``scan_en`` slack in the shift mode       | SS, FF     | setup +1,468 ps, hold +10.1 ps         | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| power on the workload                     | TT         | 92.2 mW (clock network 20.6, macros    | r39 |
+|                                           |            | 37.8 from the SRAM estimates, leakage  |     |
+|                                           |            | 1.4)                                   |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| static IR drop inside the block           | TT         | VDD 1.28% (8.9 mV), VSS 1.14% (8.0 mV) | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+
+| left to the chip of an overall 3%         | TT         | VDD 1.72% (12.1 mV), VSS 1.86% (13.0   | r39 |
+|                                           |            | mV)                                    |     |
++-------------------------------------------+------------+----------------------------------------+-----+
+| flip-flops per scan chain                 |            | 1,028 to 1,029                         | r39 |
++-------------------------------------------+------------+----------------------------------------+-----+

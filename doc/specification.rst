@@ -1041,7 +1041,8 @@ range and the flavour step at the tree, r31's and r32's routed leads moved by -1
 to +14.3 ps from the tree's estimate and lay within 44.9 to 106.0 ps after
 the ECO stage, which moved one of them (u_grid.u_bank0, 116.0 to 106.0
 ps). r33, with the same tree, lay within 48.7 to 108.2 ps after the ECO
-stage, which moved the same macro (118.2 to 108.2 ps).
+stage, which moved the same macro (118.2 to 108.2 ps). r39, the current
+layout, lies within 38.8 to 96.3 ps, and its ECO stage moved none.
 
 Each macro takes its clock through a buffer of its own at its clock pin,
 fed by a second buffer that stands beside the driver of its tap, so that the

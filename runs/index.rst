@@ -44,6 +44,7 @@ r35  release run, buffer step  GDS           +39.3     0         +8.1       0   
 r36  one commit, new machine   GDS           +39.3     0         +8.1       0         0    15,508
 r37  tree hold margin 10 ps    GDS, partial  +35.6     0         +8.0       0         0    15,260
 r38  buffer step at 12 ps      ECO, stopped  +39.3     0         +7.98      n/a       19   n/a
+r39  grid, ingress, scan_en    GDS           +24.1     0         +8.0       0         0    15,459
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -114,3 +115,8 @@ database, first with 10ef204's step (52 buffers, 19 router markers, the
 database written with them; WNS, hold and DRC are that step's report),
 then with 1fdf122's, which freed the 13 nets named in the markers and
 routed again, left the same 19 and stopped; runs/r38_buffer_step_12ps.rst.
+r39 ran the flow from an empty build folder with the grid readout and live
+N = 0 fixes, scan_en timed in the shift mode and the final stages stamped,
+then one whole sign-off run with ``--record``; its columns are read as r29's
+(setup at SS and hold at FF from that run, the router's count, the final
+database's standard-cell area); runs/r39_full_run.rst.
