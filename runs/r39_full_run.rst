@@ -122,9 +122,8 @@ physical, floorplan_routed and network_route pass, 5 of 5 (SLVT 1.4%,
 utilization 45.8% over the L, SRAM leads 38.8 to 96.3 ps, longest network
 net 184.1 um).
 
-``make views`` on r39's database and sign-off's parasitics, run with its
-folders pointed at r39's build from a checkout whose view scripts equal
-46b8ef3's: 71 of 71 check items pass. The scan-enable tree reaches the 16,464 SE pins (16,453 scan
+``make views -o build/rupa/final.gds`` at 46b8ef3 on r39's database and
+sign-off's parasitics: 71 of 71 check items pass. The scan-enable tree reaches the 16,464 SE pins (16,453 scan
 flip-flops and 11 clock gates) in 103.6 to 1,228.8 ps at SS, 69.1 to
 875.7 ps at TT and 49.4 to 683.9 ps at FF, without derates. The Liberty's
 clock-to-output lies within 15.5 ps of the timing report at SS
