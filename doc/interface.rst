@@ -141,8 +141,11 @@ is low, outside reset and the post-reset clear, is lost. The block never sees
 it, whether sample or configuration word, and counts it once in
 ``dropped_samples``. A refused beat counts as lost when the LIVE of the
 acquisition copy (specification, section 5.3) is 1 in the cycle in which the
-beat is refused. A live source at one sample per 3.75 cycles never finds
-all symbol buffers busy (Concretion-RUPA specification, section 5.8) and
+beat is refused. The copy takes a written LIVE once the word has passed its
+wait in the table above, so whether a beat refused in the 16 cycles after
+the word that changes LIVE is taken counts as lost is free. A live source
+at one sample per 3.75 cycles never finds all symbol buffers busy
+(Concretion-RUPA specification, section 5.8) and
 never reaches the holds of the acquisition pipeline, so for such a source
 ``s_axis_tready`` is low only in reset and the clear. The other live cases
 reject or drop the burst instead of waiting, as listed in section 6.4.
@@ -230,7 +233,8 @@ goes to bin ``min(i / BIN_SYMBOLS, BINS - 1)``.
 3.3 When settings take effect
 -----------------------------
 
-A register write changes the written register as soon as its word is taken.
+A register write changes the written register once its word has passed its
+wait (section 2.2).
 The block then works from two copies.
 
 * The acquisition copy follows the written registers in every cycle in which

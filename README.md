@@ -85,7 +85,7 @@ Closed:
   of the network's engine and fill writes. Coverage and mutants pass in
   `signoff`, and CI runs both.
 * Constraints by mode. scan_en is held at 0 in func and left free in shift,
-  so its tree to the 16,456 SE pins of the scan flip-flops and clock gates
+  so its tree to the 16,464 SE pins of the scan flip-flops and clock gates
   is signed off against the shift budget of 2.0 ns outside the block; the
   flow builds it to the same budget (six functional cycles from a 2.0 ns
   input delay).
@@ -116,8 +116,11 @@ Closed:
 * Reproduction: r32, r35 and r36 each rebuilt an earlier run's figures
   exactly from one commit; r36 lists the SHA-256 of its databases. r39 is a
   new layout and has not been repeated.
-* Hand-off views: `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked on r39, with the scan-enable tree's delays
-  (flow/views.tcl) and the shift constraints leaving scan_en free.
+* Hand-off views: `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked on r39. The views hold the GDS, the abstract LEF, a
+  Liberty model for each of SS, TT and FF, the netlist and its port list, SPEF
+  for SS and FF and the func and shift constraints, which leave scan_en free;
+  the scan-enable tree's delays at each corner go to the views' work folder
+  (flow/views.tcl).
 * The project's own checks: four-state reset simulation (in CI), scan shift
   simulation of the final netlist, SLVT share, utilization over the L, clock
   arrival at ports and macros, floorplan and scan check, routed length of the
