@@ -19,8 +19,8 @@ and 16 scan chains. It has no other clock domain and no asynchronous input.
 
 Figures that a run measured are collected in section 12, each with the run
 that measured it. The hand-off views of section 11 come from run r39,
-whose whole sign-off run passed (SIGNOFF PASS) and whose views pass their
-check. The release bars have not yet run on r39's database.
+whose whole sign-off run passed (SIGNOFF PASS), also at the release bars,
+and whose views pass their check.
 
 2. Outline
 ==========

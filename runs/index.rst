@@ -117,6 +117,8 @@ then with 1fdf122's, which freed the 13 nets named in the markers and
 routed again, left the same 19 and stopped; runs/r38_buffer_step_12ps.rst.
 r39 ran the flow from an empty build folder with the grid readout and live
 N = 0 fixes, scan_en timed in the shift mode and the final stages stamped,
-then one whole sign-off run with ``--record``; its columns are read as r29's
-(setup at SS and hold at FF from that run, the router's count, the final
-database's standard-cell area); runs/r39_full_run.rst.
+then one whole sign-off run with ``--record`` and, on the same database at
+ab70bf4, ``make signoff`` at the release bars with the same figures; its
+columns are read as r29's (setup at SS and hold at FF from that run, the
+router's count, the final database's standard-cell area);
+runs/r39_full_run.rst.

@@ -130,9 +130,30 @@ clock-to-output lies within 15.5 ps of the timing report at SS
 (scan_out[8], against 30 ps for scan outputs), and the insertion delay
 within 0.3 ps of sign-off's (414.1 against 414.4 ps at SS).
 
+Release run
+-----------
+
+``make signoff`` at ab70bf4 in r39's worktree, on the same build folder.
+No stage input had changed, so no stage was redone; sign-off ran with
+``--release -j 10`` beside another flow run on the machine, 3,641 s from
+the start to its last group (rtl), with signoff 1.6d as before::
+
+    SIGNOFF PASS rupa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record group passed 18 of 18 items: every one of the 16 main figures
+equals the record that the ``--record`` run wrote (setup +24.11 ps, hold
++8.045 ps, power 92.195 mW; cell area printed as 15,459 um2 against
+15,458 recorded), within the 2% bar. The own checks passed 5 of 5 again.
+
+The worst setup path at SS in this run's report,
+u_ingress/u_nco/stage1_address[3] into stage2_c_negative[2], takes 759.1
+ps from clock pin to D; 102.9 ps of that lie in two BUFx16f repeaters in
+series (wire23653, wire23652) on the NCO table's address, and the skew
+left after the common path's pessimism is removed is 0.2 ps. The records
+of r33 to r36 hold no report of their worst paths, so the 15 ps between
+r36's +39.3 ps and r39's +24.1 ps was not traced further.
+
 Not run
 -------
 
-``make signoff``, the release bars, which compare the main figures with
-the record that this run wrote, did not run on r39 in the session's time.
 r39 has not been repeated from a clean checkout.

@@ -10,17 +10,17 @@ one clock of 1.2 GHz and ten SRAM macros.
 
 ![Overview of r39's routed database: the ten SRAM macros, the units' cells in colour and the notched northeast quarter, with wires and the M8/M9 supply grid hidden (scripts/layout_image.tcl, MODE=overview, WIDTH=900)](runs/images/r39_overview.png)
 
-**Status: SIGNOFF PASS in one whole sign-off run of r39, with every one of
-the project's own checks passing; the run at the release bars is still
-open.** r39 built the block from synthesis
-to GDS with the RTL, constraints and flow of commit 5b406f7, and ran
-`make record` (one whole sign-off run with `--record`), the own checks and
-`make views` at commit 46b8ef3, whose later changes touch only the bench,
-the model, the documents and the view scripts (runs/r39_full_run.rst). Its
-verdict is `SIGNOFF PASS rupa: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. The project's own checks pass 5 of 5. The
-release bars (`make signoff`, which runs sign-off with `--release` against
-the record that r39 wrote) have not been run on r39's database.
+**Status: SIGNOFF PASS at the release bars on r39, with every one of the
+project's own checks passing.** r39 built the block from synthesis to GDS
+with the RTL, constraints and flow of commit 5b406f7, and ran `make record`
+(one whole sign-off run with `--record`), the own checks and `make views`
+at commit 46b8ef3, whose later changes touch only the bench, the model, the
+documents and the view scripts (runs/r39_full_run.rst). `make signoff` then
+ran on the same database at ab70bf4, with the same stage inputs, so no stage
+was redone: sign-off with `--release` gave `SIGNOFF PASS rupa: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults`, its record group
+found all 16 main figures within 2% of runs/signoff.csv, and the project's
+own checks passed 5 of 5.
 
 r39 carries four changes from r36, the earlier signed-off layout: a grid
 readout that starts while the previous one still clears row 148 now waits
@@ -32,8 +32,8 @@ final and GDS stages are redone when their own inputs change.
 
 Each figure names the run that made it; runs/index.rst lists the runs and
 runs/ holds a record of each, with its commit. The figures are r39's (flow at
-5b406f7; sign-off, own checks and views at 46b8ef3, with the same stage
-inputs). Figures of earlier runs stand in runs/ and no longer describe the
+5b406f7; sign-off with `--record`, own checks and views at 46b8ef3; the
+release run at ab70bf4, with the same stage inputs, gave the same figures). Figures of earlier runs stand in runs/ and no longer describe the
 block.
 
 | Target | Specification | Measured | Run |
@@ -63,7 +63,7 @@ block.
 | DRC and LVS | no marker, LVS clean | drc passes (3 of 3, 258 rules; the GDS holds every wire, via, pin and cell of the database); lvs passes (7 of 7) | r39 signoff |
 | rtl | every register paired with the RTL | rtl's seven items pass; 69 of 16,748 registers' next states rest on 64 random runs of 20,000 cycles instead of a proof | r39 signoff |
 | Hand-off views | checked against each other and sign-off | `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked | r39 views |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS rupa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; the release bars not yet run | r39 signoff |
+| Sign-off | SIGNOFF PASS | `--record` run: `SIGNOFF PASS rupa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`; release run (`make signoff`): `SIGNOFF PASS rupa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, record 18 of 18 | r39 signoff, r39 release |
 
 ## What is closed and what is open
 
@@ -129,13 +129,15 @@ Closed:
 Open (nothing stands in signoff/pending; the weaknesses below are listed
 as found):
 
-* The release bars have not run on r39: `make signoff` compares the main
-  figures with runs/signoff.csv, which r39's `--record` run wrote, and was
-  not run in the time left. r39's sign-off ran every group but record,
-  which a `--record` run does not judge.
-* Setup at SS is +24.1 ps on r39 against +39.3 ps on r33 to r36; the worst
-  path is u_ingress/u_nco/stage1_address[3] into stage2_c_negative[2]. Where
-  the margin went between the two layouts was not traced.
+* r39 has not been repeated from a clean checkout, so its figures rest on
+  one flow run.
+* Setup at SS is +24.1 ps on r39 against +39.3 ps on r33 to r36. r39's
+  worst path, u_ingress/u_nco/stage1_address[3] into stage2_c_negative[2],
+  takes 759.1 ps from clock pin to D, 102.9 ps of it in two BUFx16f
+  repeaters in series on the NCO table's address, with 0.2 ps of skew once
+  the common path's pessimism is removed (release run's report at SS). r33
+  to r36 kept no report of their worst paths, so where the 15 ps went
+  between the layouts was not traced.
 * The timer's cached worst setup slack goes stale between the ECO stage's
   swaps (r31's database: -1,839 ps after the first clock buffer swap, where
   report_checks gave +30.22 ps). The stage's guards count from the
@@ -196,9 +198,9 @@ as found):
 ### 1.6
 
 Release 1.6 is the commit that carries this section. Its figures are r39's:
-the flow at 5b406f7 from an empty build folder, and one whole sign-off run
-with `--record`, the own checks and the views at 46b8ef3, whose stage
-inputs are 5b406f7's.
+the flow at 5b406f7 from an empty build folder, one whole sign-off run
+with `--record`, the own checks and the views at 46b8ef3, and `make
+signoff` at ab70bf4, whose stage inputs are 5b406f7's.
 
 * Contents: the grid readout that waits for the previous clear, the live
   burst with N = 0 that is never late, scan_en timed in the shift mode, the
@@ -206,11 +208,10 @@ inputs are 5b406f7's.
   delays in the views, twelve bench runs that include the cases of both RTL
   faults, and the interface and specification amended where a reader had to
   guess.
-* Sign-off verdict: `SIGNOFF PASS rupa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+* Sign-off verdict at the release bars: `SIGNOFF PASS rupa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the record group 18 of 18 (the `--record` run before it: 28 passed, record not applicable).
 * Own checks: 5 of 5 pass.
 * Views: `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked.
-* Open items: none in signoff/pending; the release bars not yet run on r39;
-  the weaknesses listed above.
+* Open items: none in signoff/pending; the weaknesses listed above.
 
 ### Earlier releases
 
