@@ -64,10 +64,13 @@ signoff_partial() {
 # ----------------------------------------------------------------------------
 # Flow through placement, beside the model and bench checks
 # ----------------------------------------------------------------------------
-# Placement here is not timing-driven, which saves most of its time. Its own
-# build folder keeps it apart from the implementation runs.
+# Placement here is not timing-driven and skips the resizer's design repair
+# (scripts/ci_resize.tcl), which saves most of its time. Its own build folder
+# keeps it apart from the implementation runs. A variable given on make's
+# command line reaches the flow's own make and overrides flow/config.mk.
 placed=$PWD/build/ci_flow/placed.odb
-start_background place make flow-place RUPA_CI=1 RUPA_BUILD=$PWD/build/ci_flow
+start_background place make flow-place RUPA_CI=1 RUPA_BUILD=$PWD/build/ci_flow \
+    PRE_RESIZE_TCL=$PWD/scripts/ci_resize.tcl
 
 # ----------------------------------------------------------------------------
 # Model, vectors and bench

@@ -229,7 +229,7 @@ Icarus Verilog and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks (`.ci/run` calls it): model self-test, vectors current, `signoff --only lock,design,bench,coverage,mutants`, zero-start and four-state simulations, and beside them the flow through placement without timing-driven iterations, then early sign-off and the floorplan and scan check on that database |
+| `make test` | the landing checks (`.ci/run` calls it): model self-test, vectors current, `signoff --only lock,design,bench,coverage,mutants`, zero-start and four-state simulations, and beside them the flow through placement without timing-driven iterations or design repair, then early sign-off and the floorplan and scan check on that database |
 | `make model` | the model's self-test |
 | `make vectors` | regenerates tests/cases from the model |
 | `make bench` | the testbench outside `signoff`, every run |
