@@ -69,7 +69,7 @@ no overflow and timing nearly met.
 
 | Command | Use |
 |---|---|
-| `make test` | what CI runs, 16 to 20 minutes on a quiet machine (068c7bc from a clean clone with an empty home folder: 20 min 9 s, 8 of 8 steps; cd44373: 19 min 51 s; 25 to 28 beside a full, sign-off or ECO run) |
+| `make test` | what CI runs, 16 to 20 minutes on a quiet machine of the earlier kind (068c7bc from a clean clone with an empty home folder: 20 min 9 s, 8 of 8 steps; cd44373: 19 min 51 s; 25 to 28 beside a full, sign-off or ECO run). On the present machine, about 2.3 times slower, beside a full run's routing: d0795fe 45 min 18 s, a0d1eb9 28 min 24 s, once the landing placement skipped design repair; its placement step (synthesis, floorplan, placement) is the longest, 1,553 s |
 | `make signoff` | every stage, `signoff run signoff/rupa.toml --release` and the project's own checks; the release bars fail any open item, so a run with a pending row ends in failure, and compare the main figures with the committed record (runs/signoff.csv, within 2%) |
 | `signoff run signoff/rupa.toml --only GROUP --out DIR` | one group while working; each run empties its folder, so give it its own |
 | `make record` | a whole sign-off run with `--record`, which renews runs/signoff.csv, to be committed; the tool refuses `--record` together with `--release` |
