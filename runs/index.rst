@@ -45,6 +45,7 @@ r36  one commit, new machine   GDS           +39.3     0         +8.1       0   
 r37  tree hold margin 10 ps    GDS, partial  +35.6     0         +8.0       0         0    15,260
 r38  buffer step at 12 ps      ECO, stopped  +39.3     0         +7.98      n/a       19   n/a
 r39  grid, ingress, scan_en    GDS           +24.1     0         +8.0       0         0    15,459
+r40  r39 from a clean clone     GDS           +24.1     0         +8.0       0         0    15,459
 ===  ==========================  ============  ========  ========  =========  ========  ===  ==========
 
 The TNS of r02 counts functional endpoints only. Its scan-enable endpoints
@@ -122,3 +123,8 @@ ab70bf4, ``make signoff`` at the release bars with the same figures; its
 columns are read as r29's (setup at SS and hold at FF from that run, the
 router's count, the final database's standard-cell area);
 runs/r39_full_run.rst.
+r40 ran ``make flow-gds`` and ``make signoff`` from a clean clone with an
+empty build folder at r39's stage inputs; every stage's log, the final
+DEF, netlist and constraints and the GDS's contents equal r39's, and its
+release run's figures equal r39's; its columns are read as r39's;
+runs/r40_repeat_run.rst.

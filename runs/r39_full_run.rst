@@ -153,7 +153,9 @@ left after the common path's pessimism is removed is 0.2 ps. The records
 of r33 to r36 hold no report of their worst paths, so the 15 ps between
 r36's +39.3 ps and r39's +24.1 ps was not traced further.
 
-Not run
--------
+Repeat
+------
 
-r39 has not been repeated from a clean checkout.
+r40 rebuilt r39 from a clean clone with an empty build folder: equal logs,
+DEF, netlist and GDS contents, and its release run gave the same figures;
+runs/r40_repeat_run.rst.

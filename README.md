@@ -20,7 +20,8 @@ ran on the same database at ab70bf4, with the same stage inputs, so no stage
 was redone: sign-off with `--release` gave `SIGNOFF PASS rupa: 29 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults`, its record group
 found all 16 main figures within 2% of runs/signoff.csv, and the project's
-own checks passed 5 of 5.
+own checks passed 5 of 5. r40 rebuilt the same layout from a clean clone
+and gave the same verdict and figures (runs/r40_repeat_run.rst).
 
 r39 carries four changes from r36, the earlier signed-off layout: a grid
 readout that starts while the previous one still clears row 148 now waits
@@ -113,9 +114,16 @@ Closed:
 * Routing: no router marker after 7 passes in 87 minutes on 12 threads
   (r39); a full run from an empty build folder took 4.0 hours to GDS on
   this machine, about 2.3 times r36's 1.7 hours on the machine before.
-* Reproduction: r32, r35 and r36 each rebuilt an earlier run's figures
-  exactly from one commit; r36 lists the SHA-256 of its databases. r39 is a
-  new layout and has not been repeated.
+* Reproduction: r40 rebuilt r39 from a clean clone with an empty build
+  folder (flow at e5e2191, `make signoff` at 6f4d2d5, stage inputs those of
+  5b406f7): every stage's log equals r39's but for names and times; the
+  floorplan, placed and tree databases, the final netlist and constraints
+  and the final DEF with every wire are byte for byte equal, strmcmp finds
+  the GDS files equal (they differ only in their dates), and its release
+  run gave `SIGNOFF PASS rupa: 29 passed` with 89 of 90 report figures
+  equal (the 90th is a run time), own checks 5 of 5. The later databases'
+  binary files differ in bytes that no reading of them shows; that was not
+  traced. r32, r35 and r36 rebuilt earlier runs the same way.
 * Hand-off views: `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked on r39. The views hold the GDS, the abstract LEF, a
   Liberty model for each of SS, TT and FF, the netlist and its port list, SPEF
   for SS and FF and the func and shift constraints, which leave scan_en free;
@@ -129,8 +137,6 @@ Closed:
 Open (nothing stands in signoff/pending; the weaknesses below are listed
 as found):
 
-* r39 has not been repeated from a clean checkout, so its figures rest on
-  one flow run.
 * Setup at SS is +24.1 ps on r39 against +39.3 ps on r33 to r36. r39's
   worst path, u_ingress/u_nco/stage1_address[3] into stage2_c_negative[2],
   takes 759.1 ps from clock pin to D, 102.9 ps of it in two BUFx16f
@@ -211,6 +217,8 @@ signoff` at ab70bf4, whose stage inputs are 5b406f7's.
 * Sign-off verdict at the release bars: `SIGNOFF PASS rupa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the record group 18 of 18 (the `--record` run before it: 28 passed, record not applicable).
 * Own checks: 5 of 5 pass.
 * Views: `make views` built every view from r39's database, and its check passes 71 of 71 items (the Liberty's clock-to-output within 15.5 ps of the timing report at SS, on scan_out[8] against the scan outputs' 30 ps; insertion delay within 0.3 ps of sign-off's; the scan-enable tree reaches all 16,464 SE pins at each corner); the SPEF files' max and min RC are one extraction, so that item is unchecked.
+* Reproduction: r40 rebuilt r39 from a clean clone and its release run gave
+  the same verdict and figures.
 * Open items: none in signoff/pending; the weaknesses listed above.
 
 ### Earlier releases
